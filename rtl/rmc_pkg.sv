@@ -20,6 +20,7 @@ package rmc_pkg;
   localparam int BANKS    = 8;
   localparam int INDEX_W  = 5;    // fill tracking entry or bypass slot
   localparam int BANK_CREDITS = 8;
+  localparam int BYPASS_SLOTS = 8;
 
   // link tag: [17] bypass, [16:14] bank, [13:9] entry or slot, [8] channel, [7:0] id
   localparam int LINK_TAG_W = 18;

@@ -1,0 +1,167 @@
+module rmc_epoch
+  import rmc_pkg::*;
+(
+  input  logic                                  clk,
+  input  logic                                  rst_n,
+
+  // acquires from the bank route
+  input  logic                                  acquire_issue,
+  input  logic                                  acquire_channel,
+  input  logic [SOURCE_W-1:0]                   acquire_peer,
+  input  logic [ID_W-1:0]                       acquire_id,
+  output logic [1:0]                            acquire_ready,
+  output logic [PEERS-1:0]                      peer_ready,
+
+  // broadcast to the banks
+  output logic [PEERS*EPOCH_W-1:0]              epoch_value,
+  output logic [PEERS-1:0]                      epoch_advance,
+  input  logic [BANKS-1:0][PEERS*EPOCH_W-1:0]   scrub_uncovered,
+
+  // acknowledgements
+  output logic [1:0]                            ack_valid,
+  output logic [1:0][ID_W-1:0]                  ack_id,
+  input  logic [1:0]                            ack_sent
+);
+
+  // An acquire counts as on its way until the banks' uncovered counts show
+  // it. A bank must show an advance within WINDOW - 2 cycles of its pulse.
+  localparam int WINDOW = 8;
+  localparam int GUARD = 14;
+
+  // epochs
+  logic [PEERS-1:0][EPOCH_W-1:0] epoch_q;
+  logic [PEERS-1:0]              advance_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      epoch_q <= '0;
+      advance_q <= '0;
+    end else begin
+      advance_q <= '0;
+      if (acquire_issue) begin
+        epoch_q[acquire_peer] <= epoch_q[acquire_peer] + 1'b1;
+        advance_q[acquire_peer] <= 1'b1;
+      end
+    end
+  end
+
+  assign epoch_value = epoch_q;
+  assign epoch_advance = advance_q;
+
+  // largest uncovered count of each peer over the banks
+  logic [BANKS-1:0][PEERS-1:0][EPOCH_W-1:0] uncovered_q;
+  logic [PEERS-1:0][EPOCH_W-1:0]            largest;
+  logic [PEERS-1:0][EPOCH_W-1:0]            largest_q;
+
+  always_comb begin
+    for (int peer = 0; peer < PEERS; peer++) begin
+      largest[peer] = '0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        if (uncovered_q[bank][peer] > largest[peer]) begin
+          largest[peer] = uncovered_q[bank][peer];
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      uncovered_q <= '0;
+      largest_q <= '0;
+    end else begin
+      uncovered_q <= scrub_uncovered;
+      largest_q <= largest;
+    end
+  end
+
+  // acquires on their way
+  logic [WINDOW-1:0]                recent_valid_q;
+  logic [WINDOW-1:0][SOURCE_W-1:0]  recent_peer_q;
+  logic [PEERS-1:0][3:0]            travelling_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      recent_valid_q <= '0;
+      recent_peer_q <= '0;
+      travelling_q <= '0;
+    end else begin
+      recent_valid_q <= {recent_valid_q[WINDOW-2:0], acquire_issue};
+      recent_peer_q <= {recent_peer_q[WINDOW-2:0], acquire_peer};
+      for (int peer = 0; peer < PEERS; peer++) begin
+        travelling_q[peer] <= travelling_q[peer]
+                            + {3'b0, acquire_issue && acquire_peer == SOURCE_W'(peer)}
+                            - {3'b0, recent_valid_q[WINDOW-1] && recent_peer_q[WINDOW-1] == SOURCE_W'(peer)};
+      end
+    end
+  end
+
+  // wrap guard
+  // Acquires leave at most every other cycle, so the guard can be registered
+  // and still count the acquire of the cycle before.
+  logic [PEERS-1:0] peer_ready_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      peer_ready_q <= '0;
+    end else begin
+      for (int peer = 0; peer < PEERS; peer++) begin
+        peer_ready_q[peer] <= !acquire_issue && {1'b0, largest_q[peer]} + {1'b0, travelling_q[peer]} < 5'(GUARD);
+      end
+    end
+  end
+
+  assign peer_ready = peer_ready_q;
+
+  // acknowledgements, one outstanding acquire a channel
+  // Every bank has taken the new epoch at the end of the cycle after the
+  // acquire leaves, because the broadcast registers feed the banks directly.
+  logic [1:0]            busy_q;
+  logic                  taken_q;
+  logic                  taken_channel_q;
+  logic [ID_W-1:0]       taken_id_q;
+  logic [1:0]            ack_valid_q;
+  logic [1:0][ID_W-1:0]  ack_id_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      busy_q <= '0;
+      taken_q <= 1'b0;
+      ack_valid_q <= '0;
+    end else begin
+      taken_q <= acquire_issue;
+      for (int channel = 0; channel < 2; channel++) begin
+        if (acquire_issue && acquire_channel == channel[0]) begin
+          busy_q[channel] <= 1'b1;
+        end else if (ack_sent[channel]) begin
+          busy_q[channel] <= 1'b0;
+        end
+        if (taken_q && taken_channel_q == channel[0]) begin
+          ack_valid_q[channel] <= 1'b1;
+        end else if (ack_sent[channel]) begin
+          ack_valid_q[channel] <= 1'b0;
+        end
+      end
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    taken_channel_q <= acquire_channel;
+    taken_id_q <= acquire_id;
+    for (int channel = 0; channel < 2; channel++) begin
+      if (taken_q && taken_channel_q == channel[0]) begin
+        ack_id_q[channel] <= taken_id_q;
+      end
+    end
+  end
+
+  assign acquire_ready = ~busy_q;
+  assign ack_valid = ack_valid_q;
+  assign ack_id = ack_id_q;
+
+  // checks
+  assert property (@(posedge clk) disable iff (!rst_n) acquire_issue |-> peer_ready[acquire_peer] && acquire_ready[acquire_channel]);
+  assert property (@(posedge clk) disable iff (!rst_n) acquire_issue |=> epoch_advance != 0);
+  assert property (@(posedge clk) disable iff (!rst_n) ack_sent[0] |-> ack_valid[0]);
+  assert property (@(posedge clk) disable iff (!rst_n) ack_sent[1] |-> ack_valid[1]);
+
+endmodule

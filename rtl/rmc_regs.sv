@@ -1,0 +1,193 @@
+module rmc_regs
+  import rmc_pkg::*;
+(
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic                        reg_clk,
+  input  logic                        reg_rst_n,
+
+  // register port, on reg_clk
+  input  logic                        reg_req,
+  input  logic                        reg_write,
+  input  logic [7:0]                  reg_addr,
+  input  logic [31:0]                 reg_wdata,
+  output logic                        reg_ack,
+  output logic [31:0]                 reg_rdata,
+
+  // configuration and status, on clk
+  output logic                        cache_enable,
+  input  logic [6:0]                  credits,
+  input  logic [BANKS-1:0]            sweep_done,
+  input  logic [4:0]                  slots_in_use,
+  input  logic [BANKS-1:0][INDEX_W-1:0] occupancy,
+  input  logic [PEERS*EPOCH_W-1:0]    epochs,
+  input  logic [1:0]                  bank_sent,
+  input  logic                        miss_event,
+  input  logic                        fill_event
+);
+
+  localparam logic [31:0] IDENTITY = 32'h524D_4331;
+
+  localparam logic [7:0] ADDR_ID           = 8'h00;
+  localparam logic [7:0] ADDR_CONTROL      = 8'h04;
+  localparam logic [7:0] ADDR_STATUS       = 8'h08;
+  localparam logic [7:0] ADDR_OCCUPANCY_LO = 8'h0C;
+  localparam logic [7:0] ADDR_OCCUPANCY_HI = 8'h10;
+  localparam logic [7:0] ADDR_EPOCHS       = 8'h14;
+  localparam logic [7:0] ADDR_HITS         = 8'h18;
+  localparam logic [7:0] ADDR_MISSES       = 8'h1C;
+  localparam logic [7:0] ADDR_FILLS        = 8'h20;
+
+  // port side, on reg_clk
+  // The access is held in these registers from a cycle before the request
+  // to the core rises until the core's acknowledge has fallen, so the core
+  // samples them as qualified data.
+  logic        start;
+  logic        pending_q;
+  logic        request_q;
+  logic        ack_q;
+  logic        core_ack_seen;
+  logic        hold_write_q;
+  logic [7:0]  hold_addr_q;
+  logic        hold_enable_q;
+  logic [31:0] core_rdata_q;
+  logic [31:0] rdata_q;
+  logic        core_request;
+  logic        core_ack_q;
+  logic        core_access;
+
+  // A new access waits for the core's acknowledge of the last one to fall,
+  // and reg_ack stays high until reg_req falls, so a core reset that drops
+  // the acknowledge early can never complete a later access.
+  assign start = reg_req && !ack_q && !pending_q && !request_q && !core_ack_seen;
+
+  always_ff @(posedge reg_clk) begin
+    if (!reg_rst_n) begin
+      pending_q <= 1'b0;
+      request_q <= 1'b0;
+      ack_q <= 1'b0;
+    end else begin
+      pending_q <= start;
+      if (pending_q) begin
+        request_q <= 1'b1;
+      end else if (core_ack_seen) begin
+        request_q <= 1'b0;
+      end
+      if (request_q && core_ack_seen) begin
+        ack_q <= 1'b1;
+      end else if (!reg_req) begin
+        ack_q <= 1'b0;
+      end
+    end
+  end
+
+  always_ff @(posedge reg_clk) begin
+    if (start) begin
+      hold_write_q <= reg_write;
+      hold_addr_q <= reg_addr;
+      hold_enable_q <= reg_wdata[0];
+    end
+  end
+
+  // read data is not reset, so it holds while reg_ack is high
+  always_ff @(posedge reg_clk) begin
+    if (request_q && core_ack_seen) begin
+      rdata_q <= core_rdata_q;
+    end
+  end
+
+  assign reg_ack = ack_q && reg_rst_n;
+  assign reg_rdata = rdata_q;
+
+  rmc_sync u_ack_sync (
+    .clk   (reg_clk),
+    .rst_n (reg_rst_n),
+    .d     (core_ack_q),
+    .q     (core_ack_seen)
+  );
+
+  // core side, on clk
+  rmc_sync u_request_sync (
+    .clk   (clk),
+    .rst_n (rst_n),
+    .d     (request_q),
+    .q     (core_request)
+  );
+
+  assign core_access = core_request && !core_ack_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      core_ack_q <= 1'b0;
+    end else begin
+      core_ack_q <= core_request;
+    end
+  end
+
+  // registers
+  logic        cache_enable_q;
+  logic [31:0] hits_q;
+  logic [31:0] misses_q;
+  logic [31:0] fills_q;
+  logic [BANKS-1:0][INDEX_W-1:0] occupancy_q;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      cache_enable_q <= 1'b1;
+      hits_q <= '0;
+      misses_q <= '0;
+      fills_q <= '0;
+      occupancy_q <= '0;
+    end else begin
+      if (core_access && hold_write_q && hold_addr_q == ADDR_CONTROL) begin
+        cache_enable_q <= hold_enable_q;
+      end
+      hits_q <= hits_q + {30'b0, bank_sent[0] && bank_sent[1], bank_sent[0] ^ bank_sent[1]};
+      misses_q <= misses_q + {31'b0, miss_event};
+      fills_q <= fills_q + {31'b0, fill_event};
+      occupancy_q <= occupancy;
+    end
+  end
+
+  assign cache_enable = cache_enable_q;
+
+  // read
+  logic [31:0] read_value;
+  logic [31:0] occupancy_low;
+  logic [31:0] occupancy_high;
+
+  always_comb begin
+    occupancy_low = '0;
+    occupancy_high = '0;
+    for (int bank = 0; bank < 4; bank++) begin
+      occupancy_low[8 * bank +: INDEX_W] = occupancy_q[bank];
+      occupancy_high[8 * bank +: INDEX_W] = occupancy_q[bank + 4];
+    end
+  end
+
+  always_comb begin
+    case (hold_addr_q)
+      ADDR_ID:           read_value = IDENTITY;
+      ADDR_CONTROL:      read_value = {31'b0, cache_enable_q};
+      ADDR_STATUS:       read_value = {11'b0, slots_in_use, sweep_done, 1'b0, credits};
+      ADDR_OCCUPANCY_LO: read_value = occupancy_low;
+      ADDR_OCCUPANCY_HI: read_value = occupancy_high;
+      ADDR_EPOCHS:       read_value = epochs;
+      ADDR_HITS:         read_value = hits_q;
+      ADDR_MISSES:       read_value = misses_q;
+      ADDR_FILLS:        read_value = fills_q;
+      default:           read_value = '0;
+    endcase
+  end
+
+  always_ff @(posedge clk) begin
+    if (core_access) begin
+      core_rdata_q <= read_value;
+    end
+  end
+
+  // checks
+  assert property (@(posedge reg_clk) disable iff (!reg_rst_n) reg_ack |-> !request_q && !pending_q);
+  assert property (@(posedge reg_clk) disable iff (!reg_rst_n) start |-> !core_ack_seen);
+
+endmodule
