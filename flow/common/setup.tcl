@@ -1,0 +1,140 @@
+source [file join [file dirname [info script]] kit.tcl]
+
+set design $::env(FLOW_DESIGN)
+set flow_out $::env(FLOW_OUT)
+set flow_sdc $::env(FLOW_SDC)
+set flavours $::env(FLOW_FLAVOURS)
+file mkdir $flow_out/reports
+
+# timing views
+# Setup is judged at SS before the clock tree, so the slow views alone are
+# read. The cell libraries come first because the first sets the time unit.
+foreach flavour $flavours {
+  foreach liberty [kit_liberty SS $flavour] {
+    read_liberty $liberty
+  }
+}
+foreach liberty [kit_macro_liberty] {
+  read_liberty $liberty
+}
+
+# The scan enable is left free in the flow, so that it gets a buffer tree
+# and the shift paths get hold repair. Sign-off holds it in each mode.
+set free_ports {scan_en}
+
+proc read_constraints {} {
+  global flow_sdc kit_rc_script kit_dont_use kit_delay_cells free_ports
+  read_sdc $flow_sdc
+  foreach port $free_ports {
+    unset_case_analysis [get_ports $port]
+  }
+  source $kit_rc_script
+  set_dont_use [concat $kit_dont_use $kit_delay_cells]
+}
+
+# first stage: the netlist on the kit's views
+proc open_netlist {netlist} {
+  global kit_tech_lef flavours design
+  read_lef $kit_tech_lef
+  foreach flavour $flavours {
+    read_lef [kit_cell_lef $flavour]
+  }
+  foreach lef [kit_macro_lefs] {
+    read_lef $lef
+  }
+  read_verilog $netlist
+  link_design $design
+  read_constraints
+}
+
+proc open_stage {stage} {
+  global flow_out
+  read_db $flow_out/$stage.odb
+  read_constraints
+}
+
+proc save_stage {stage} {
+  global flow_out
+  write_db $flow_out/$stage.odb
+  write_def $flow_out/$stage.def
+}
+
+proc report_stage {stage} {
+  global flow_out
+  set report $flow_out/reports/$stage.rpt
+  report_checks -path_delay max -group_path_count 10 -format end > $report
+  report_checks -path_delay max -fields {slew cap fanout} -digits 1 >> $report
+  report_checks -path_delay min -group_path_count 10 -format end >> $report
+  report_checks -path_delay min -digits 1 >> $report
+  report_check_types -max_slew -max_capacitance -max_fanout -violators >> $report
+  report_design_area >> $report
+  puts "$stage: setup wns [format %.1f [worst_slack -max]] ps,\
+    tns [format %.1f [total_negative_slack -max]] ps,\
+    hold wns [format %.1f [worst_slack -min]] ps"
+}
+
+# queries
+proc instances_of {master} {
+  set found {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] eq $master} {
+      dict set found [$inst getName] $inst
+    }
+  }
+  lmap name [lsort -dictionary [dict keys $found]] { dict get $found $name }
+}
+
+proc master_width {inst} {
+  ord::dbu_to_microns [[$inst getMaster] getWidth]
+}
+
+proc master_height {inst} {
+  ord::dbu_to_microns [[$inst getMaster] getHeight]
+}
+
+proc site_width {} {
+  global kit_site
+  foreach lib [[ord::get_db] getLibs] {
+    set site [$lib findSite $kit_site]
+    if {$site ne "NULL"} {
+      return [ord::dbu_to_microns [$site getWidth]]
+    }
+  }
+  error "site_width: no site $kit_site"
+}
+
+proc snap_up {value step} {
+  expr {ceil($value / $step - 1e-9) * $step}
+}
+
+# cells and macros in um2, taps and fill aside
+proc netlist_area {} {
+  set cells 0.0
+  set macros 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+      continue
+    }
+    set area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    if {[$master isBlock]} {
+      set macros [expr {$macros + $area}]
+    } else {
+      set cells [expr {$cells + $area}]
+    }
+  }
+  dict create cells $cells macros $macros
+}
+
+proc report_floorplan {} {
+  set die [[ord::get_db_block] getDieArea]
+  set core [[ord::get_db_block] getCoreArea]
+  set area [netlist_area]
+  set core_area [expr {[ord::dbu_to_microns [$core dx]] * [ord::dbu_to_microns [$core dy]]}]
+  puts [format "die %.2f x %.2f um, core %.2f x %.2f um" \
+    [ord::dbu_to_microns [$die dx]] [ord::dbu_to_microns [$die dy]] \
+    [ord::dbu_to_microns [$core dx]] [ord::dbu_to_microns [$core dy]]]
+  puts [format "cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
+    [dict get $area cells] [dict get $area macros] \
+    [expr {100 * ([dict get $area cells] + [dict get $area macros]) / $core_area}]]
+}

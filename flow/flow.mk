@@ -1,0 +1,71 @@
+.PHONY: FORCE
+FORCE:
+
+# A stage's .sum holds the hash of its inputs and settings and is rewritten
+# only when that hash changes, so stages redo on content, not on dates.
+content_sum = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.new && \
+  if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+
+FLOW_COMMON := $(wildcard flow/common/*.tcl)
+
+# one place-and-route stage: $(call pnr_stage,level,script)
+pnr_stage = FLOW_DESIGN=$(1) FLOW_OUT=build/flow/$(1) FLOW_SDC=$($(1)_SDC) \
+  FLOW_FLAVOURS="$($(1)_FLAVOURS)" $(PNR_RUN) $(2) > $(@D)/$(basename $(@F)).log 2>&1 \
+  || { tail -30 $(@D)/$(basename $(@F)).log; exit 1; }
+
+# a stage of a level, redone when its script, the level's NAME_SETUP files or
+# the stage before change: $(call pnr_rules,level,stage,output of the stage before)
+define pnr_rules
+build/flow/$(1)/$(2).sum: build/flow/$(1)/$(3) FORCE
+	$$(call content_sum,$$< $$($(1)_SETUP) flow/$(1)/$(2).tcl)
+
+build/flow/$(1)/$(2).odb: build/flow/$(1)/$(2).sum
+	$$(call pnr_stage,$(1),flow/$(1)/$(2).tcl)
+endef
+
+# rmc_bank
+BANK := build/flow/rmc_bank
+rmc_bank_RTL = rtl/rmc_pkg.sv $(filter-out rtl/rmc_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv))) \
+  $(filter-out %_pkg.sv rtl/rmc_top.sv,$(sort $(wildcard rtl/*.sv)))
+rmc_bank_SDC := constraints/rmc_bank.sdc
+rmc_bank_FLAVOURS := LVT RVT SLVT
+rmc_bank_RESETS := rst_n
+rmc_bank_SETUP := $(FLOW_COMMON) flow/rmc_bank/setup.tcl $(rmc_bank_SDC)
+
+$(BANK)/synth.sum: FORCE
+	$(call content_sum,$(rmc_bank_RTL) $(rmc_bank_SDC) $(SYNTH_SCRIPTS),$(rmc_bank_FLAVOURS) $(rmc_bank_PARAMETERS))
+
+$(eval $(call pnr_rules,rmc_bank,floorplan,synth.v))
+$(eval $(call pnr_rules,rmc_bank,scan,floorplan.odb))
+$(eval $(call pnr_rules,rmc_bank,grid,scan.odb))
+$(eval $(call pnr_rules,rmc_bank,place,grid.odb))
+
+$(BANK)/check.ok: $(BANK)/place.odb flow/rmc_bank/check.tcl flow/common/checks.tcl
+	$(call pnr_stage,rmc_bank,flow/rmc_bank/check.tcl)
+	touch $@
+
+$(BANK)/place.png: $(BANK)/place.odb flow/common/picture.tcl
+	PICTURE_DEF=$(BANK)/place.def PICTURE_PNG=$@ FLOW_FLAVOURS="$(rmc_bank_FLAVOURS)" QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash flow/common/picture.tcl > $(BANK)/picture.log 2>&1
+
+rmc_bank_NETLIST := $(BANK)/place.v
+$(BANK)/place.v: $(BANK)/place.odb ;
+rmc_bank_CLOCKS := clk
+build/equivalence/rmc_bank/pass: $(rmc_bank_NETLIST)
+
+.PHONY: bank-synth bank-floorplan bank-scan bank-grid bank-place bank-equivalence bank-picture bank-cells ci-bank-flow
+bank-synth: $(BANK)/synth.v
+bank-floorplan: $(BANK)/floorplan.odb
+bank-scan: $(BANK)/scan.odb
+bank-grid: $(BANK)/grid.odb
+bank-place: $(BANK)/place.odb
+bank-equivalence: build/equivalence/rmc_bank/pass
+bank-picture: $(BANK)/place.png
+
+bank-cells: $(BANK)/synth.v
+	@tclsh flow/common/cells.tcl $<
+
+# synthesis through placement at full size, the checks, then equivalence
+ci-bank-flow: $(BANK)/check.ok build/equivalence/rmc_bank/pass
+
+-include flow/rmc_top/rmc_top.mk

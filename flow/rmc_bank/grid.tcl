@@ -1,0 +1,36 @@
+source flow/common/setup.tcl
+source flow/rmc_bank/setup.tcl
+
+open_stage scan
+
+# supplies
+add_global_connection -net VDD -pin_pattern {^VDD$} -power
+add_global_connection -net VSS -pin_pattern {^VSS$} -ground
+global_connect
+set_voltage_domain -power VDD -ground VSS
+
+# standard cell grid
+# Rails on M1 and M2 follow the rows. M5 straps run north to south and cross
+# every macro, M6 straps run east to west and are the bank's supply pins,
+# which the top joins from M7.
+define_pdn_grid -name core -pins M6
+add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $strap_pitch -offset 0.30
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $strap_pitch -offset 0.51 -extend_to_boundary
+add_pdn_connect -grid core -layers {M1 M2}
+add_pdn_connect -grid core -layers {M2 M5}
+add_pdn_connect -grid core -layers {M5 M6}
+
+# macros
+# The SRAMs' supply pins are M4 bars across the macro, joined to the M5
+# straps above them.
+define_pdn_grid -name macros -macro -cells $kit_macros -halo [lrepeat 4 $macro_halo] -grid_over_boundary
+add_pdn_connect -grid macros -layers {M4 M5}
+
+pdngen
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+save_stage grid
+write_abstract_lef -bloat_occupied_layers $flow_out/$design.lef

@@ -1,0 +1,31 @@
+source flow/common/setup.tcl
+source flow/common/scan.tcl
+source flow/rmc_bank/setup.tcl
+
+open_stage grid
+
+# global placement
+global_placement -timing_driven -density $place_density
+save_stage global_place
+
+# scan stitch
+stitch_scan_chain scan_in scan_out
+save_stage stitched
+
+# repair
+estimate_parasitics -placement
+buffer_ports -buffer_cell $kit_port_driver
+repair_design
+repair_timing -setup -repair_tns 100
+report_stage repaired
+
+# detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_floorplan
+report_stage place
+save_stage place
+write_verilog $flow_out/place.v
+write_abstract_lef -bloat_occupied_layers $flow_out/$design.lef
