@@ -6,8 +6,7 @@ response channel pairs, one link request channel, one link fill channel, a
 register port on its own clock, and the test ports. The eight bank partitions
 (``rmc_bank``) have a port list of their own, given at the end, which the top
 and the bank must both keep. Every rule and figure that a checker needs is
-stated here. The Cordelia-RMC specification explains how the design meets
-them.
+stated here. :doc:`plan` explains how the design meets them.
 
 Widths and codes come from ``rmc_pkg``. All transfers are counted in cycles of
 ``clk`` unless a port is on ``reg_clk``.
