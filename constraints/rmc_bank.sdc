@@ -39,9 +39,9 @@ set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs]
 set_load 4 [all_outputs]
 
 # port budgets
-# Delays count from the mean clock arrival at the port registers. The top
-# launches and captures at the same arrival, so each budget is the top's
-# share of the cycle (doc/budgets.rst).
+# Delays count from the mean clock arrival at the port registers, where the
+# top's flops launch and capture too, so each is the top's share of the cycle.
+# The input minimum below 0 covers the spread of the two clock trees.
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 
@@ -51,11 +51,13 @@ set scan_inputs [get_ports {scan_en scan_in}]
 set scan_outputs [get_ports scan_out]
 
 if {$mode eq "func"} {
-  set_input_delay {*}$core_clock -min 0 [concat $inputs $scan_inputs]
-  set_input_delay {*}$core_clock -max 550 $inputs
-  set_output_delay {*}$core_clock -min 0 [concat $outputs $scan_outputs]
-  set_output_delay {*}$core_clock -max 600 $outputs
+  set_input_delay {*}$core_clock -min -20 $inputs
+  set_input_delay {*}$core_clock -max 380 $inputs
+  set_output_delay {*}$core_clock -min 0 $outputs
+  set_output_delay {*}$core_clock -max 720 $outputs
 
+  set_input_delay {*}$core_clock -min 0 $scan_inputs
+  set_output_delay {*}$core_clock -min 0 $scan_outputs
   set_input_delay {*}$core_clock -max [expr {0.4 * $period}] $scan_inputs
   set_output_delay {*}$core_clock -max [expr {0.4 * $period}] $scan_outputs
 } else {
