@@ -96,25 +96,19 @@ module rmc_bank_route
   end
 
   // arbitration
-  // One bank request a bank, one store and one acquire a cycle. The channel
-  // that loses a conflict wins the next one.
+  // One request a bank, one store and one acquire a cycle, and the older
+  // head wins. Two stores or two acquires never meet here, because the
+  // younger of them is blocked.
   logic [1:0] wants;
   logic       conflict;
-  logic       prefer_second;
+  logic       second_older;
 
   assign wants = head_valid & ~blocked & possible;
   assign conflict = &wants
                  && ((&needs_bank && head_bank[0] == head_bank[1]) || &head_store || &head_acquire);
-  assign issue[0] = wants[0] && !(conflict && prefer_second);
-  assign issue[1] = wants[1] && !(conflict && !prefer_second);
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      prefer_second <= 1'b0;
-    end else if (conflict) begin
-      prefer_second <= !prefer_second;
-    end
-  end
+  assign second_older = head_older[0] != 0;
+  assign issue[0] = wants[0] && !(conflict && second_older);
+  assign issue[1] = wants[1] && !(conflict && !second_older);
 
   assign store_issue = |(issue & head_store);
   assign store_channel = issue[1] && head_store[1];

@@ -113,29 +113,18 @@ module rmc_epoch
   assign peer_ready = peer_ready_q;
 
   // acknowledgements, one outstanding acquire a channel
-  // Every bank has taken the new epoch at the end of the cycle after the
-  // acquire leaves, because the broadcast registers feed the banks directly.
-  logic [1:0]            busy_q;
-  logic                  taken_q;
-  logic                  taken_channel_q;
-  logic [ID_W-1:0]       taken_id_q;
+  // The acknowledgement is pending from the cycle in which the banks first
+  // see the new epoch. The response merge drives the port two cycles later
+  // at the earliest, when every bank has held the epoch for a cycle.
   logic [1:0]            ack_valid_q;
   logic [1:0][ID_W-1:0]  ack_id_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      busy_q <= '0;
-      taken_q <= 1'b0;
       ack_valid_q <= '0;
     end else begin
-      taken_q <= acquire_issue;
       for (int channel = 0; channel < 2; channel++) begin
         if (acquire_issue && acquire_channel == channel[0]) begin
-          busy_q[channel] <= 1'b1;
-        end else if (ack_sent[channel]) begin
-          busy_q[channel] <= 1'b0;
-        end
-        if (taken_q && taken_channel_q == channel[0]) begin
           ack_valid_q[channel] <= 1'b1;
         end else if (ack_sent[channel]) begin
           ack_valid_q[channel] <= 1'b0;
@@ -145,16 +134,14 @@ module rmc_epoch
   end
 
   always_ff @(posedge clk) begin
-    taken_channel_q <= acquire_channel;
-    taken_id_q <= acquire_id;
     for (int channel = 0; channel < 2; channel++) begin
-      if (taken_q && taken_channel_q == channel[0]) begin
-        ack_id_q[channel] <= taken_id_q;
+      if (acquire_issue && acquire_channel == channel[0]) begin
+        ack_id_q[channel] <= acquire_id;
       end
     end
   end
 
-  assign acquire_ready = ~busy_q;
+  assign acquire_ready = ~ack_valid_q;
   assign ack_valid = ack_valid_q;
   assign ack_id = ack_id_q;
 

@@ -94,21 +94,25 @@ module rmc_link_tx
     assign candidate[bank] = transfer || waiting;
   end
 
-  // credits are taken when a request is chosen, two cycles before it leaves
-  logic [6:0] credit_q;
-  logic       credit_return_q;
+  // queue in the north band
+  // A bank's entry moves here when the queue has room, so that credits are
+  // checked only at the last register and a returned credit is spent two
+  // cycles after its pulse.
+  localparam int DEPTH = 4;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      credit_q <= 7'(LINK_CREDITS);
-      credit_return_q <= 1'b0;
-    end else begin
-      credit_q <= credit_q - {6'b0, |grant_next} + {6'b0, credit_return_q};
-      credit_return_q <= link_req_credit;
-    end
-  end
+  typedef struct packed {
+    logic [2:0] bank;
+    miss_t      miss;
+  } queued_t;
 
-  assign credits = credit_q;
+  logic [2:0]             queue_count_q;
+  logic [1:0]             write_pointer_q;
+  logic [1:0]             read_pointer_q;
+  queued_t [DEPTH-1:0]    queue_q;
+  queued_t                chosen;
+  queued_t                head;
+  logic                   push;
+  logic                   send;
 
   rmc_round_robin #(
     .WIDTH (BANKS)
@@ -116,7 +120,7 @@ module rmc_link_tx
     .clk     (clk),
     .rst_n   (rst_n),
     .request (candidate),
-    .enable  (credit_q != 0),
+    .enable  (queue_count_q + {2'b0, push} < 3'(DEPTH)),
     .grant   (grant_next)
   );
 
@@ -128,34 +132,50 @@ module rmc_link_tx
     end
   end
 
-  // merge up the spine into the north band
-  miss_t      chosen;
-  logic [2:0] chosen_bank;
-  logic       stage_valid_q;
-  logic [2:0] stage_bank_q;
-  miss_t      stage_q;
-
+  // merge up the spine
   always_comb begin
     chosen = '0;
-    chosen_bank = '0;
     for (int bank = 0; bank < BANKS; bank++) begin
-      chosen = chosen | ({MISS_W{grant_q[bank]}} & held[bank]);
-      chosen_bank = chosen_bank | ({3{grant_q[bank]}} & 3'(bank));
+      chosen.miss = chosen.miss | ({MISS_W{grant_q[bank]}} & held[bank]);
+      chosen.bank = chosen.bank | ({3{grant_q[bank]}} & 3'(bank));
     end
   end
+
+  assign push = |grant_q;
+  assign head = queue_q[read_pointer_q];
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      stage_valid_q <= 1'b0;
+      queue_count_q <= '0;
+      write_pointer_q <= '0;
+      read_pointer_q <= '0;
     end else begin
-      stage_valid_q <= |grant_q;
+      queue_count_q <= queue_count_q + {2'b0, push} - {2'b0, send};
+      write_pointer_q <= write_pointer_q + {1'b0, push};
+      read_pointer_q <= read_pointer_q + {1'b0, send};
     end
   end
 
   always_ff @(posedge clk) begin
-    stage_bank_q <= chosen_bank;
-    stage_q <= chosen;
+    if (push) begin
+      queue_q[write_pointer_q] <= chosen;
+    end
   end
+
+  // credits
+  logic [6:0] credit_q;
+
+  assign send = queue_count_q != 0 && credit_q != 0;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      credit_q <= 7'(LINK_CREDITS);
+    end else begin
+      credit_q <= credit_q - {6'b0, send} + {6'b0, link_req_credit};
+    end
+  end
+
+  assign credits = credit_q;
 
   // request: a load miss with its sector address, or the bypass payload
   logic [ADDR_W-1:0]     line_addr;
@@ -166,26 +186,27 @@ module rmc_link_tx
   logic [DATA_W-1:0]     wdata_next;
   logic [MASK_W-1:0]     mask_next;
   logic                  request_clk;
+  logic                  request_valid_q;
 
-  assign read_slot = stage_q.index;
-  assign release_valid = stage_valid_q && stage_q.bypass;
-  assign miss_event = stage_valid_q && !stage_q.bypass;
+  assign read_slot = head.miss.index;
+  assign release_valid = send && head.miss.bypass;
+  assign miss_event = send && !head.miss.bypass;
 
   // address bits [9:7] are the bank number with the other groups hashed out
-  assign line_addr = {stage_q.source, stage_q.tag, stage_q.set, 3'b000, stage_q.sector, 5'b00000};
-  assign low_bits = stage_bank_q ^ bank_hash(line_addr);
+  assign line_addr = {head.miss.source, head.miss.tag, head.miss.set, 3'b000, head.miss.sector, 5'b00000};
+  assign low_bits = head.bank ^ bank_hash(line_addr);
 
   always_comb begin
-    if (stage_q.bypass) begin
+    if (head.miss.bypass) begin
       opcode_next = read_opcode;
       addr_next = read_addr;
-      tag_next = {1'b1, stage_bank_q, stage_q.index, read_channel, read_id};
+      tag_next = {1'b1, head.bank, head.miss.index, read_channel, read_id};
       wdata_next = read_wdata;
       mask_next = read_mask;
     end else begin
       opcode_next = OP_LOAD;
-      addr_next = {stage_q.source, stage_q.tag, stage_q.set, low_bits, stage_q.sector, 5'b00000};
-      tag_next = {1'b0, stage_bank_q, stage_q.index, stage_q.channel, stage_q.id};
+      addr_next = {head.miss.source, head.miss.tag, head.miss.set, low_bits, head.miss.sector, 5'b00000};
+      tag_next = {1'b0, head.bank, head.miss.index, head.miss.channel, head.miss.id};
       wdata_next = '0;
       mask_next = '0;
     end
@@ -193,15 +214,17 @@ module rmc_link_tx
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      link_req_valid <= 1'b0;
+      request_valid_q <= 1'b0;
     end else begin
-      link_req_valid <= stage_valid_q;
+      request_valid_q <= send;
     end
   end
 
+  assign link_req_valid = request_valid_q && rst_n;
+
   rmc_clock_gate u_gate (
     .clk       (clk),
-    .enable    (stage_valid_q),
+    .enable    (send),
     .scan_en   (scan_en),
     .gated_clk (request_clk)
   );
@@ -215,9 +238,10 @@ module rmc_link_tx
   end
 
   // checks
-  assert property (@(posedge clk) disable iff (!rst_n) |grant_next |-> credit_q != 0);
   assert property (@(posedge clk) disable iff (!rst_n) credit_q <= 7'(LINK_CREDITS));
-  assert property (@(posedge clk) disable iff (!rst_n) credit_q == 7'(LINK_CREDITS) && credit_return_q |-> |grant_next);
+  assert property (@(posedge clk) disable iff (!rst_n) credit_q == 7'(LINK_CREDITS) && link_req_credit |-> send);
+  assert property (@(posedge clk) disable iff (!rst_n) queue_count_q <= 3'(DEPTH));
+  assert property (@(posedge clk) disable iff (!rst_n) push && queue_count_q == 3'(DEPTH) |-> send);
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant_q));
 
 endmodule

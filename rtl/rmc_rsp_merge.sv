@@ -111,13 +111,17 @@ module rmc_rsp_merge
     end
   end
 
+  logic rsp_valid_q;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      sm_rsp_valid <= 1'b0;
+      rsp_valid_q <= 1'b0;
     end else begin
-      sm_rsp_valid <= rsp_valid_next;
+      rsp_valid_q <= rsp_valid_next;
     end
   end
+
+  assign sm_rsp_valid = rsp_valid_q && rst_n;
 
   rmc_clock_gate u_gate (
     .clk       (clk),

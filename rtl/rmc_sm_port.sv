@@ -49,7 +49,7 @@ module rmc_sm_port
   logic       incoming_acquire;
   logic [2:0] incoming_bank;
 
-  assign incoming_acquire = sm_opcode == OP_ACQUIRE;
+  assign incoming_acquire = sm_opcode[2:1] == OP_ACQUIRE[2:1];
   assign incoming_store = sm_opcode[2] || sm_opcode == OP_STORE;
   assign incoming_load = !incoming_acquire && !incoming_store;
   assign incoming_bank = bank_hash(sm_addr);

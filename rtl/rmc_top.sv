@@ -191,15 +191,12 @@ module rmc_top
 
   // initial tag sweep
   logic [BANKS-1:0] sweep_done_q;
-  logic             sweep_all_q;
 
   always_ff @(posedge clk) begin
     if (!core_rst_n) begin
       sweep_done_q <= '0;
-      sweep_all_q <= 1'b0;
     end else begin
       sweep_done_q <= scrub_ready;
-      sweep_all_q <= &sweep_done_q;
     end
   end
 
@@ -243,7 +240,7 @@ module rmc_top
       .clk            (clk),
       .rst_n          (core_rst_n),
       .scan_en        (scan_en),
-      .sweep_done     (sweep_all_q),
+      .sweep_done     (&sweep_done_q),
       .sm_valid       (sm_valid[channel]),
       .sm_ready       (sm_ready[channel]),
       .sm_addr        (sm_addr[channel]),
