@@ -249,7 +249,7 @@ Link tag
    * - [17]
      - Bypass. 0 for a load miss, 1 for a store or atomic.
    * - [16:14]
-     - Bank: the bank that sent the miss, or the bank of the store's or
+     - Bank. The bank that sent the miss, or the bank of the store's or
        atomic's sector.
    * - [13:9]
      - Fill tracking entry of that bank (load miss, 0 to ``MSHR_ENTRIES``-1),
@@ -859,7 +859,7 @@ bank a cycle. Fields other than ``miss_index`` are zero when ``miss_bypass`` is
 1. The top rebuilds ``addr[9:7]`` of a miss from the bank number, so that the
 bank hash of the rebuilt address is the bank.
 
-A bank's miss stream keeps the bank's own order: a release leaves after every
+A bank's miss stream keeps the bank's own order. A release leaves after every
 miss that its invalidation followed through the lookup pipeline, and before
 every miss that followed the invalidation. A release is offered only after the
 invalidation has cleared the sector and marked the fills in flight on it.

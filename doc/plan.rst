@@ -370,10 +370,13 @@ operation's write is made in the next. Clears change only valid bits, through
 the write mask, and never the tag, source or epoch.
 
 The compare stage sees every tag write that an older operation or an install
-has issued, whether or not it has reached the array. The sources are the
-write of the data stage (held or not) and the install of the current cycle,
-since a write made in the read cycle is not returned by the read. Each is
-applied, through its mask, to the way and set it names.
+has issued, whether or not it has reached the array. A read returns the old
+contents of a row written at the same edge, so three writes are forwarded:
+those made at the end of the read cycle, the data stage's write and the
+install of the compare cycle. Each is applied, through its mask, to the way
+and set it names. The register files do not hold their read data, so a
+compare stage that is held keeps a registered copy of its tag data, to which
+later writes are applied in the same way.
 
 Data SRAMs
 ~~~~~~~~~~
@@ -431,7 +434,7 @@ no-install. It then replays the secondary targets through the lookup pipeline,
 one a cycle with the top priority of the read port, from the cycle after the
 install. A replay that hits responds. A replay that misses in a live entry of
 its sector joins it again. A replay that misses otherwise re-arms its own
-entry: it becomes the new primary, the stale flag is cleared, and a new link
+entry. It becomes the new primary, the stale flag is cleared, and a new link
 request is queued. Replays therefore never need a free entry.
 
 A blocked load stays at the head of the input queue. Operations from the input
@@ -461,7 +464,7 @@ done so.
 It then reads the sets in turn through the read port, in cycles that no replay
 or request uses, and clears every way whose epoch differs from the current
 epoch of its source. A pass covers all 32 sets. For each peer the bank keeps
-two counts: the advances since the start of the current pass, and the
+two counts, the advances since the start of the current pass and the
 advances not covered (``scrub_uncovered``). An advance increments both. When a
 pass ends, the uncovered count takes the value of the first, which restarts
 at zero as the next pass starts. Both saturate at 15.
@@ -770,14 +773,20 @@ column likewise. Rows are separated by plain channels of 12 um at most.
 
 West banks are placed R0 and east banks MY, so every bank's pins face the
 spine. The bank's pins are on its east edge (in its own frame) on M4 and M6,
-alternating layers at four tracks a pin over the middle of the edge. Its 728
-signal pins take about 93 um of the 132 um edge on M6 and 70 um on M4. Inside
-the bank, the four data SRAMs stand in a row along the north edge, placed MY so
-that their pins face east, each with at least 10 um of standard cells in
-front of its pin edge. The tag SRAMs stand south of them, likewise MY, each
-with at least 10 um of cells in front of its pins. No SRAM pin edge faces
-another macro closer than 10 um, or the bank edge. The lookup logic lies
-between the SRAMs and the bank's pin edge.
+alternating layers at four tracks a pin, the data buses level with the data
+SRAMs and the control ports level with the tag SRAMs. Its 728 signal pins
+take about 93 um of the 132 um edge on M6 and 70 um on M4.
+
+Inside the bank, the four data SRAMs stand in one row along the north edge.
+The two SRAMs of each pair face each other across a channel of 20 um of
+standard cells, the western one placed MY and the eastern one R0, so that each
+pin edge has 10 um of cells in front of it and the pair's read and write logic
+lies between them. The four tag SRAMs stand in the south part in two columns
+placed back to back, with their pin edges facing open rows. No SRAM pin edge
+faces a macro directly or the bank edge. The data SRAM row with its two
+channels needs about 123 um of width, so the bank's height is chosen such that
+the width that 54% utilization gives is no less than that. With the estimated
+area this is the 132 um above.
 
 Clocking
 --------
@@ -824,8 +833,8 @@ is not shared with another bank's, and 10% of that (5% late and 5% early)
 brings the skew to about 60 ps.
 
 The port budgets count from the mean clock arrival at the port registers,
-500 ps at SS. The partition's port budgets follow from the same figures, in
-the partition's frame with its clock pin at 0 ps:
+500 ps at SS for the top. The partition's port budgets count the same way,
+from the mean arrival at its own port registers:
 
 .. list-table::
    :header-rows: 1
@@ -835,19 +844,20 @@ the partition's frame with its clock pin at 0 ps:
      - max
      - min
    * - inputs (driven by top registers)
-     - 600 ps
-     - 200 ps
+     - 550 ps
+     - 0 ps
    * - outputs (captured by top registers)
-     - 500 ps
-     - -180 ps
+     - 600 ps
+     - 0 ps
 
-A top register launches at 220 ps in that frame (500 less 280), and the spine
-route to the farthest row takes up to about 340 ps with its clock-to-output,
-which gives the input maximum. The minimum allows for the spreads and the
-shortest route. Outputs must reach the pin by 500 ps (set as an output delay
-of 500 ps), leaving the top 690 ps down the spine to its capture registers at
-220 ps plus the period, and the top's capture registers at 220 ps less the
-shortest route give the output minimum.
+Top registers and bank registers have the same mean arrival, so a path
+between them starts and ends at one arrival. A top register's clock-to-output
+and the spine route to the farthest row take about 340 ps, so inputs are given
+550 ps, which leaves the bank 420 ps to its first register after the 30 ps
+uncertainty. The bank's outputs come straight from registers and reach the
+pin in about 150 ps, so the top gets 600 ps to carry them down the spine. The
+minimum delays are 0 because both ends share one arrival, and hold margin
+comes from the delay of the paths themselves.
 
 ``reg_clk`` has its own small tree in the south band, built to 150 ps within
 20 ps. The uncertainty is 30 ps for setup and 8 ps for hold. Derates are 5%

@@ -1,0 +1,154 @@
+Design review
+=============
+
+The plan was reviewed by reviewers who had no part in it, working concrete
+cases through it and recomputing its budgets. A second review of the revised
+plan found four more faults (R1 to R4). Every fault below is fixed in
+:doc:`plan` and :doc:`interface` unless its row says otherwise. Testbench runs
+are named by their plusargs, with the directed case that covers the row.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - 1
+     - Store W to sector S is accepted a cycle after load L to S misses. W's
+       invalidation checks fill tracking before L allocates, and W reaches
+       the link before L's miss, so L returns W's value or installs pre-store
+       data that later loads hit.
+     - serious
+     - Invalidations travel with loads through the route in order, and the
+       bank releases the store's slot into its own miss stream after the
+       invalidation. An invalidation marks stale every miss of its sector in
+       flight.
+     - ``+test=directed_order``, cases ``load_store_same_sector`` and
+       ``store_load_same_sector``, both channels, back to back
+   * - 2
+     - An invalidation reads a valid sector, a fill install takes the write
+       port and the clear waits. A younger load to the set reads the array
+       and hits pre-store data. A stale mark made at the install's edge is
+       missed.
+     - serious
+     - Installs have write port priority, a pipeline write that loses holds
+       the pipeline, every pending tag write is forwarded to younger reads,
+       and an install sees a mark made in its own cycle.
+     - ``+test=directed_pipeline``, case ``inval_install_load``, offsets 0
+       to 4
+   * - 3
+     - Every fill tracking entry holds secondary targets, an acquire marks
+       them stale, and every replay misses with no free entry. Or a 17th miss
+       waits in the pipeline and blocks the replays. The bank stops.
+     - serious
+     - A replay that misses re-arms its own entry. A blocked miss waits at
+       the input queue head, and replays have the read port first.
+     - ``+test=directed_mshr``, case ``full_secondaries_acquire``, and the
+       pipeline model's deadlock check
+   * - 4
+     - ``sm_reqN_ready`` is registered and still high in the cycle in which
+       ``rst_n`` asserts, so a request is accepted and lost.
+     - serious
+     - Every ``ready`` and ``valid`` of the ``clk`` domain, and ``reg_ack``,
+       is forced low by its domain's reset from the asserting edge. Requests
+       wait for the tag sweep.
+     - ``+test=reset_core``, cases ``mid_traffic`` and
+       ``first_cycle_after_sweep``
+   * - 5
+     - ``rst_n`` alone resets the register read data while ``reg_ack`` is
+       still high, so the master samples changing data.
+     - serious
+     - The read data registers are not reset, ``reg_ack`` is held in the
+       ``reg_clk`` domain, and its lag after ``rst_n`` is stated.
+     - ``+test=reset_core``, case ``register_read_across_reset``, and
+       ``+test=reset_reg``, case ``access_in_progress``
+   * - 6
+     - A wrapped acceptance timestamp lets a load reach the link before an
+       older store to its sector.
+     - serious
+     - No timestamps. Order comes from each bank's own miss stream.
+     - ``+test=directed_order``, case ``credits_withheld``, with link
+       credits withheld for 300 cycles
+   * - 7
+     - Acquire acknowledgements had the lowest merge priority and wait as
+       long as a stream of hits lasts.
+     - serious
+     - Acknowledgements rank above bank responses and below link responses.
+     - ``+test=directed_epoch``, case ``acquire_under_hits``, with the bound
+       of 8 cycles
+   * - 8
+     - A line allocated at an old epoch is reused for another sector's miss
+       after an acquire and keeps its old epoch, so the sector never hits. A
+       clear of the whole entry lets a later install be valid under the wrong
+       tag.
+     - serious
+     - A miss that finds its line at an old epoch rewrites it with the
+       current epoch and clears its valids. Clears change only valid bits.
+     - ``+test=directed_pipeline``, case ``old_epoch_line_reuse``
+   * - 9
+     - Every bank response runs to the south band. About 2,750 wires cross
+       the middle of the die against about 2,570 vertical tracks in a 40 um
+       spine.
+     - serious
+     - Responses merge row by row down the spine and misses up it, the fill
+       bus also carries link responses, and the spine is 60 um for about
+       1,480 wires.
+     - overflow and congestion map of the top's first global route
+   * - 10
+     - Port flops clocked at 500 ps were judged against outputs due at 470 ps
+       after the ideal edge.
+     - none
+     - Not a fault. Port budgets count from the mean clock arrival at the
+       port registers, which the integration notes state.
+     - sign-off of the top, sdc and clocks checks
+   * - 11
+     - The planned skew of 70 ps left out the derate that the insertion
+       figure includes. On one basis it was 85 ps.
+     - minor
+     - Every clock budget is stated at SS with the late derate, with the
+       partition window at 15 ps and the top flops at 20 ps.
+     - insertion and skew script on the flat design
+   * - R1
+     - The bypass table is full and a store to S accepted on channel 0 waits
+       in its buffer. Channel 1's later load of S is dispatched and hits the
+       old copy. An acquire held by the wrap guard is passed the same way.
+     - serious
+     - A channel's head is held while the other channel's buffer holds an
+       older store, atomic or acquire. Order across channels is acceptance
+       order, channel 0 first within a cycle.
+     - ``+test=directed_order``, cases ``bypass_full_cross_channel`` and
+       ``acquire_held_cross_channel``
+   * - R2
+     - A line is at the current epoch and a miss of an absent sector writes
+       no tag. A stall delays its allocation and two acquires land, so the
+       entry is not stale. One pass covers both, the fill sets the sector
+       valid under the old epoch, 14 more acquires bring the epoch round, and
+       a load hits data 14 acquires old.
+     - serious
+     - An acquire marks stale every miss of its source between tag read and
+       allocation, replays included.
+     - ``+test=directed_epoch``, case ``acquires_before_allocation``, and the
+       pipeline model
+   * - R3
+     - The testbench's window starts at the load's own channel's acquire, so
+       it accepts stale data after an acquire made and acknowledged on the
+       other channel.
+     - serious
+     - A load's window starts at the latest of its channel's last acquire
+       for the peer, any acquire for the peer acknowledged on either channel
+       before the load was accepted, and the last store to the sector
+       accepted before it.
+     - ``+test=directed_epoch``, case ``acquire_other_channel``, checked to
+       fail once on stale data injected after the acknowledgement
+   * - R4
+     - Read A is acknowledged, the master holds ``reg_req`` high, ``rst_n``
+       pulses and the core repeats A. Its acknowledge then completes the
+       next access B with A's data.
+     - serious
+     - ``reg_ack`` is held in the ``reg_clk`` domain until ``reg_req`` falls,
+       the internal request is withdrawn once acknowledged, and the next
+       starts only after the core's acknowledge has been seen low.
+     - ``+test=reset_core``, case ``register_ack_across_reset``

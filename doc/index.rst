@@ -1,0 +1,11 @@
+Cordelia-RMC
+============
+
+.. toctree::
+   :maxdepth: 2
+
+   plan
+   interface
+   integration
+   design_review
+   protocol_model
