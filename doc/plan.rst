@@ -833,31 +833,33 @@ is not shared with another bank's, and 10% of that (5% late and 5% early)
 brings the skew to about 60 ps.
 
 The port budgets count from the mean clock arrival at the port registers,
-500 ps at SS for the top. The partition's port budgets count the same way,
-from the mean arrival at its own port registers:
+500 ps at SS for the top. The partition's port budgets follow from the same
+figures. They are given here in the frame of the partition's clock pin, which
+sees the edge at 0 ps while its registers see it at 220 ps:
 
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
 
-   * - partition ports
+   * - partition ports, clock pin frame
      - max
      - min
    * - inputs (driven by top registers)
-     - 550 ps
-     - 0 ps
-   * - outputs (captured by top registers)
      - 600 ps
-     - 0 ps
+     - 200 ps
+   * - outputs (captured by top registers)
+     - 500 ps
+     - -180 ps
 
-Top registers and bank registers have the same mean arrival, so a path
-between them starts and ends at one arrival. A top register's clock-to-output
-and the spine route to the farthest row take about 340 ps, so inputs are given
-550 ps, which leaves the bank 420 ps to its first register after the 30 ps
-uncertainty. The bank's outputs come straight from registers and reach the
-pin in about 150 ps, so the top gets 600 ps to carry them down the spine. The
-minimum delays are 0 because both ends share one arrival, and hold margin
-comes from the delay of the paths themselves.
+A top register launches at 220 ps in that frame (500 ps less 280 ps), and its
+clock-to-output with the spine route to the farthest row takes up to about
+340 ps, which gives the input maximum. The input minimum allows for the spreads
+of both trees and the shortest route. Outputs must reach the pin by 500 ps,
+which leaves the top 690 ps down the spine to its capture registers at 220 ps
+in the next cycle, less the uncertainty. The output minimum is those capture
+registers at 220 ps less the shortest route. The partition's constraints move
+these figures by its 220 ps insertion into the frame of its port registers,
+from which sign-off counts.
 
 ``reg_clk`` has its own small tree in the south band, built to 150 ps within
 20 ps. The uncertainty is 30 ps for setup and 8 ps for hold. Derates are 5%
