@@ -26,8 +26,8 @@ are named by their plusargs, with the directed case that covers the row.
        bank releases the store's slot into its own miss stream after the
        invalidation. An invalidation marks stale every miss of its sector in
        flight.
-     - ``+test=directed_order``, cases ``load_store_same_sector`` and
-       ``store_load_same_sector``, both channels, back to back
+     - ``+test=directed_order``, case ``back_to_back`` (load then store and
+       store then load, one channel and both)
    * - 2
      - An invalidation reads a valid sector, a fill install takes the write
        port and the clear waits. A younger load to the set reads the array
@@ -37,8 +37,7 @@ are named by their plusargs, with the directed case that covers the row.
      - Installs have write port priority, a pipeline write that loses holds
        the pipeline, every pending tag write is forwarded to younger reads,
        and an install sees a mark made in its own cycle.
-     - ``+test=directed_pipeline``, case ``inval_install_load``, offsets 0
-       to 4
+     - ``+test=directed_order``, case ``install_collisions``, offsets 0 to 4
    * - 3
      - Every fill tracking entry holds secondary targets, an acquire marks
        them stale, and every replay misses with no free entry. Or a 17th miss
@@ -46,8 +45,8 @@ are named by their plusargs, with the directed case that covers the row.
      - serious
      - A replay that misses re-arms its own entry. A blocked miss waits at
        the input queue head, and replays have the read port first.
-     - ``+test=directed_mshr``, case ``full_secondaries_acquire``, and the
-       pipeline model's deadlock check
+     - ``+test=directed_acquire``, case ``full_tracking``, and the pipeline
+       model's deadlock check
    * - 4
      - ``sm_reqN_ready`` is registered and still high in the cycle in which
        ``rst_n`` asserts, so a request is accepted and lost.
@@ -55,30 +54,29 @@ are named by their plusargs, with the directed case that covers the row.
      - Every ``ready`` and ``valid`` of the ``clk`` domain, and ``reg_ack``,
        is forced low by its domain's reset from the asserting edge. Requests
        wait for the tag sweep.
-     - ``+test=reset_core``, cases ``mid_traffic`` and
-       ``first_cycle_after_sweep``
+     - ``+test=reset_core`` (``rst_n`` in mid-traffic, a request waiting
+       for the first ready cycle)
    * - 5
      - ``rst_n`` alone resets the register read data while ``reg_ack`` is
        still high, so the master samples changing data.
      - serious
      - The read data registers are not reset, ``reg_ack`` is held in the
        ``reg_clk`` domain, and its lag after ``rst_n`` is stated.
-     - ``+test=reset_core``, case ``register_read_across_reset``, and
-       ``+test=reset_reg``, case ``access_in_progress``
+     - ``+test=reset_reg`` (``rst_n`` alone while a read is acknowledged,
+       ``reg_rst_n`` alone during an access)
    * - 6
      - A wrapped acceptance timestamp lets a load reach the link before an
        older store to its sector.
      - serious
      - No timestamps. Order comes from each bank's own miss stream.
-     - ``+test=directed_order``, case ``credits_withheld``, with link
-       credits withheld for 300 cycles
+     - ``+test=credits``, with link credits withheld for 300 cycles
    * - 7
      - Acquire acknowledgements had the lowest merge priority and wait as
        long as a stream of hits lasts.
      - serious
      - Acknowledgements rank above bank responses and below link responses.
-     - ``+test=directed_epoch``, case ``acquire_under_hits``, with the bound
-       of 8 cycles
+     - ``+test=directed_acquire``, case ``under_hits``, with the bound of 8
+       cycles
    * - 8
      - A line allocated at an old epoch is reused for another sector's miss
        after an acquire and keeps its old epoch, so the sector never hits. A
@@ -87,7 +85,8 @@ are named by their plusargs, with the directed case that covers the row.
      - serious
      - A miss that finds its line at an old epoch rewrites it with the
        current epoch and clears its valids. Clears change only valid bits.
-     - ``+test=directed_pipeline``, case ``old_epoch_line_reuse``
+     - ``+test=directed_acquire``, cases ``other_sector`` and
+       ``cleared_entry``
    * - 9
      - Every bank response runs to the south band. About 2,750 wires cross
        the middle of the die against about 2,570 vertical tracks in a 40 um
@@ -119,8 +118,8 @@ are named by their plusargs, with the directed case that covers the row.
      - A channel's head is held while the other channel's buffer holds an
        older store, atomic or acquire. Order across channels is acceptance
        order, channel 0 first within a cycle.
-     - ``+test=directed_order``, cases ``bypass_full_cross_channel`` and
-       ``acquire_held_cross_channel``
+     - ``+test=directed_order``, case ``bypass_full``, and
+       ``+test=directed_acquire``, case ``wrap_guard``
    * - R2
      - A line is at the current epoch and a miss of an absent sector writes
        no tag. A stall delays its allocation and two acquires land, so the
@@ -130,8 +129,8 @@ are named by their plusargs, with the directed case that covers the row.
      - serious
      - An acquire marks stale every miss of its source between tag read and
        allocation, replays included.
-     - ``+test=directed_epoch``, case ``acquires_before_allocation``, and the
-       pipeline model
+     - ``+test=directed_acquire``, case ``acquires_before_allocation``, and
+       the pipeline model
    * - R3
      - The testbench's window starts at the load's own channel's acquire, so
        it accepts stale data after an acquire made and acknowledged on the
@@ -141,8 +140,7 @@ are named by their plusargs, with the directed case that covers the row.
        for the peer, any acquire for the peer acknowledged on either channel
        before the load was accepted, and the last store to the sector
        accepted before it.
-     - ``+test=directed_epoch``, case ``acquire_other_channel``, checked to
-       fail once on stale data injected after the acknowledgement
+     - ``+test=directed_acquire``, case ``across_channels``
    * - R4
      - Read A is acknowledged, the master holds ``reg_req`` high, ``rst_n``
        pulses and the core repeats A. Its acknowledge then completes the
@@ -151,4 +149,5 @@ are named by their plusargs, with the directed case that covers the row.
      - ``reg_ack`` is held in the ``reg_clk`` domain until ``reg_req`` falls,
        the internal request is withdrawn once acknowledged, and the next
        starts only after the core's acknowledge has been seen low.
-     - ``+test=reset_core``, case ``register_ack_across_reset``
+     - ``+test=reset_reg`` (read A acknowledged and held across ``rst_n``,
+       then read B)

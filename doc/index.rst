@@ -6,6 +6,7 @@ Cordelia-RMC
 
    plan
    interface
+   budgets
    integration
    design_review
    protocol_model

@@ -93,7 +93,7 @@ Units
        guard, acknowledgement queues.
    * - ``rmc_link_tx``
      - north band
-     - Miss stream grants, the request buffer, credit counter and the
+     - Miss stream grants, the request queue, credit counter and the
        ``link_req_*`` registers.
    * - ``rmc_link_rx``
      - north band
@@ -199,11 +199,11 @@ Link requests
 ~~~~~~~~~~~~~
 
 ``rmc_link_tx`` grants the bank miss streams with ``miss_ready``, at most one
-bank a cycle, and only while its two-entry buffer has room for the grant. The
+bank a cycle, and only while its four-entry queue has room for the grant. The
 grant goes round robin to banks that offered in the previous cycle and were
 not served in it. When none waits, it goes to the bank served last, so that a
 single bank can send a miss every cycle. The granted bank's offer travels up
-the spine through one multiplexer for each row into the buffer.
+the spine through one multiplexer for each row into the queue.
 
 For a miss, the request is opcode 000 with the address rebuilt from the
 miss fields and the bank number, [4:0] zero, and a zero mask and write data.
