@@ -1,0 +1,80 @@
+source flow/common/setup.tcl
+source flow/common/scan.tcl
+source flow/rmc_top/setup.tcl
+source flow/rmc_top/chains.tcl
+
+open_stage grid
+top_layers
+set block [ord::get_db_block]
+
+# pins
+# The SM crossbar is south and the link layer north, each channel on its own
+# side of the centre. The register port and the test pins sit on the west
+# and east edges within the south band, and the clock at the south centre.
+set centre [expr {[ord::dbu_to_microns [[$block getDieArea] xMax]] / 2}]
+set array_bottom [tcl::mathfunc::min {*}[lmap bank [instances_of rmc_bank] { [$bank getBBox] yMin }]]
+set south_band_top [expr {[ord::dbu_to_microns $array_bottom] - $bank_halo_y}]
+
+proc pin_group {edge from to pattern} {
+  set names {}
+  foreach port [[ord::get_db_block] getBTerms] {
+    if {[regexp $pattern [$port getName]]} {
+      lappend names [$port getName]
+    }
+  }
+  if {![llength $names]} {
+    error "pins: no port matches $pattern"
+  }
+  set region [format {%s:%.3f-%.3f} $edge $from $to]
+  set_io_pin_constraint -region $region -pin_names [lsort -dictionary $names] -group -order
+}
+
+place_pin -pin_name clk -layer M5 -location [list $centre 0] -pin_size {0.024 0.5}
+place_pin -pin_name rst_n -layer M5 -location [list [expr {$centre - 1.008}] 0] -pin_size {0.024 0.5}
+set near 4.0
+set far [expr {$near + $pin_group_span}]
+set farthest [expr {$far + 2.0 + $pin_group_span}]
+pin_group bottom [expr {$centre - $farthest}] [expr {$centre - $far - 2.0}] {^sm_req0_}
+pin_group bottom [expr {$centre - $far}] [expr {$centre - $near}] {^sm_rsp0_}
+pin_group bottom [expr {$centre + $near}] [expr {$centre + $far}] {^sm_rsp1_}
+pin_group bottom [expr {$centre + $far + 2.0}] [expr {$centre + $farthest}] {^sm_req1_}
+pin_group top [expr {$centre - $farthest}] [expr {$centre - $near}] {^link_req_}
+pin_group top [expr {$centre + $near}] [expr {$centre + $farthest}] {^link_fill_}
+pin_group left $edge_margin $south_band_top {^reg_}
+pin_group right $edge_margin $south_band_top {^(scan_|test_mode)}
+place_pins -hor_layers $edge_pin_layers -ver_layers $end_pin_layers -min_distance 2 -min_distance_in_tracks
+
+save_stage pins
+
+# global placement
+global_placement -timing_driven -routability_driven -density $place_density
+save_stage global_place
+
+# scan chains
+# Chain 8 holds the clk flops and chain 9 the reg_clk flops. Chains 0 to 7
+# run through the banks and are wired in the netlist itself.
+stitch_domain_chain clk {scan_in[8]} {scan_out[8]}
+stitch_domain_chain reg_clk {scan_in[9]} {scan_out[9]}
+save_stage stitched
+
+# repair
+estimate_parasitics -placement
+repair_design
+repair_timing -setup -repair_tns 100
+report_stage repaired
+
+# detailed placement
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_power_grid -net VDD
+check_power_grid -net VSS
+
+# placed timing at SS
+# The banks have no timing view yet, so paths into and out of them are not
+# timed here.
+estimate_parasitics -placement
+report_floorplan
+report_stage place
+save_stage place
