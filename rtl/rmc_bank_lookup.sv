@@ -191,6 +191,43 @@ module rmc_bank_lookup
   end
 
   // every tag write not yet seen by a read is merged into the lookup of its set
+  // The write of the previous cycle is kept with its way enables already
+  // matched against both candidate sets, so that the merge at the decision
+  // stage costs one multiplexer and no compare.
+  tag_entry_t [WAYS-1:0] d_lookup_tags;
+  logic [WAYS-1:0]       previous_hits_t;
+  logic [WAYS-1:0]       previous_hits_d;
+  logic                  stalled;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_previous.way <= '0;
+      previous_hits_t <= '0;
+      previous_hits_d <= '0;
+      stalled <= 1'b0;
+    end else begin
+      write_previous.way <= tag_write.way;
+      previous_hits_t <= tag_write.set == t_op.set ? tag_write.way : '0;
+      previous_hits_d <= tag_write.set == d_op.set ? tag_write.way : '0;
+      stalled <= stall;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_previous.set <= tag_write.set;
+    write_previous.data <= tag_write.data;
+    write_previous.mask <= tag_write.mask;
+  end
+
+  always_comb begin
+    for (int way = 0; way < WAYS; way++) begin
+      d_lookup_tags[way] = d_tags[way];
+      if (stalled ? previous_hits_d[way] : previous_hits_t[way]) begin
+        d_lookup_tags[way] = (d_tags[way] & ~write_previous.mask) | (write_previous.data & write_previous.mask);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (!stall) begin
       d_op <= t_op;
@@ -199,28 +236,12 @@ module rmc_bank_lookup
       d_sector_match <= t_sector_match;
       d_set_match <= t_set_match;
       for (int way = 0; way < WAYS; way++) begin
-        d_tags[way] <= tag_forward(tag_forward(tag_read_data[way], write_previous, way, t_op.set), tag_write, way, t_op.set);
+        d_tags[way] <= tag_forward(tag_read_data[way], write_previous, way, t_op.set);
       end
     end else begin
       d_advanced <= d_advanced || advance[d_op.source];
-      for (int way = 0; way < WAYS; way++) begin
-        d_tags[way] <= tag_forward(d_tags[way], tag_write, way, d_op.set);
-      end
+      d_tags <= d_lookup_tags;
     end
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      write_previous.way <= '0;
-    end else begin
-      write_previous.way <= tag_write.way;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    write_previous.set <= tag_write.set;
-    write_previous.data <= tag_write.data;
-    write_previous.mask <= tag_write.mask;
   end
 
   logic                d_lookup;
@@ -249,12 +270,12 @@ module rmc_bank_lookup
 
   always_comb begin
     for (int way = 0; way < WAYS; way++) begin
-      tag_match[way] = d_tags[way].tag == d_op.tag && d_tags[way].source == d_op.source;
-      current[way] = d_tags[way].epoch == op_epoch;
-      sector_valid[way] = d_tags[way].valid[d_op.sector];
+      tag_match[way] = d_lookup_tags[way].tag == d_op.tag && d_lookup_tags[way].source == d_op.source;
+      current[way] = d_lookup_tags[way].epoch == op_epoch;
+      sector_valid[way] = d_lookup_tags[way].valid[d_op.sector];
       hit_way[way] = tag_match[way] && current[way] && sector_valid[way];
-      old_way[way] = d_tags[way].valid != '0 && d_tags[way].epoch != epoch[d_tags[way].source];
-      empty_way[way] = d_tags[way].valid == '0;
+      old_way[way] = d_lookup_tags[way].valid != '0 && d_lookup_tags[way].epoch != epoch[d_lookup_tags[way].source];
+      empty_way[way] = d_lookup_tags[way].valid == '0;
     end
   end
 
@@ -376,33 +397,38 @@ module rmc_bank_lookup
 
   tag_write_t decision_write;
 
+  // only the way enables wait for the decision, since the mask keeps clears to valid bits
   always_comb begin
     decision_write.set = d_op.set;
     decision_write.data = '0;
+    decision_write.data.epoch = op_epoch;
+    decision_write.data.source = d_op.source;
+    decision_write.data.tag = d_op.tag;
     decision_write.mask = '0;
     decision_write.way = '0;
-    if (miss && allocate_write) begin
-      decision_write.way[way_choice] = 1'b1;
-      decision_write.data.epoch = op_epoch;
-      decision_write.data.source = d_op.source;
-      decision_write.data.tag = d_op.tag;
-      decision_write.mask = '1;
-    end else if (d_inval) begin
-      decision_write.way = inval_way;
+    if (d_inval) begin
       decision_write.mask.valid[d_op.sector] = 1'b1;
+      decision_write.way = inval_way;
     end else if (d_scrub) begin
-      decision_write.way = scrub_way;
       decision_write.mask.valid = '1;
+      decision_write.way = scrub_way;
+    end else begin
+      decision_write.mask = '1;
+      if (miss && allocate_write) begin
+        decision_write.way[way_choice] = 1'b1;
+      end
     end
   end
 
   // stalls: the fill owns the write port and its data pair, and the queues must have room
-  logic needs_write;
+  logic may_write;
   logic needs_miss;
 
-  assign needs_write = decision_write.way != '0;
   assign needs_miss = miss || d_inval;
-  assign stall = d_valid && ((needs_write && fill_valid) ||
+  // A fill stalls every lookup that may write, decided before the victim is
+  // known, to keep the victim choice off the stall path.
+  assign may_write = (d_lookup && !hit) || (d_inval && inval_way != '0) || (d_scrub && scrub_way != '0);
+  assign stall = d_valid && ((may_write && fill_valid) ||
                              (hit && fill_valid && fill_way[1] == hit_pair) ||
                              (hit && !rsp_space) ||
                              (needs_miss && !miss_space));

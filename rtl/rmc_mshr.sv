@@ -104,21 +104,22 @@ module rmc_mshr
 
   lookup_t candidate_op;
 
+  // candidate is one-hot, so the fields are gathered with and-or rather than a priority chain
   always_comb begin
     candidate_op = '0;
     candidate_op.kind = LOOKUP_REPLAY;
     for (int index = 0; index < ENTRIES; index++) begin
-      if (candidate[index]) begin
-        for (int slot = 0; slot < SECONDARIES; slot++) begin
-          if (count[index] == COUNT_W'(slot + 1)) begin
-            {candidate_op.channel, candidate_op.id} = target[index][slot];
-          end
+      for (int slot = 0; slot < SECONDARIES; slot++) begin
+        if (candidate[index] && count[index] == COUNT_W'(slot + 1)) begin
+          {candidate_op.channel, candidate_op.id} |= target[index][slot];
         end
-        candidate_op.source = entry_source[index];
-        candidate_op.tag = entry_tag[index];
-        candidate_op.set = entry_set[index];
-        candidate_op.sector = entry_sector[index];
-        candidate_op.index = INDEX_W'(index);
+      end
+      if (candidate[index]) begin
+        candidate_op.source |= entry_source[index];
+        candidate_op.tag |= entry_tag[index];
+        candidate_op.set |= entry_set[index];
+        candidate_op.sector |= entry_sector[index];
+        candidate_op.index |= INDEX_W'(index);
       end
     end
   end
@@ -280,12 +281,12 @@ module rmc_mshr
     fill_no_install = 1'b0;
     for (int index = 0; index < ENTRIES; index++) begin
       if (fill_entry == INDEX_W'(index)) begin
-        fill_way = entry_way[index];
-        fill_source = entry_source[index];
-        fill_set = entry_set[index];
-        fill_sector = entry_sector[index];
-        fill_stale = stale[index];
-        fill_no_install = no_install[index];
+        fill_way |= entry_way[index];
+        fill_source |= entry_source[index];
+        fill_set |= entry_set[index];
+        fill_sector |= entry_sector[index];
+        fill_stale |= stale[index];
+        fill_no_install |= no_install[index];
       end
     end
   end
