@@ -7,7 +7,7 @@ kit_liberty = $(shell printf 'source flow/common/kit.tcl\nforeach flavour {$(1)}
 # folder, so it runs in the real build folder with its inputs one level down.
 build/equivalence/%/pass: build/flow/%/synth.v tools/eqcheck.mk tools/eqcheck.yaml tools/eqcheck_netlist.tcl
 	rm -rf $(EQCHECK_ROOT)/$* && mkdir -p $(EQCHECK_ROOT)/$*/in
-	$(SYNTH) ref --top $* $(addprefix --lib ,$(call kit_liberty,$($*_FLAVOURS))) \
+	$(SYNTH) ref --top $* $(addprefix -G,$($*_PARAMETERS)) $(addprefix --lib ,$(call kit_liberty,$($*_FLAVOURS))) \
 	  --remove-port scan_out -o $(EQCHECK_ROOT)/$*/in/ref.v $($*_RTL) > $(EQCHECK_ROOT)/$*/ref.log 2>&1 \
 	  || { tail -20 $(EQCHECK_ROOT)/$*/ref.log; exit 1; }
 	tclsh tools/eqcheck_netlist.tcl $($*_NETLIST) $(EQCHECK_ROOT)/$*/in/net.v scan_out
