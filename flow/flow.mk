@@ -25,8 +25,9 @@ endef
 
 # rmc_bank
 BANK := build/flow/rmc_bank
-rmc_bank_RTL = rtl/rmc_pkg.sv $(filter-out rtl/rmc_pkg.sv,$(sort $(wildcard rtl/*_pkg.sv))) \
-  $(filter-out %_pkg.sv rtl/rmc_top.sv,$(sort $(wildcard rtl/*.sv)))
+rmc_bank_RTL := rtl/rmc_pkg.sv rtl/rmc_bank_pkg.sv rtl/rmc_bank.sv rtl/rmc_bank_inq.sv \
+  rtl/rmc_bank_lookup.sv rtl/rmc_bank_queue.sv rtl/rmc_bank_scrub.sv rtl/rmc_mshr.sv \
+  rtl/rmc_clock_gate.sv rtl/rmc_sram_data.sv rtl/rmc_sram_tag.sv
 rmc_bank_SDC := constraints/rmc_bank.sdc
 rmc_bank_FLAVOURS := LVT RVT SLVT
 rmc_bank_RESETS := rst_n

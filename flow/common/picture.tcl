@@ -9,4 +9,7 @@ foreach lef [kit_macro_lefs] {
 }
 read_def $::env(PICTURE_DEF)
 
-save_image -resolution 0.1 $::env(PICTURE_PNG)
+# cells and signal wires, with the supply straps and rails left out
+save_image -resolution 0.1 \
+  -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  $::env(PICTURE_PNG)

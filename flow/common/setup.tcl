@@ -93,14 +93,22 @@ proc master_height {inst} {
 }
 
 proc site_width {} {
+  ord::dbu_to_microns [[kit_site] getWidth]
+}
+
+proc site_height {} {
+  ord::dbu_to_microns [[kit_site] getHeight]
+}
+
+proc kit_site {} {
   global kit_site
   foreach lib [[ord::get_db] getLibs] {
     set site [$lib findSite $kit_site]
     if {$site ne "NULL"} {
-      return [ord::dbu_to_microns [$site getWidth]]
+      return $site
     }
   }
-  error "site_width: no site $kit_site"
+  error "kit_site: no site $kit_site"
 }
 
 proc snap_up {value step} {

@@ -12,17 +12,19 @@ set ram_height [master_height [lindex $rams 0]]
 set tag_width [master_width [lindex $tags 0]]
 set tag_height [master_height [lindex $tags 0]]
 
-set area [netlist_area]
-set core_width [expr {[dict get $area cells] + [dict get $area macros]}]
-set core_width [expr {$core_width / $core_utilization / $core_height}]
-# the data arrays and their two channels span the west part, and the strip
-# east of them must stay wide enough for tapped rows
-set least_width [expr {4 * $ram_width + 2 * $data_channel + $least_row_piece + $macro_halo}]
-if {$core_width < $least_width} {
-  puts "floorplan: core widened from [format %.2f $core_width] to [format %.2f $least_width] um for the data arrays"
-  set core_width $least_width
-}
+# The width is set by the row of data arrays, with their two channels and the
+# strip on the pin side. The height follows from the netlist's area at the
+# target utilization, and the south band must still hold the tag arrays.
+set core_width [expr {4 * $ram_width + 2 * $data_channel + $pin_strip}]
 set core_width [snap_up $core_width [site_width]]
+set area [netlist_area]
+set core_height [expr {([dict get $area cells] + [dict get $area macros]) / $core_utilization / $core_width}]
+set least_height [expr {$ram_height + $tag_height + 2 * $macro_halo + 2 * $least_band}]
+if {$core_height < $least_height} {
+  puts "floorplan: core raised from [format %.2f $core_height] to [format %.2f $least_height] um for the tag arrays"
+  set core_height $least_height
+}
+set core_height [snap_up $core_height [site_height]]
 set die_width [expr {$core_width + 2 * $core_margin}]
 set die_height [expr {$core_height + 2 * $core_margin}]
 
@@ -45,14 +47,14 @@ foreach ram $rams orientation {MY R0 MY R0} gap [list $data_channel 0 $data_chan
 }
 
 # tag arrays
-# Two columns of two, back to back, so that both pin edges face open rows in
-# the middle of the south band between the request pins and the channels.
+# One row in the middle of the south band, in two back-to-back pairs, so that
+# every pin edge faces open rows between the request pins and the channels.
 set band_height [expr {$ram_y - $core_margin}]
-set tag_x [expr {$core_margin + 0.55 * $core_width - $tag_width}]
-set tag_y [expr {$core_margin + ($band_height - 2 * $tag_height) / 2}]
-foreach tag $tags column {0 0 1 1} row {0 1 0 1} orientation {R0 R0 MY MY} {
-  place_macro -macro_name [$tag getName] -orientation $orientation \
-    -location [list [expr {$tag_x + $column * $tag_width}] [expr {$tag_y + $row * $tag_height}]]
+set tag_x [expr {$core_margin + ($core_width - 4 * $tag_width - $tag_channel) / 2}]
+set tag_y [expr {$core_margin + ($band_height - $tag_height) / 2}]
+foreach tag $tags orientation {R0 MY R0 MY} gap [list 0 $tag_channel 0 0] {
+  place_macro -macro_name [$tag getName] -location [list $tag_x $tag_y] -orientation $orientation
+  set tag_x [expr {$tag_x + $tag_width + $gap}]
 }
 
 # keep-outs and taps
