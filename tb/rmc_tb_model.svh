@@ -1,0 +1,200 @@
+class rmc_tb_model;
+  rmc_tb_memory memory = new();
+
+  // presented or accepted requests, by channel and ID
+  rmc_tb_txn slot[2][256];
+  int outstanding;
+
+  // window starts
+  longint last_acquire[2][8];
+  longint last_acquire_any[8];
+  longint acked_acquire[8];
+  longint reset_stamp = -1;
+  bit strict_acquire;
+
+  // per-sector acceptance order of stores and atomics
+  rmc_tb_txn last_write[bit [42:0]];
+  int accept_order[bit [42:0]];
+  int link_order[bit [42:0]];
+
+  int epoch[8];
+  int serial;
+  int errors;
+  longint cycle;
+
+  // port counts since the last core reset
+  longint load_responses;
+  longint fill_answers;
+  longint link_loads;
+  longint link_fills;
+  longint responses[2];
+  longint accepts[2];
+
+  function new();
+    clear_acquires();
+  endfunction
+
+  function void clear_acquires();
+    for (int peer = 0; peer < 8; peer++) begin
+      last_acquire[0][peer] = -1;
+      last_acquire[1][peer] = -1;
+      last_acquire_any[peer] = -1;
+      acked_acquire[peer] = -1;
+      epoch[peer] = 0;
+    end
+  endfunction
+
+  function void error(string message);
+    errors++;
+    $display("MISMATCH cycle %0d: %s", cycle, message);
+  endfunction
+
+  static function string brief(bit [255:0] data);
+    return $sformatf("%h..%h", data[255:224], data[31:0]);
+  endfunction
+
+  function rmc_tb_txn create(int channel, bit [2:0] opcode, bit [47:0] addr, bit [255:0] wdata, bit [31:0] mask);
+    rmc_tb_txn txn = new(serial, channel, opcode, addr, wdata, mask);
+    serial++;
+    return txn;
+  endfunction
+
+  function void accept(rmc_tb_txn txn, longint when_cycle, longint stamp);
+    bit [42:0] sector = txn.sector();
+    int peer = txn.peer();
+    longint window = reset_stamp;
+
+    txn.accepted = 1;
+    txn.accept_cycle = when_cycle;
+    txn.accept_stamp = stamp;
+    accepts[txn.channel]++;
+    outstanding++;
+
+    if (txn.is_acquire()) begin
+      last_acquire[txn.channel][peer] = stamp;
+      last_acquire_any[peer] = stamp;
+      epoch[peer] = (epoch[peer] + 1) % 16;
+    end else if (txn.is_load()) begin
+      if (last_acquire[txn.channel][peer] > window) window = last_acquire[txn.channel][peer];
+      if (acked_acquire[peer] > window) window = acked_acquire[peer];
+      if ((strict_acquire || txn.strict) && last_acquire_any[peer] > window) window = last_acquire_any[peer];
+      txn.window_stamp = window;
+      txn.prior_write = last_write.exists(sector) ? last_write[sector] : null;
+    end else begin
+      if (!accept_order.exists(sector)) accept_order[sector] = 0;
+      if (!link_order.exists(sector)) link_order[sector] = 0;
+      txn.sector_order = accept_order[sector];
+      accept_order[sector] = accept_order[sector] + 1;
+      last_write[sector] = txn;
+    end
+  endfunction
+
+  // a load may return any version from its window start to its response
+  function void check_window(rmc_tb_txn txn, bit [255:0] data, longint stamp);
+    rmc_tb_sector entry = memory.get(txn.sector());
+    int low = entry.index_at(txn.window_stamp);
+    int high = entry.index_at(stamp);
+    int older = -1;
+    string match = "equals no version";
+
+    if (txn.prior_write != null) begin
+      if (txn.prior_write.version < 0) begin
+        error($sformatf("%s answered before %s, accepted ahead of it, reached the link", txn.name(), txn.prior_write.name()));
+        return;
+      end
+      if (txn.prior_write.version > low) low = txn.prior_write.version;
+    end
+    for (int i = low; i <= high; i++) begin
+      if (entry.value[i] == data) return;
+    end
+    for (int i = 0; i < low; i++) begin
+      if (entry.value[i] == data) older = i;
+    end
+    if (older >= 0) match = $sformatf("stale: equals version %0d", older);
+    error($sformatf("%s returned %s, allowed versions %0d to %0d, %s", txn.name(), brief(data), low, high, match));
+  endfunction
+
+  function void respond(int channel, logic [7:0] id_value, logic [255:0] data, longint when_cycle, longint stamp);
+    rmc_tb_txn txn;
+
+    if ($isunknown(id_value)) begin
+      error($sformatf("response on channel %0d with an unknown ID", channel));
+      return;
+    end
+    txn = slot[channel][id_value];
+    if (txn == null || !txn.accepted) begin
+      error($sformatf("response on channel %0d for ID %0d, which has no request outstanding", channel, id_value));
+      return;
+    end
+    responses[channel]++;
+    if ($isunknown(data)) error($sformatf("%s answered with unknown data", txn.name()));
+
+    if (txn.is_acquire()) begin
+      if (data != 0) error($sformatf("%s acknowledged with data %s", txn.name(), brief(data)));
+      if (txn.accept_stamp > acked_acquire[txn.peer()]) acked_acquire[txn.peer()] = txn.accept_stamp;
+    end else if (txn.is_write()) begin
+      if (!txn.fill_sent) error($sformatf("%s answered before its completion came from the link", txn.name()));
+      else if (data != txn.fill_data) error($sformatf("%s answered %s, the link completed it with %s", txn.name(), brief(data), brief(txn.fill_data)));
+    end else begin
+      load_responses++;
+      if (txn.named) begin
+        if (!txn.fill_sent) error($sformatf("%s answered before the fill that it requested", txn.name()));
+        else begin
+          fill_answers++;
+          if (data != txn.fill_data) error($sformatf("%s answered %s, its fill carried %s", txn.name(), brief(data), brief(txn.fill_data)));
+        end
+      end
+      check_window(txn, data, stamp);
+    end
+
+    txn.done = 1;
+    txn.rsp_data = data;
+    txn.rsp_cycle = when_cycle;
+    slot[channel][id_value] = null;
+    outstanding--;
+  endfunction
+
+  // every accepted request is lost with the core reset
+  function void core_reset();
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int id = 0; id < 256; id++) begin
+        if (slot[channel][id] != null && slot[channel][id].accepted) begin
+          slot[channel][id].lost = 1;
+          slot[channel][id] = null;
+          outstanding--;
+        end
+      end
+    end
+    last_write.delete();
+    foreach (accept_order[sector]) link_order[sector] = accept_order[sector];
+    clear_acquires();
+    load_responses = 0;
+    fill_answers = 0;
+    link_loads = 0;
+    link_fills = 0;
+  endfunction
+
+  // the cache is empty after the sweep, so nothing older than the release can be returned
+  function void core_release(longint stamp);
+    reset_stamp = stamp;
+  endfunction
+
+  function longint hits();
+    return load_responses - fill_answers;
+  endfunction
+
+  function void report_outstanding(int limit);
+    int shown = 0;
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int id = 0; id < 256; id++) begin
+        if (slot[channel][id] != null && slot[channel][id].accepted && shown < limit) begin
+          string state = "";
+          if (slot[channel][id].named) state = {state, ", sent to the link"};
+          if (slot[channel][id].fill_sent) state = {state, ", answered by the link"};
+          $display("  outstanding: %s accepted at cycle %0d%s", slot[channel][id].name(), slot[channel][id].accept_cycle, state);
+          shown++;
+        end
+      end
+    end
+  endfunction
+endclass

@@ -1,0 +1,26 @@
+package rmc_tb_pkg;
+
+  // bank of an address: the XOR of the 3-bit groups of the line address [47:7]
+  function automatic bit [2:0] rmc_tb_bank_of(bit [47:0] addr);
+    bit [2:0] hash = 3'd0;
+    for (int position = 7; position < 48; position++) hash[(position - 7) % 3] ^= addr[position];
+    return hash;
+  endfunction
+
+  function automatic bit [47:0] rmc_tb_line(int peer, int bank, int set, int tag);
+    bit [47:0] addr = '0;
+    addr[47:45] = 3'(peer);
+    addr[44:15] = 30'(tag);
+    addr[14:10] = 5'(set);
+    addr[9:7] = 3'(bank) ^ rmc_tb_bank_of(addr);
+    return addr;
+  endfunction
+
+  `include "rmc_tb_random.svh"
+  `include "rmc_tb_txn.svh"
+  `include "rmc_tb_memory.svh"
+  `include "rmc_tb_model.svh"
+  `include "rmc_tb_link.svh"
+  `include "rmc_tb_sm_agent.svh"
+
+endpackage

@@ -1,0 +1,868 @@
+  int acquire_latency_limit = 8;
+
+  // lines kept in the cache for hit traffic: peer 1, sets 0 to 3, two ways in every bank
+  bit [47:0] hit_lines[8][$];
+
+  task automatic warm_hit_lines();
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int set = 0; set < 4; set++) begin
+        for (int way = 0; way < 2; way++) hit_lines[bank].push_back(new_line(1, bank, set));
+      end
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int i = 0; i < hit_lines[bank].size(); i++) begin
+        for (int sector = 0; sector < 4; sector++) void'(load((bank + i) % 2, sector_addr(hit_lines[bank][i], sector)));
+      end
+    end
+    drain(5000);
+  endtask
+
+  function automatic bit [47:0] hit_addr(int bank, int index);
+    return sector_addr(hit_lines[bank][index % hit_lines[bank].size()], (index / hit_lines[bank].size()) % 4);
+  endfunction
+
+  function automatic int responses_between(ref rmc_tb_txn list[$], input longint first, input longint last);
+    int count = 0;
+    foreach (list[i]) if (list[i].done && list[i].rsp_cycle >= first && list[i].rsp_cycle < last) count++;
+    return count;
+  endfunction
+
+  task automatic test_workload();
+    rmc_tb_txn stream[$];
+    rmc_tb_txn first;
+    longint window_start;
+    longint window_end;
+    longint loads_before;
+    longint fills_before;
+    int hit_latency = 0;
+    int fill_latency = 0;
+    int window = 600;
+
+    link.latency_min = 10;
+    link.latency_max = 30;
+    link.reorder = 1;
+    warm_hit_lines();
+
+    // hits on both channels, each channel on the other half of the banks in every cycle
+    for (int k = 0; k < 1200; k++) begin
+      stream.push_back(load(0, hit_addr(k % 8, k / 8)));
+      stream.push_back(load(1, hit_addr((k + 4) % 8, k / 8)));
+    end
+    first = stream[400];
+    wait_accepted(first);
+    window_start = cycle + 10;
+    window_end = window_start + window;
+    loads_before = model.link_loads;
+    while (cycle < window_end) step();
+    if (model.link_loads != loads_before) model.error($sformatf("%0d link load requests in the hit window", model.link_loads - loads_before));
+    drain(5000);
+    $display("FIGURE hits_per_cycle %0.3f", real'(responses_between(stream, window_start, window_end)) / real'(window));
+
+    // one miss and one hit per cycle, with the link returning a fill every cycle
+    stream.delete();
+    link.latency_min = 24;
+    link.latency_max = 24;
+    link.reorder = 0;
+    for (int k = 0; k < 1200; k++) begin
+      stream.push_back(load(0, sector_addr(new_line(2, k % 8, 4 + (k / 8) % 28), 0)));
+      void'(load(1, hit_addr((k + 4) % 8, k / 8)));
+    end
+    first = stream[400];
+    wait_accepted(first);
+    window_start = cycle + 10;
+    window_end = window_start + window;
+    while (cycle < window_start) step();
+    fills_before = model.link_fills;
+    while (cycle < window_end) step();
+    $display("FIGURE fills_per_cycle %0.3f", real'(model.link_fills - fills_before) / real'(window));
+    drain(5000);
+
+    // uncontended latencies, every bank from both channels
+    link.latency_min = 12;
+    link.latency_max = 12;
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int channel = 0; channel < 2; channel++) begin
+        rmc_tb_txn txn = load(channel, hit_addr(bank, bank + channel));
+        wait_txn(txn);
+        if (txn.rsp_cycle - txn.accept_cycle > hit_latency) hit_latency = int'(txn.rsp_cycle - txn.accept_cycle);
+        step(4);
+      end
+    end
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int channel = 0; channel < 2; channel++) begin
+        rmc_tb_txn txn = load(channel, sector_addr(new_line(3, bank, 9), channel));
+        wait_txn(txn);
+        if (!txn.named) model.error($sformatf("%s to a new line never went to the link", txn.name()));
+        else if (txn.rsp_cycle - txn.fill_cycle > fill_latency) fill_latency = int'(txn.rsp_cycle - txn.fill_cycle);
+        step(4);
+      end
+    end
+    $display("FIGURE hit_latency_cycles %0d", hit_latency);
+    $display("FIGURE fill_latency_cycles %0d", fill_latency);
+  endtask
+
+  // requests of every kind on a small address set, so that they collide in sectors, sets and banks
+  bit toggling;
+
+  task automatic toggle_cache();
+    bit enable = 0;
+    while (toggling) begin
+      reg_store(REG_CONTROL, {31'd0, enable});
+      enable = !enable;
+      repeat (random.range(40, 160)) @(posedge reg_clk);
+    end
+    reg_store(REG_CONTROL, 32'd1);
+  endtask
+
+  function automatic rmc_tb_txn random_request(int channel, ref bit [47:0] pool[$], input int loads, input int stores, input int atomics);
+    bit [47:0] addr = pool[random.below(pool.size())];
+    int pick = random.below(100);
+    if (pick < loads) return load(channel, addr | 48'(random.below(32)));
+    if (pick < loads + stores) return store(channel, addr | 48'(random.below(32)));
+    if (pick < loads + stores + atomics) return atomic(channel, addr | 48'(random.below(32)));
+    return acquire(channel, int'(addr[47:45]));
+  endfunction
+
+  task automatic random_pool(ref bit [47:0] pool[$]);
+    bit [47:0] lines[$];
+    for (int i = 0; i < 6; i++) lines.push_back(new_line(i < 4 ? 0 : 5, 2, 7));
+    lines.push_back(new_line(0, 5, 7));
+    lines.push_back(new_line(5, 0, 1));
+    lines.push_back(new_line(0, 7, 31));
+    foreach (lines[i]) begin
+      for (int sector = 0; sector < 4; sector++) pool.push_back(lines[i] | (48'(sector) << 5));
+    end
+    link.peer_pool.delete();
+    foreach (pool[i]) link.peer_pool.push_back(pool[i][47:5]);
+  endtask
+
+  task automatic test_random();
+    bit [47:0] pool[$];
+    int variant = seed % 3;
+    int loads = variant == 1 ? 40 : 60;
+    int stores = variant == 1 ? 30 : 15;
+    int atomics = 10;
+
+    random_pool(pool);
+    link.latency_min = 1;
+    link.latency_max = 60;
+    link.reorder = 1;
+    link.credit_delay_min = 1;
+    link.credit_delay_max = 6;
+    link.peer_write_percent = 2;
+    agent[0].gap_percent = 15;
+    agent[1].gap_percent = 15;
+    if (variant == 2) begin
+      loads = 55;
+      toggling = 1;
+      fork
+        toggle_cache();
+      join_none
+    end
+    for (int k = 0; k < 2500; k++) begin
+      void'(random_request(0, pool, loads, stores, atomics));
+      void'(random_request(1, pool, loads, stores, atomics));
+    end
+    while (agent[0].busy() || agent[1].busy()) begin
+      step();
+      if (random.below(500) == 0 && cycle > link.withhold_until + 50) link.withhold_until = cycle + random.range(20, 200);
+    end
+    toggling = 0;
+    drain(20000);
+    link.peer_write_percent = 0;
+    repeat (200) @(posedge reg_clk);
+    foreach (pool[i]) begin
+      void'(load(0, pool[i]));
+      void'(load(1, pool[i]));
+    end
+  endtask
+
+  // more than sixteen acquires of one peer while its lines sit in the cache and fills are in flight
+  task automatic test_storm();
+    bit [47:0] targets[$];
+    bit [47:0] others[$];
+    bit [47:0] lines[$];
+    rmc_tb_txn acquires[$];
+    rmc_tb_txn last;
+    int longest = 0;
+    int held = 0;
+
+    for (int set = 0; set < 8; set++) targets.push_back(new_line(3, 6, set));
+    for (int bank = 0; bank < 4; bank++) others.push_back(new_line(3, bank, 12));
+    for (int set = 16; set < 24; set++) lines.push_back(new_line(5, 6, set));
+    foreach (targets[i]) for (int sector = 0; sector < 4; sector++) void'(load(i % 2, sector_addr(targets[i], sector)));
+    foreach (others[i]) for (int sector = 0; sector < 4; sector++) void'(load(i % 2, sector_addr(others[i], sector)));
+    foreach (lines[i]) for (int sector = 0; sector < 4; sector++) agent[1].stream.push_back(sector_addr(lines[i], sector));
+    drain(5000);
+
+    // channel 1 keeps bank 6 busy, so its scrubber only runs once it is given priority
+    link.latency_min = 20;
+    link.latency_max = 80;
+    link.reorder = 1;
+    agent[1].stream_on = 1;
+    for (int round = 0; round < 3; round++) begin
+      foreach (targets[i]) for (int sector = 0; sector < 4; sector++) peer_write(targets[i] | (48'(sector) << 5));
+      for (int r = 0; r < 20; r++) begin
+        acquires.push_back(acquire(0, 3));
+        if (r % 4 == 1) void'(load(0, sector_addr(targets[random.below(targets.size())], random.below(4))));
+        if (r % 5 == 2) void'(load(0, sector_addr(others[random.below(others.size())], random.below(4))));
+      end
+      last = acquires[acquires.size() - 1];
+      wait_accepted(last);
+      if (!last.done) held++;
+      // loads accepted after the acquires, on the other channel, must not hit a line older than them
+      foreach (targets[i]) begin
+        rmc_tb_txn txn = load(1, sector_addr(targets[i], i % 4));
+        txn.strict = 1;
+      end
+      foreach (acquires[i]) wait_txn(acquires[i]);
+      step(40);
+    end
+    agent[1].stream_on = 0;
+    drain(10000);
+    foreach (acquires[i]) if (acquires[i].rsp_cycle - acquires[i].accept_cycle > longest) longest = int'(acquires[i].rsp_cycle - acquires[i].accept_cycle);
+    $display("acquire storm: %0d acquires of peer 3, longest acknowledgement %0d cycles, %0d rounds with the last acquire accepted before the previous ones were acknowledged",
+             acquires.size(), longest, held);
+
+    foreach (targets[i]) for (int sector = 0; sector < 4; sector++) begin
+      void'(load(0, sector_addr(targets[i], sector)));
+      void'(load(1, sector_addr(targets[i], sector)));
+    end
+    foreach (others[i]) for (int sector = 0; sector < 4; sector++) void'(load(1, sector_addr(others[i], sector)));
+    drain(5000);
+    reg_expect(REG_EPOCHS, expected_epochs());
+  endtask
+
+  function automatic bit [31:0] expected_epochs();
+    bit [31:0] value;
+    for (int peer = 0; peer < 8; peer++) value[4 * peer +: 4] = 4'(model.epoch[peer]);
+    return value;
+  endfunction
+
+  // rst_n alone in mid-traffic, then a request in the first cycle that ready is high
+  task automatic test_reset_core();
+    bit [47:0] pool[$];
+    rmc_tb_txn held[2];
+    longint release_cycle;
+    longint wait_cycles;
+
+    random_pool(pool);
+    link.latency_min = 4;
+    link.latency_max = 60;
+    link.reorder = 1;
+    link.peer_write_percent = 1;
+    for (int round = 0; round < 3; round++) begin
+      for (int k = 0; k < 400; k++) begin
+        void'(random_request(0, pool, 60, 20, 10));
+        void'(random_request(1, pool, 60, 20, 10));
+      end
+      if (round == 1) reg_store(REG_CONTROL, 32'd0);
+      step(random.range(150, 400));
+      if (model.outstanding == 0) model.error("no traffic in flight when the core reset asserts");
+
+      // one request waits on each channel across the reset
+      for (int channel = 0; channel < 2; channel++) begin
+        agent[channel].queue.delete();
+        void'(load(channel, pool[random.below(pool.size())]));
+      end
+      reset_noise = 1;
+      pulse_core_reset(random.range(3, 12));
+      reset_noise = 0;
+      release_cycle = cycle;
+      held[0] = agent[0].current;
+      held[1] = agent[1].current;
+      if (held[0] == null || held[1] == null) model.error("no request waiting on both channels when the core reset ends");
+      wait_ready(2000);
+      for (int channel = 0; channel < 2; channel++) begin
+        wait_cycles = first_ready_cycle[channel] - release_cycle;
+        if (wait_cycles < 32 || wait_cycles > 41)
+          model.error($sformatf("channel %0d ready %0d cycles after rst_n rose, not between a 32-set sweep and 40 cycles", channel, wait_cycles));
+        if (held[channel] != null && (!held[channel].accepted || held[channel].accept_cycle != first_ready_cycle[channel]))
+          model.error($sformatf("%s waiting at the end of the reset was not accepted in the first ready cycle %0d",
+                                held[channel].name(), first_ready_cycle[channel]));
+      end
+      $display("core reset %0d: ready %0d cycles after release", round, first_ready_cycle[0] - release_cycle);
+      drain(5000);
+      reg_expect(REG_STATUS, {11'd0, 5'd0, 8'hff, 1'b0, 7'(LINK_CREDITS)});
+      reg_expect(REG_CONTROL, 32'd1);
+      reg_expect(REG_EPOCHS, 32'd0);
+      expect_counters();
+    end
+    link.peer_write_percent = 0;
+  endtask
+
+  // register port resets: reg_rst_n alone, and rst_n alone during accesses
+  task automatic test_reset_reg();
+    bit [47:0] pool[$];
+    longint accepted_before;
+    realtime acknowledged;
+    int waited;
+    bit [31:0] value;
+    bit [31:0] previous;
+
+    random_pool(pool);
+    link.latency_min = 4;
+    link.latency_max = 40;
+    link.reorder = 1;
+    for (int k = 0; k < 1500; k++) begin
+      void'(random_request(0, pool, 70, 20, 10));
+      void'(random_request(1, pool, 70, 20, 10));
+    end
+    step(100);
+    reg_store(REG_CONTROL, 32'd0);
+
+    // reg_rst_n alone before the acknowledge: the handshake drops, the core and the registers carry on
+    for (int round = 0; round < 2; round++) begin
+      accepted_before = model.accepts[0] + model.accepts[1];
+      reg_raise(1'b0, REG_ID, '0, 1'b0);
+      if (round == 0) begin
+        @(posedge reg_clk);
+      end else begin
+        reg_wait_ack(1'b1, REG_ACK_RISE_LIMIT, waited);
+      end
+      #(reg_period_ns * 0.45);
+      reg_rst_n = 1'b0;
+      reg_req = 1'b0;
+      repeat (4) @(posedge reg_clk);
+      if (model.accepts[0] + model.accepts[1] == accepted_before) model.error("no SM request accepted during reg_rst_n");
+      #(reg_period_ns * 0.55);
+      reg_rst_n = 1'b1;
+      #(reg_period_ns * 0.1);
+      reg_expect(REG_CONTROL, 32'd0, 32'hffff_ffff, 1'b1);
+    end
+    reg_store(REG_CONTROL, 32'd1);
+
+    // rst_n alone while read A is acknowledged and held: reg_ack and reg_rdata hold until reg_req falls,
+    // then read B completes on its own acknowledge with its own data
+    for (int round = 0; round < 2; round++) begin
+      reg_raise(1'b0, REG_ID, '0, 1'b0);
+      reg_wait_ack(1'b1, REG_ACK_RISE_LIMIT, waited);
+      fork
+        pulse_core_reset(round == 0 ? 4 : 40);
+      join_none
+      repeat (round == 0 ? 6 : 14) @(posedge reg_clk);
+      if (reg_ack !== 1'b1 || reg_rdata !== ID_VALUE) model.error($sformatf("read A across the core reset: reg_ack %b reg_rdata %h", reg_ack, reg_rdata));
+      #(reg_period_ns * 0.2);
+      reg_req = 1'b0;
+      reg_wait_ack(1'b0, REG_ACK_FALL_LIMIT, waited);
+      if (waited > REG_ACK_FALL_LIMIT) model.error($sformatf("reg_ack fell %0d reg_clk cycles after reg_req, across the core reset", waited));
+      reg_expect(REG_CONTROL, 32'd1);
+      reg_expect(REG_EPOCHS, 32'd0);
+      wait_ready(2000);
+      for (int k = 0; k < 200; k++) void'(random_request(k % 2, pool, 70, 20, 10));
+      step(60);
+    end
+
+    // rst_n alone while an access waits for its acknowledge: it completes once, after the reset
+    for (int round = 0; round < 3; round++) begin
+      drain(5000);
+      repeat (round + 1) void'(acquire(round % 2, 3));
+      drain(2000);
+      reg_read(REG_EPOCHS, previous);
+      if (round == 2) reg_raise(1'b1, REG_CONTROL, 32'd0, 1'b0);
+      else reg_raise(1'b0, REG_EPOCHS, '0, 1'b0);
+      if (round == 1) @(posedge reg_clk);
+      fork
+        pulse_core_reset(20);
+      join_none
+      reg_wait_ack(1'b1, 200, waited);
+      acknowledged = $realtime;
+      value = reg_rdata;
+      if (reg_ack !== 1'b1) model.error("access across the core reset never acknowledged");
+      else if (rst_n !== 1'b1) model.error("access across the core reset acknowledged while rst_n is low");
+      else if (acknowledged - core_release_time > (REG_ACK_RISE_LIMIT + 1) * reg_period_ns)
+        model.error($sformatf("reg_ack %0.1f ns after rst_n rose", acknowledged - core_release_time));
+      if (round < 2 && value != previous && value != 0)
+        model.error($sformatf("read across the core reset returned %h, neither %h nor the reset value", value, previous));
+      #(reg_period_ns * 0.2);
+      reg_req = 1'b0;
+      reg_wait_ack(1'b0, REG_ACK_FALL_LIMIT, waited);
+      if (round == 2) begin
+        reg_read(REG_CONTROL, value);
+        if (value > 1) model.error($sformatf("CONTROL reads %h after a write across the core reset", value));
+        reg_store(REG_CONTROL, 32'd1);
+      end
+      reg_expect(REG_ID, ID_VALUE);
+      wait_ready(2000);
+    end
+
+    // both resets, released in either order
+    for (int round = 0; round < 2; round++) begin
+      for (int k = 0; k < 100; k++) void'(random_request(k % 2, pool, 70, 20, 10));
+      step(50);
+      #(period_ns * 0.3);
+      rst_n = 1'b0;
+      reg_rst_n = 1'b0;
+      repeat (12) @(posedge reg_clk);
+      if (round == 0) begin
+        #(reg_period_ns * 0.3) rst_n = 1'b1;
+        repeat (3) @(posedge reg_clk);
+        #(reg_period_ns * 0.6) reg_rst_n = 1'b1;
+      end else begin
+        #(reg_period_ns * 0.3) reg_rst_n = 1'b1;
+        repeat (3) @(posedge reg_clk);
+        #(reg_period_ns * 0.6) rst_n = 1'b1;
+      end
+      #(reg_period_ns * 0.1);
+      reg_expect(REG_ID, ID_VALUE, 32'hffff_ffff, 1'b1);
+      wait_ready(2000);
+      reg_expect(REG_CONTROL, 32'd1);
+    end
+  endtask
+
+  // every register, and the cache enable
+  task automatic expect_counters();
+    reg_expect(REG_MISSES, 32'(model.link_loads));
+    reg_expect(REG_FILLS, 32'(model.link_fills));
+    reg_expect(REG_HITS, 32'(model.hits()));
+  endtask
+
+  task automatic test_registers();
+    bit [47:0] cached[$];
+    bit [47:0] fresh[$];
+    bit [47:0] lines[$];
+    rmc_tb_txn txns[$];
+    bit [31:0] occupancy_low;
+    bit [31:0] occupancy_high;
+    bit [31:0] value;
+    int per_bank[8];
+    longint misses_before;
+    bit [7:0] unmapped[$] = '{8'h24, 8'h28, 8'h3c, 8'h40, 8'h80, 8'hfc};
+    bit [7:0] read_only[$] = '{REG_ID, REG_STATUS, REG_OCCUPANCY_LO, REG_OCCUPANCY_HI, REG_EPOCHS, REG_HITS, REG_MISSES, REG_FILLS};
+
+    // reset values
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_CONTROL, 32'd1);
+    reg_expect(REG_STATUS, {11'd0, 5'd0, 8'hff, 1'b0, 7'(LINK_CREDITS)});
+    reg_expect(REG_OCCUPANCY_LO, 32'd0);
+    reg_expect(REG_OCCUPANCY_HI, 32'd0);
+    reg_expect(REG_EPOCHS, 32'd0);
+    expect_counters();
+    foreach (unmapped[i]) reg_expect(unmapped[i], 32'd0);
+
+    // writes to read-only and unmapped addresses are ignored
+    foreach (read_only[i]) reg_store(read_only[i], 32'hffff_ffff);
+    foreach (unmapped[i]) reg_store(unmapped[i], 32'hffff_ffff);
+    reg_expect(REG_ID, ID_VALUE);
+    reg_expect(REG_STATUS, {11'd0, 5'd0, 8'hff, 1'b0, 7'(LINK_CREDITS)});
+    reg_expect(REG_EPOCHS, 32'd0);
+    expect_counters();
+    foreach (unmapped[i]) reg_expect(unmapped[i], 32'd0);
+
+    // counters
+    link.latency_min = 5;
+    link.latency_max = 25;
+    link.reorder = 1;
+    for (int i = 0; i < 16; i++) cached.push_back(new_line(2, i % 8, i / 8));
+    foreach (cached[i]) for (int sector = 0; sector < 4; sector++) void'(load(sector % 2, sector_addr(cached[i], sector)));
+    drain(5000);
+    expect_counters();
+    foreach (cached[i]) for (int sector = 0; sector < 4; sector++) void'(load(1 - sector % 2, sector_addr(cached[i], sector)));
+    drain(5000);
+    expect_counters();
+
+    // epochs
+    for (int peer = 0; peer < 8; peer++) begin
+      repeat (peer * 3 + peer / 4) void'(acquire(peer % 2, peer));
+    end
+    drain(5000);
+    reg_expect(REG_EPOCHS, expected_epochs());
+
+    // fill tracking occupancy, with fills held at the link
+    link.hold = 1;
+    for (int bank = 0; bank < 8; bank++) begin
+      per_bank[bank] = bank % 4 + 1 + bank / 4;
+      for (int i = 0; i < per_bank[bank]; i++) txns.push_back(load(i % 2, sector_addr(new_line(4, bank, 20 + i), i % 4)));
+    end
+    foreach (txns[i]) wait_named(txns[i]);
+    step(20);
+    reg_read(REG_OCCUPANCY_LO, occupancy_low);
+    reg_read(REG_OCCUPANCY_HI, occupancy_high);
+    for (int bank = 0; bank < 8; bank++) begin
+      int live = int'(bank < 4 ? occupancy_low[8 * bank +: 5] : occupancy_high[8 * (bank - 4) +: 5]);
+      if (live != per_bank[bank]) model.error($sformatf("bank %0d occupancy %0d with %0d fills held at the link", bank, live, per_bank[bank]));
+    end
+    if ((occupancy_low & 32'he0e0_e0e0) != 0 || (occupancy_high & 32'he0e0_e0e0) != 0)
+      model.error($sformatf("occupancy registers set unused bits: %h %h", occupancy_high, occupancy_low));
+    link.release_all(cycle);
+    drain(5000);
+    reg_expect(REG_OCCUPANCY_LO, 32'd0);
+    reg_expect(REG_OCCUPANCY_HI, 32'd0);
+
+    // link credits and bypass slots, with credits and completions held
+    link.withhold_until = cycle + 100000;
+    link.hold = 1;
+    txns.delete();
+    for (int i = 0; i < LINK_CREDITS + 6; i++) txns.push_back(store(i % 2, sector_addr(new_line(6, i % 8, 3), 0)));
+    step(200);
+    reg_read(REG_STATUS, value);
+    if (value[6:0] != 0) model.error($sformatf("STATUS shows %0d credits with all %0d in use", value[6:0], LINK_CREDITS));
+    if (value[20:16] != 6) model.error($sformatf("STATUS shows %0d bypass slots in use, 6 stores wait for credits", value[20:16]));
+    link.withhold_until = cycle;
+    link.release_all(cycle);
+    drain(5000);
+    reg_expect(REG_STATUS, {11'd0, 5'd0, 8'hff, 1'b0, 7'(LINK_CREDITS)});
+
+    // cache disabled: every load misses and nothing is installed
+    for (int i = 0; i < 8; i++) fresh.push_back(new_line(2, i, 9));
+    reg_store(REG_CONTROL, 32'hffff_fffe);
+    reg_expect(REG_CONTROL, 32'd0);
+    txns.delete();
+    misses_before = model.link_loads;
+    for (int pass = 0; pass < 2; pass++) begin
+      foreach (cached[i]) txns.push_back(load(i % 2, sector_addr(cached[i], pass)));
+      foreach (fresh[i]) txns.push_back(load(1 - i % 2, sector_addr(fresh[i], 0)));
+      drain(5000);
+    end
+    foreach (txns[i]) if (!txns[i].named) model.error($sformatf("%s with the cache disabled was not sent to the link", txns[i].name()));
+    if (model.link_loads - misses_before != txns.size()) model.error($sformatf("%0d link loads for %0d loads with the cache disabled", model.link_loads - misses_before, txns.size()));
+    expect_counters();
+
+    // enabled again: lines fetched while disabled were never installed
+    reg_store(REG_CONTROL, 32'hffff_ffff);
+    reg_expect(REG_CONTROL, 32'd1);
+    txns.delete();
+    foreach (fresh[i]) txns.push_back(load(i % 2, sector_addr(fresh[i], 0)));
+    drain(5000);
+    foreach (txns[i]) if (!txns[i].named) model.error($sformatf("%s hit a line filled while the cache was disabled", txns[i].name()));
+    foreach (fresh[i]) void'(load(i % 2, sector_addr(fresh[i], 0)));
+    drain(5000);
+    expect_counters();
+  endtask
+
+  // link credits withheld for 300 cycles, with stores and loads to one sector queued behind them
+  task automatic test_credits();
+    bit [47:0] line = new_line(1, 3, 5);
+    bit [47:0] target = line | (48'd2 << 5);
+    longint start;
+    longint requests_before;
+
+    for (int sector = 0; sector < 4; sector++) void'(load(0, sector_addr(line, sector)));
+    drain(5000);
+    link.latency_min = 5;
+    link.latency_max = 30;
+    link.reorder = 1;
+
+    for (int round = 0; round < 2; round++) begin
+      link.withhold_until = cycle + 100000;
+      requests_before = link.requests;
+      for (int i = 0; i < LINK_CREDITS; i++) void'(load(i % 2, sector_addr(new_line(2, i % 8, 20), 0)));
+      while (link.requests - requests_before < LINK_CREDITS) step();
+      start = cycle;
+      link.withhold_until = start + 300;
+      for (int i = 0; i < 12; i++) begin
+        int channel = (i + round) % 2;
+        case (i % 4)
+          0: void'(store(channel, target | 48'(random.below(32))));
+          1: void'(load(channel, target));
+          2: void'(atomic(channel, target));
+          default: void'(load(channel, target));
+        endcase
+        void'(load(1 - channel, sector_addr(line, i % 4)));
+        if (i % 3 == 0) void'(store(1 - channel, sector_addr(line, (i / 3) % 4)));
+        if (round == 1 && i == 5) void'(acquire(channel, 1));
+        step(i % 3);
+      end
+      while (cycle < start + 300) step();
+      if (link.last_request_cycle > start) model.error($sformatf("link request at cycle %0d while no credit was held", link.last_request_cycle));
+      drain(5000);
+      for (int sector = 0; sector < 4; sector++) begin
+        void'(load(0, sector_addr(line, sector)));
+        void'(load(1, sector_addr(line, sector)));
+      end
+      drain(5000);
+    end
+  endtask
+
+  // design review findings 1 and 2, and a store waiting for a full bypass table
+  task automatic test_directed_order();
+    link.latency_min = 3;
+    link.latency_max = 12;
+    link.reorder = 1;
+    order_back_to_back();
+    order_install_collisions();
+    order_bypass_full();
+  endtask
+
+  // loads and stores to one sector, back to back on one channel or across both
+  task automatic order_back_to_back();
+    for (int cached = 0; cached < 2; cached++) begin
+      for (int store_first = 0; store_first < 2; store_first++) begin
+        for (int pairing = 0; pairing < 3; pairing++) begin
+          for (int gap = 0; gap < 4; gap++) begin
+            bit [47:0] line = new_line(4, random.below(8), random.below(32));
+            bit [47:0] target = sector_addr(line, random.below(4));
+            int first_channel = pairing == 2 ? 1 : 0;
+            int second_channel = pairing == 0 ? 0 : 1 - first_channel;
+            if (cached) begin
+              void'(load(1, target));
+              drain(2000);
+            end
+            if (store_first) void'(store(first_channel, target));
+            else void'(load(first_channel, target));
+            step(gap);
+            if (store_first) void'(load(second_channel, target));
+            else void'(store(second_channel, target));
+            void'(load(1 - second_channel, target));
+            drain(2000);
+            void'(load(0, target));
+            void'(load(1, target));
+            drain(2000);
+          end
+        end
+      end
+    end
+  endtask
+
+  // an invalidation and a fill install to one set in nearby cycles, with a younger load behind the invalidation
+  task automatic order_install_collisions();
+    for (int variant = 0; variant < 3; variant++) begin
+      for (int offset = -3; offset <= 8; offset++) begin
+        int bank = random.below(8);
+        int set = random.below(32);
+        bit [47:0] line = new_line(4, bank, set);
+        bit [47:0] other = new_line(4, bank, set);
+        bit [47:0] target = line;
+        rmc_tb_txn miss;
+        longint start;
+
+        // variant 0: the fill of another line in the set takes the tag write port
+        // variant 1: the fill of the store's own sector is in flight
+        // variant 2: the fill of another sector of the store's line
+        if (variant != 1) begin
+          void'(load(0, line));
+          drain(2000);
+        end
+        link.hold = 1;
+        case (variant)
+          0: miss = load(1, sector_addr(other, 0));
+          1: miss = load(1, sector_addr(line, 0));
+          default: miss = load(1, sector_addr(line, 1));
+        endcase
+        wait_named(miss);
+        link.hold = 0;
+        start = cycle;
+        void'(store(0, sector_addr(target, 0)));
+        step(1);
+        void'(load(1, sector_addr(target, 0)));
+        link.release_at(miss, start + 3 + offset);
+        drain(2000);
+        void'(load(0, sector_addr(target, 0)));
+        void'(load(1, sector_addr(target, 0)));
+        void'(load(0, sector_addr(line, 1)));
+        void'(load(1, sector_addr(other, 0)));
+        drain(2000);
+      end
+    end
+  endtask
+
+  // stores fill the bypass table behind withheld credits; a later load of the last stored sector
+  task automatic order_bypass_full();
+    for (int round = 0; round < 2; round++) begin
+      bit [47:0] target = sector_addr(new_line(5, 4, 11), 1);
+      longint stalled = 0;
+      rmc_tb_txn later;
+      string outcome;
+      void'(load(1, target));
+      drain(2000);
+      link.withhold_until = cycle + 100000;
+      for (int i = 0; i < LINK_CREDITS; i++) void'(store(1, sector_addr(new_line(5, i % 8, 12), 0)));
+      for (int i = 0; i < 48; i++) begin
+        if (round == 0 || i % 2 == 0) void'(store(0, target));
+        else void'(store(0, sector_addr(new_line(5, i % 8, 13), 2)));
+      end
+      while (stalled < 30 && cycle < link.withhold_until) begin
+        step();
+        if (agent[0].current != null) stalled++;
+        else stalled = 0;
+      end
+      if (agent[0].queue.size() == 0) model.error("channel 0 never stalled on the bypass table");
+      later = load(1, target);
+      step(100);
+      outcome = later.accepted ? "accepted" : "held at its port";
+      $display("bypass table full: the later load on channel 1 was %0s while the store waited", outcome);
+      link.withhold_until = cycle;
+      drain(5000);
+      void'(load(0, target));
+      drain(2000);
+    end
+  endtask
+
+  // design review findings 3, 7 and 8, and acquires seen across the two channels
+  task automatic test_directed_acquire();
+    link.latency_min = 4;
+    link.latency_max = 20;
+    link.reorder = 1;
+    acquire_cleared_entry();
+    warm_hit_lines();
+    acquire_full_tracking();
+    acquire_under_hits();
+    acquire_other_sector();
+    acquire_wrap_guard();
+    acquire_across_channels();
+  endtask
+
+  // a clear must keep the tag: a later install under a zeroed tag would serve tag 0
+  task automatic acquire_cleared_entry();
+    for (int sector = 1; sector < 4; sector++) begin
+      int bank = random.below(8);
+      int set = random.below(32);
+      bit [47:0] line = new_line(0, bank, set);
+      bit [47:0] zero = rmc_tb_line(0, bank, set, 0);
+      rmc_tb_txn miss;
+      void'(load(0, line));
+      drain(2000);
+      link.hold = 1;
+      miss = load(0, sector_addr(line, sector));
+      wait_named(miss);
+      link.hold = 0;
+      void'(store(1, sector_addr(line, 0)));
+      step(10);
+      link.release_at(miss, cycle + 2);
+      drain(2000);
+      void'(load(0, sector_addr(zero, sector)));
+      void'(load(1, sector_addr(line, sector)));
+      drain(2000);
+    end
+  endtask
+
+  // every fill tracking entry of a bank holds secondaries when an acquire arrives
+  task automatic acquire_full_tracking();
+    rmc_tb_txn probes[$];
+    rmc_tb_txn primaries[$];
+    bit [47:0] lines[$];
+    bit [31:0] occupancy;
+    int entries;
+    rmc_tb_txn first;
+    rmc_tb_txn second;
+
+    link.hold = 1;
+    for (int i = 0; i < 40; i++) probes.push_back(load(i % 2, sector_addr(new_line(6, 5, i % 32), 0)));
+    step(300);
+    reg_read(REG_OCCUPANCY_HI, occupancy);
+    entries = int'(occupancy[12:8]);
+    $display("bank 5 holds %0d fill tracking entries with its fills held", entries);
+    if (entries < 8 || entries > 24 || entries != link.open_misses(5))
+      model.error($sformatf("bank 5 occupancy %0d, %0d misses open at the link", entries, link.open_misses(5)));
+    link.release_all(cycle);
+    drain(5000);
+    if (entries < 1) return;
+
+    link.hold = 1;
+    for (int i = 0; i < entries; i++) lines.push_back(new_line(6, 5, i % 32));
+    foreach (lines[i]) begin
+      primaries.push_back(load(0, sector_addr(lines[i], 0)));
+      void'(load(1, sector_addr(lines[i], 0)));
+      if (i % 2 == 0) void'(load(0, sector_addr(lines[i], 0)));
+    end
+    for (int waited = 0; waited < 2000 && link.open_misses(5) < entries; waited++) step();
+    if (link.open_misses(5) != entries) model.error($sformatf("%0d misses of bank 5 open at the link, %0d expected", link.open_misses(5), entries));
+    step(60);
+    link.hold = 0;
+    foreach (lines[i]) peer_write(lines[i]);
+    first = acquire(0, 6);
+    second = acquire(1, 6);
+    wait_txn(first, 500);
+    wait_txn(second, 500);
+    foreach (lines[i]) begin
+      void'(load(1, sector_addr(lines[i], 0)));
+      if (i % 3 == 0) void'(load(0, sector_addr(lines[i], 0)));
+    end
+    step(40);
+    link.release_all(cycle);
+    drain(5000);
+    foreach (lines[i]) void'(load(i % 2, sector_addr(lines[i], 0)));
+    drain(2000);
+  endtask
+
+  // acknowledgements rank above bank responses, so a hit stream on the channel cannot hold one back
+  task automatic acquire_under_hits();
+    int longest = 0;
+    for (int bank = 0; bank < 8; bank++) for (int i = 0; i < hit_lines[bank].size(); i++) agent[0].stream.push_back(hit_addr(bank, i));
+    agent[0].stream_on = 1;
+    step(100);
+    for (int round = 0; round < 4; round++) begin
+      rmc_tb_txn txn = acquire(0, 2);
+      wait_txn(txn, 1000);
+      if (txn.rsp_cycle - txn.accept_cycle > longest) longest = int'(txn.rsp_cycle - txn.accept_cycle);
+      step(30);
+    end
+    agent[0].stream_on = 0;
+    agent[0].stream.delete();
+    drain(2000);
+    $display("acquire under a hit stream: longest acknowledgement %0d cycles", longest);
+    if (longest > acquire_latency_limit) model.error($sformatf("acquire under a hit stream took %0d cycles", longest));
+  endtask
+
+  // miss to sector 0, acquire, miss to sector 1 of the same line, then sector 1 must hit
+  task automatic acquire_other_sector();
+    for (int round = 0; round < 2; round++) begin
+      bit [47:0] line = new_line(7, random.below(8), random.below(32));
+      longint loads_before;
+      void'(load(round, sector_addr(line, 0)));
+      drain(2000);
+      peer_write(line);
+      wait_txn(acquire(1 - round, 7), 500);
+      void'(load(round, sector_addr(line, 1)));
+      drain(2000);
+      loads_before = model.link_loads;
+      for (int i = 0; i < 4; i++) begin
+        void'(load(i % 2, sector_addr(line, 1)));
+        step(3);
+      end
+      drain(2000);
+      if (model.link_loads != loads_before) model.error($sformatf("sector 1 of %h missed again after its refill at the new epoch", line));
+      void'(load(0, sector_addr(line, 0)));
+      drain(2000);
+    end
+  endtask
+
+  // an acquire held by the wrap guard; a later load on the other channel must not hit an older line
+  task automatic acquire_wrap_guard();
+    bit [47:0] line = new_line(4, 3, 2);
+    rmc_tb_txn acquires[$];
+    rmc_tb_txn txn;
+    int longest = 0;
+    for (int sector = 0; sector < 4; sector++) void'(load(0, sector_addr(line, sector)));
+    drain(2000);
+    for (int i = 0; i < hit_lines[3].size(); i++) agent[1].stream.push_back(hit_addr(3, i));
+    agent[1].stream_on = 1;
+    step(50);
+    for (int sector = 0; sector < 4; sector++) peer_write(line | (48'(sector) << 5));
+    for (int i = 0; i < 24; i++) acquires.push_back(acquire(0, 4));
+    for (int waited = 0; waited < 3000 && txn == null && !acquires[23].done; waited++) begin
+      step();
+      foreach (acquires[i]) begin
+        if (txn == null && acquires[i].accepted && !acquires[i].done && cycle - acquires[i].accept_cycle > 12) begin
+          txn = load(1, sector_addr(line, 0));
+          txn.strict = 1;
+          $display("wrap guard: %s held, load on channel 1 issued at cycle %0d", acquires[i].name(), cycle);
+        end
+      end
+    end
+    if (txn == null) model.error("the wrap guard never held an acquire of 24 back to back");
+    foreach (acquires[i]) wait_txn(acquires[i], 3000);
+    agent[1].stream_on = 0;
+    agent[1].stream.delete();
+    drain(2000);
+    foreach (acquires[i]) if (acquires[i].rsp_cycle - acquires[i].accept_cycle > longest) longest = int'(acquires[i].rsp_cycle - acquires[i].accept_cycle);
+    $display("wrap guard: longest acknowledgement %0d cycles", longest);
+  endtask
+
+  // channel 1 has a fill of old data in flight, channel 0's acquire is acknowledged, channel 1 loads again
+  task automatic acquire_across_channels();
+    for (int offset = 0; offset < 4; offset++) begin
+      bit [47:0] target = sector_addr(new_line(5, random.below(8), random.below(32)), random.below(4));
+      rmc_tb_txn first;
+      rmc_tb_txn again;
+      link.hold = 1;
+      first = load(1, target);
+      wait_named(first);
+      link.hold = 0;
+      peer_write(target);
+      wait_txn(acquire(0, 5), 500);
+      again = load(1, target);
+      link.release_at(first, cycle + 2 * offset);
+      drain(2000);
+    end
+  endtask
