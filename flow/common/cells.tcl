@@ -1,10 +1,11 @@
-# cell counts of a netlist, as the size limit counts them (buffers and ties aside)
+# cell counts of a netlist, as the size limit counts them (buffers and ties
+# aside), with taps and fill left out
 set file [open [lindex $argv 0]]
 set counts {}
 while {[gets $file line] >= 0} {
   if {[regexp {^\s*([A-Za-z]\w*)\s+\S+\s*\($} $line -> master] ||
       [regexp {^\s*([A-Za-z]\w*)\s+\S+\s*\(\.} $line -> master]} {
-    if {$master ni {module input output wire inout assign}} {
+    if {$master ni {module input output wire inout assign} && ![regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
       dict incr counts $master
     }
   }

@@ -10,6 +10,6 @@ foreach lef [kit_macro_lefs] {
 read_def $::env(PICTURE_DEF)
 
 # cells and signal wires, with the supply straps and rails left out
-save_image -resolution 0.1 \
+save_image -resolution 0.25 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
   $::env(PICTURE_PNG)
