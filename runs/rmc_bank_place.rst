@@ -1,0 +1,103 @@
+Bank placement at full size
+===========================
+
+.. image:: rmc_bank_place.png
+
+The full bank (``MSHR_ENTRIES`` = 24, RTL of the commit with the bank's first
+timing changes) ran from synthesis through detailed placement, the placement
+checks and the equivalence proof in 25 s on 4 threads::
+
+   make ci-bank-flow rmc_bank_PARAMETERS=MSHR_ENTRIES=24
+
+Timing is at SS with 5% derates on cells and nets, 10% on the SRAMs and
+30/8 ps of uncertainty, on estimated wires and ideal clocks. The SRAM views
+are typical only, so every figure here is an estimate.
+
+Outline
+-------
+
+The core is 122.90 x 125.55 um (die 125.06 x 127.71 um), set by the row of
+data arrays in width and by the synthesized area at 54% in height. The four
+data arrays stand in one row on the north edge, each pair facing a channel of
+20 um, and the four tag arrays stand in one row in the middle of the south
+band. Every pin is on the east edge: the data buses beside the data arrays,
+the control ports below them and ``clk`` at mid-height on M6.
+
+Results
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Stage
+     - Cells and macros over the core
+     - Setup WNS (ps)
+     - Setup TNS (ps)
+     - Hold WNS (ps)
+   * - floorplan (synthesized netlist)
+     - 53.9%
+     -
+     -
+     -
+   * - scan swap (4,479 flops)
+     - 56.0%
+     -
+     -
+     -
+   * - placement repair
+     - 57.5%
+     - +59.1
+     - 0
+     - +28.4
+   * - detailed placement
+     - 57.5%
+     - +41.3
+     - 0
+     - +28.3
+
+The placed netlist holds 19,342 cells, 17,854 of them logic cells without
+buffers and ties, and 5.5% of all cells are SLVT. Port buffering added 364
+input and 362 output buffers, and design repair mended 47 slew violations with
+40 buffers and 52 resized cells. Timing repair found setup met by 1.9 ps, at
+the scan enable pin of an output register, and widened the margin to 59.1 ps
+by sizing and Vt swaps alone. Detailed placement moved cells by 1.0 um on average and
+38.4 um at most, which cost the output paths 18 ps::
+
+   Startpoint: u_rspq.out_data[52]$_DFF_P_
+   Endpoint: rsp_data[52] (output port clocked by clk)
+      89.4   89.4 v u_rspq.out_data[52]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
+      62.3  151.7 ^ _17184_/Y (INVx1_ASAP7_75t_SL)
+      51.5  203.2 ^ output3196/Y (BUFx2_ASAP7_75t_SL)
+   -720.0  250.0   output external delay
+              41.3   slack (MET)
+
+The worst internal path ends at ``u_lookup.d_sector_match[1]`` with 57.4 ps.
+No slew, capacitance or fanout limit is broken.
+
+Checks
+------
+
+The placed bank has no unconstrained end, no constraint name that matches
+nothing, no illegal macro and no supply pin off its net. Each check was seen
+to fail once on a bad input: an input with its delay removed (``req_valid``),
+a query of a port that does not exist, a data array moved onto its neighbour
+and left unfixed, and a tap with its VDD pin taken off the net.
+
+The equivalence proof of the placed netlist against the RTL, with
+``scan_en`` held at 0 and ``scan_out`` taken off both sides, compared 1,536
+points and found no difference in 7.5 s. With one AND2 of a copy of the
+netlist changed to an OR2 it reported the design not equivalent.
+
+An early sign-off run on the placed DEF, with the bank's port budgets
+(doc/budgets.rst), passed the lock, tap, exception, constrained and SDC
+checks in both modes.
+
+Not run or not clean
+--------------------
+
+The clock tree, routing, extraction, the fast corner and the shift mode's
+timing are not run at this stage, and the scan enable is left free in the
+flow. The power grid is connected, but 109 vias between the M4 supply bars of
+the SRAMs and M5 straps that overhang a macro edge were not placed. The RTL's
+default of ``MSHR_ENTRIES`` is still 16, so the size is set on make's command
+line.
