@@ -50,16 +50,21 @@ module rmc_bank_route
   logic [BANKS-1:0]      credit_return_q;
   logic [BANKS-1:0]      credit_available;
   logic [BANKS-1:0]      send;
+  logic [BANKS-1:0][3:0] credit_kept;
+  logic [BANKS-1:0][3:0] credit_spent;
 
+  // send comes at the end of the issue decision, so it only selects
   for (genvar bank = 0; bank < BANKS; bank++) begin : g_credit
     assign credit_available[bank] = credit_q[bank] != 0;
+    assign credit_kept[bank] = credit_q[bank] + {3'b0, credit_return_q[bank]};
+    assign credit_spent[bank] = credit_kept[bank] - 4'd1;
 
     always_ff @(posedge clk) begin
       if (!rst_n) begin
         credit_q[bank] <= 4'(BANK_CREDITS);
         credit_return_q[bank] <= 1'b0;
       end else begin
-        credit_q[bank] <= credit_q[bank] - {3'b0, send[bank]} + {3'b0, credit_return_q[bank]};
+        credit_q[bank] <= send[bank] ? credit_spent[bank] : credit_kept[bank];
         credit_return_q[bank] <= req_credit[bank];
       end
     end
@@ -110,10 +115,13 @@ module rmc_bank_route
   assign issue[0] = wants[0] && !(conflict && second_older);
   assign issue[1] = wants[1] && !(conflict && !second_older);
 
+  // The channel of a store or acquire is known before the decision: of two
+  // such heads only the older can leave. This keeps the wide payload
+  // selection off the end of the decision.
   assign store_issue = |(issue & head_store);
-  assign store_channel = issue[1] && head_store[1];
+  assign store_channel = head_store[1] && (!head_store[0] || second_older);
   assign acquire_issue = |(issue & head_acquire);
-  assign acquire_channel = issue[1] && head_acquire[1];
+  assign acquire_channel = head_acquire[1] && (!head_acquire[0] || second_older);
   assign acquire_peer = acquire_channel ? head_addr[1][47:45] : head_addr[0][47:45];
   assign acquire_id = acquire_channel ? head_id[1] : head_id[0];
 
@@ -186,5 +194,7 @@ module rmc_bank_route
   assert property (@(posedge clk) disable iff (!rst_n) issue[0] |-> !(head_older[0] != 0 && ordered[1]));
   assert property (@(posedge clk) disable iff (!rst_n) issue[1] |-> !(head_older[1] != 0 && ordered[0]));
   assert property (@(posedge clk) disable iff (!rst_n) store_issue |-> slot_available);
+  assert property (@(posedge clk) disable iff (!rst_n) store_issue |-> issue[store_channel] && head_store[store_channel]);
+  assert property (@(posedge clk) disable iff (!rst_n) acquire_issue |-> issue[acquire_channel] && head_acquire[acquire_channel]);
 
 endmodule

@@ -24,24 +24,35 @@ module rmc_epoch
 );
 
   // An acquire counts as on its way until the banks' uncovered counts show
-  // it. A bank must show an advance within WINDOW - 2 cycles of its pulse.
+  // it. A bank must show an advance within WINDOW - 1 cycles of its pulse.
   localparam int WINDOW = 8;
   localparam int GUARD = 14;
 
   // epochs
+  // The issue decision comes late, so every next epoch is ready before it.
   logic [PEERS-1:0][EPOCH_W-1:0] epoch_q;
+  logic [PEERS-1:0][EPOCH_W-1:0] epoch_next;
+  logic [PEERS-1:0]              advance;
   logic [PEERS-1:0]              advance_q;
+
+  always_comb begin
+    for (int peer = 0; peer < PEERS; peer++) begin
+      epoch_next[peer] = epoch_q[peer] + 1'b1;
+      advance[peer] = acquire_issue && acquire_peer == SOURCE_W'(peer);
+    end
+  end
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       epoch_q <= '0;
       advance_q <= '0;
     end else begin
-      advance_q <= '0;
-      if (acquire_issue) begin
-        epoch_q[acquire_peer] <= epoch_q[acquire_peer] + 1'b1;
-        advance_q[acquire_peer] <= 1'b1;
+      for (int peer = 0; peer < PEERS; peer++) begin
+        if (advance[peer]) begin
+          epoch_q[peer] <= epoch_next[peer];
+        end
       end
+      advance_q <= advance;
     end
   end
 
@@ -49,18 +60,24 @@ module rmc_epoch
   assign epoch_advance = advance_q;
 
   // largest uncovered count of each peer over the banks
-  logic [BANKS-1:0][PEERS-1:0][EPOCH_W-1:0] uncovered_q;
-  logic [PEERS-1:0][EPOCH_W-1:0]            largest;
-  logic [PEERS-1:0][EPOCH_W-1:0]            largest_q;
+  logic [BANKS-1:0][PEERS-1:0][EPOCH_W-1:0]   uncovered_q;
+  logic [BANKS/2-1:0][PEERS-1:0][EPOCH_W-1:0] pair_largest;
+  logic [BANKS/4-1:0][PEERS-1:0][EPOCH_W-1:0] quad_largest;
+  logic [PEERS-1:0][EPOCH_W-1:0]              largest;
+  logic [PEERS-1:0][EPOCH_W-1:0]              largest_q;
 
+  // a tree of three levels
   always_comb begin
     for (int peer = 0; peer < PEERS; peer++) begin
-      largest[peer] = '0;
-      for (int bank = 0; bank < BANKS; bank++) begin
-        if (uncovered_q[bank][peer] > largest[peer]) begin
-          largest[peer] = uncovered_q[bank][peer];
-        end
+      for (int pair = 0; pair < BANKS / 2; pair++) begin
+        pair_largest[pair][peer] = uncovered_q[2 * pair][peer] > uncovered_q[2 * pair + 1][peer]
+                                 ? uncovered_q[2 * pair][peer] : uncovered_q[2 * pair + 1][peer];
       end
+      for (int quad = 0; quad < BANKS / 4; quad++) begin
+        quad_largest[quad][peer] = pair_largest[2 * quad][peer] > pair_largest[2 * quad + 1][peer]
+                                 ? pair_largest[2 * quad][peer] : pair_largest[2 * quad + 1][peer];
+      end
+      largest[peer] = quad_largest[0][peer] > quad_largest[1][peer] ? quad_largest[0][peer] : quad_largest[1][peer];
     end
   end
 
@@ -74,30 +91,25 @@ module rmc_epoch
     end
   end
 
-  // acquires on their way
-  logic [WINDOW-1:0]                recent_valid_q;
-  logic [WINDOW-1:0][SOURCE_W-1:0]  recent_peer_q;
-  logic [PEERS-1:0][3:0]            travelling_q;
+  // acquires on their way, counted from the pulse
+  logic [WINDOW-1:0][PEERS-1:0] recent_q;
+  logic [PEERS-1:0][3:0]        travelling_q;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      recent_valid_q <= '0;
-      recent_peer_q <= '0;
+      recent_q <= '0;
       travelling_q <= '0;
     end else begin
-      recent_valid_q <= {recent_valid_q[WINDOW-2:0], acquire_issue};
-      recent_peer_q <= {recent_peer_q[WINDOW-2:0], acquire_peer};
+      recent_q <= {recent_q[WINDOW-2:0], advance_q};
       for (int peer = 0; peer < PEERS; peer++) begin
-        travelling_q[peer] <= travelling_q[peer]
-                            + {3'b0, acquire_issue && acquire_peer == SOURCE_W'(peer)}
-                            - {3'b0, recent_valid_q[WINDOW-1] && recent_peer_q[WINDOW-1] == SOURCE_W'(peer)};
+        travelling_q[peer] <= travelling_q[peer] + {3'b0, advance_q[peer]} - {3'b0, recent_q[WINDOW-1][peer]};
       end
     end
   end
 
   // wrap guard
   // Acquires leave at most every other cycle, so the guard can be registered
-  // and still count the acquire of the cycle before.
+  // and still count the acquire of the cycle before through its pulse.
   logic [PEERS-1:0] peer_ready_q;
 
   always_ff @(posedge clk) begin
@@ -105,7 +117,8 @@ module rmc_epoch
       peer_ready_q <= '0;
     end else begin
       for (int peer = 0; peer < PEERS; peer++) begin
-        peer_ready_q[peer] <= !acquire_issue && {1'b0, largest_q[peer]} + {1'b0, travelling_q[peer]} < 5'(GUARD);
+        peer_ready_q[peer] <= !acquire_issue
+                           && {1'b0, largest_q[peer]} + {1'b0, travelling_q[peer]} + {4'b0, advance_q[peer]} < 5'(GUARD);
       end
     end
   end

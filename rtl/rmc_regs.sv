@@ -130,7 +130,11 @@ module rmc_regs
   logic [31:0] misses_q;
   logic [31:0] fills_q;
   logic [BANKS-1:0][INDEX_W-1:0] occupancy_q;
+  logic [1:0]  hit_increment_q;
+  logic        miss_event_q;
+  logic        fill_event_q;
 
+  // events are registered before they count
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cache_enable_q <= 1'b1;
@@ -138,13 +142,19 @@ module rmc_regs
       misses_q <= '0;
       fills_q <= '0;
       occupancy_q <= '0;
+      hit_increment_q <= '0;
+      miss_event_q <= 1'b0;
+      fill_event_q <= 1'b0;
     end else begin
       if (core_access && hold_write_q && hold_addr_q == ADDR_CONTROL) begin
         cache_enable_q <= hold_enable_q;
       end
-      hits_q <= hits_q + {30'b0, bank_sent[0] && bank_sent[1], bank_sent[0] ^ bank_sent[1]};
-      misses_q <= misses_q + {31'b0, miss_event};
-      fills_q <= fills_q + {31'b0, fill_event};
+      hit_increment_q <= {bank_sent[0] && bank_sent[1], bank_sent[0] ^ bank_sent[1]};
+      miss_event_q <= miss_event;
+      fill_event_q <= fill_event;
+      hits_q <= hits_q + {30'b0, hit_increment_q};
+      misses_q <= misses_q + {31'b0, miss_event_q};
+      fills_q <= fills_q + {31'b0, fill_event_q};
       occupancy_q <= occupancy;
     end
   end

@@ -8,42 +8,26 @@ module rmc_round_robin #(
   output logic [WIDTH-1:0] grant
 );
 
-  localparam int INDEX_W = $clog2(WIDTH);
+  // requests above the last winner go first, the lowest of them wins
+  logic [WIDTH-1:0] above_q;
+  logic [WIDTH-1:0] masked;
+  logic [WIDTH-1:0] pick;
+  logic [WIDTH-1:0] lowest;
 
-  // the first request at or after the pointer wins
-  // WIDTH is a power of two, so the index wraps by itself
-  logic [INDEX_W-1:0] pointer_q;
-  logic [INDEX_W-1:0] place;
-  logic [INDEX_W-1:0] winner;
-  logic               found;
-
-  always_comb begin
-    winner = '0;
-    found = 1'b0;
-    for (int offset = 0; offset < WIDTH; offset++) begin
-      place = pointer_q + INDEX_W'(offset);
-      if (!found && request[place]) begin
-        winner = place;
-        found = 1'b1;
-      end
-    end
-  end
-
-  always_comb begin
-    grant = '0;
-    if (enable && found) begin
-      grant[winner] = 1'b1;
-    end
-  end
+  assign masked = request & above_q;
+  assign pick = |masked ? masked : request;
+  assign lowest = pick & (~pick + 1'b1);
+  assign grant = enable ? lowest : '0;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      pointer_q <= '0;
-    end else if (enable && found) begin
-      pointer_q <= winner + 1'b1;
+      above_q <= '1;
+    end else if (enable && |request) begin
+      above_q <= ~((lowest << 1) - 1'b1);
     end
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) $onehot0(grant));
+  assert property (@(posedge clk) disable iff (!rst_n) enable && |request |-> |grant);
 
 endmodule
