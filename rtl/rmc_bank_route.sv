@@ -188,8 +188,8 @@ module rmc_bank_route
   end
 
   // checks
-  // The younger of two heads never leaves in the cycle in which an older
-  // store or acquire leaves, so the epochs reach a bank first.
+  // A head never leaves while an older store, atomic or acquire waits at the
+  // other head, not even in the cycle in which that one leaves.
   assert property (@(posedge clk) disable iff (!rst_n) (issue & ~head_valid) == 2'b00);
   assert property (@(posedge clk) disable iff (!rst_n) issue[0] |-> !(head_older[0] != 0 && ordered[1]));
   assert property (@(posedge clk) disable iff (!rst_n) issue[1] |-> !(head_older[1] != 0 && ordered[0]));

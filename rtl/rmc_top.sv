@@ -512,8 +512,9 @@ module rmc_top
 
   // checks
   // A request reaches its bank one cycle after it leaves its queue, and an
-  // acquire's epoch reaches every bank one cycle after it leaves, so no
-  // younger request can reach a bank before the new epoch.
+  // acquire's pulse reaches every bank one cycle after the acquire leaves.
+  // Requests accepted after the acquire leave a cycle later at the earliest,
+  // so they reach their bank after the pulse.
   assert property (@(posedge clk) disable iff (!core_rst_n) acquire_issue |=> epoch_advance[$past(acquire_peer)]);
   assert property (@(posedge clk) disable iff (!core_rst_n) |(issue & (head_load | head_store)) |=> |req_valid);
 
