@@ -45,24 +45,17 @@ set_load 4 [all_outputs]
 source /opt/signoff/sdc.tcl
 set core_clock [at_mean_arrival clk]
 
-set inputs [get_ports -filter "direction == input" {rst_n req_* fill_* miss_* rsp_* epoch_*}]
-set outputs [get_ports -filter "direction == output" {req_* miss_* rsp_* scrub_*}]
-set scan_inputs [get_ports {scan_en scan_in}]
-set scan_outputs [get_ports scan_out]
+set inputs [get_ports -filter "direction == input" {rst_n req_* fill_* miss_* rsp_* epoch_* scan_*}]
+set outputs [get_ports -filter "direction == output" {req_* miss_* rsp_* scrub_* scan_*}]
 
 if {$mode eq "func"} {
   set_input_delay {*}$core_clock -min -20 $inputs
   set_input_delay {*}$core_clock -max 380 $inputs
   set_output_delay {*}$core_clock -min 0 $outputs
   set_output_delay {*}$core_clock -max 720 $outputs
-
-  set_input_delay {*}$core_clock -min 0 $scan_inputs
-  set_output_delay {*}$core_clock -min 0 $scan_outputs
-  set_input_delay {*}$core_clock -max [expr {0.4 * $period}] $scan_inputs
-  set_output_delay {*}$core_clock -max [expr {0.4 * $period}] $scan_outputs
 } else {
-  set_input_delay {*}$core_clock -min 0 [concat $inputs $scan_inputs]
-  set_input_delay {*}$core_clock -max 4000 [concat $inputs $scan_inputs]
-  set_output_delay {*}$core_clock -min 0 [concat $outputs $scan_outputs]
-  set_output_delay {*}$core_clock -max 4000 [concat $outputs $scan_outputs]
+  set_input_delay {*}$core_clock -min 0 $inputs
+  set_input_delay {*}$core_clock -max 4000 $inputs
+  set_output_delay {*}$core_clock -min 0 $outputs
+  set_output_delay {*}$core_clock -max 4000 $outputs
 }

@@ -77,21 +77,18 @@ the period, less the setup uncertainty of 30 ps.
      - Output delay (min, max)
      - Left to the bank
    * - func
-     - ``rst_n``, ``req_*``, ``fill_*``, ``miss_*``, ``rsp_*``, ``epoch_*``,
-       ``scrub_*``
+     - every port
      - -20, 380
      - 0, 720
      - 590 in, 250 out
-   * - func
-     - ``scan_en``, ``scan_in``, ``scan_out``
-     - 0, 400 (40% of the period)
-     - 0, 400 (40% of the period)
-     - 570
    * - shift
      - every port
      - 0, 4000
      - 0, 4000
      - 5970
+
+The scan ports take the same budgets as the others in the functional mode,
+because the top drives and samples them from its spine flops too.
 
 The input minimum of -20 ps lets a value from the top arrive up to 20 ps
 before the bank's mean clock arrival, which covers the spread of the two

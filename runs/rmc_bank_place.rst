@@ -5,7 +5,7 @@ Bank placement at full size
 
 The full bank (``MSHR_ENTRIES`` = 24, RTL of the commit with the bank's first
 timing changes) ran from synthesis through detailed placement, the placement
-checks and the equivalence proof in 25 s on 4 threads::
+checks and the equivalence proof in 18 s on 4 threads::
 
    make ci-bank-flow rmc_bank_PARAMETERS=MSHR_ENTRIES=24
 
@@ -45,34 +45,50 @@ Results
      -
      -
    * - placement repair
-     - 57.5%
-     - +59.1
+     -
+     - +52.9
      - 0
-     - +28.4
+     - +28.7
    * - detailed placement
-     - 57.5%
-     - +41.3
+     -
+     - +31.2
      - 0
-     - +28.3
+     -
+   * - repair on legal places
+     - 57.4%
+     - +58.4
+     - 0
+     - +27.1
 
-The placed netlist holds 19,342 cells, 17,854 of them logic cells without
-buffers and ties, and 5.5% of all cells are SLVT. Port buffering added 364
-input and 362 output buffers, and design repair mended 47 slew violations with
-40 buffers and 52 resized cells. Timing repair found setup met by 1.9 ps, at
-the scan enable pin of an output register, and widened the margin to 59.1 ps
-by sizing and Vt swaps alone. Detailed placement moved cells by 1.0 um on average and
-38.4 um at most, which cost the output paths 18 ps::
+Port buffering added 365 input and 362 output buffers, and design repair
+mended 2 slew violations. Timing repair found setup met by 4.4 ps at
+``scan_out`` and widened the margin to 52.9 ps, mostly by sizing and Vt
+swaps (3,567 cells changed, 120 buffers in for 117 out). Legalizing then moved
+cells by 0.9 um on average and 38.4 um at most, which cost an output path
+22 ps::
 
-   Startpoint: u_rspq.out_data[52]$_DFF_P_
-   Endpoint: rsp_data[52] (output port clocked by clk)
-      89.4   89.4 v u_rspq.out_data[52]$_DFF_P_/QN (SDFHx1_ASAP7_75t_L)
-      62.3  151.7 ^ _17184_/Y (INVx1_ASAP7_75t_SL)
-      51.5  203.2 ^ output3196/Y (BUFx2_ASAP7_75t_SL)
+   Startpoint: u_rspq.out_data[175]$_DFF_P_
+   Endpoint: rsp_data[175] (output port clocked by clk)
+   rsp_data[175] (output)   250.00  218.83   31.17 (MET)
+
+Because the bank keeps only 250 ps of an outbound path, the flow now repairs
+setup once more on the legal places, which brought the worst slack back to
++58.4 ps. The worst path is now the end of the scan chain::
+
+   Startpoint: fill_stage_data[113]$_DFF_P_
+   Endpoint: scan_out (output port clocked by clk)
+      71.9   71.9 ^ fill_stage_data[113]$_DFF_P_/QN (SDFHx1_ASAP7_75t_R)
+      24.1   96.0 ^ load_slew3282/Y (BUFx3_ASAP7_75t_SL)
+      13.7  109.8 v _18707_/Y (INVx6_ASAP7_75t_SL)
+      57.6  167.4 ^ rebuffer3298/Y (INVx4_ASAP7_75t_SL)
+      23.8  191.2 ^ output3221/Y (BUFx6f_ASAP7_75t_SL)
    -720.0  250.0   output external delay
-              41.3   slack (MET)
+              58.4   slack (MET)
 
-The worst internal path ends at ``u_lookup.d_sector_match[1]`` with 57.4 ps.
-No slew, capacitance or fanout limit is broken.
+The worst internal path ends at ``u_lookup.previous_hits_d[0]`` with 59.3 ps.
+No slew, capacitance or fanout limit is broken. The placed netlist holds
+19,343 cells, 17,840 of them logic cells without buffers and ties, and 5.6% of
+all cells are SLVT.
 
 Checks
 ------
@@ -85,7 +101,7 @@ and left unfixed, and a tap with its VDD pin taken off the net.
 
 The equivalence proof of the placed netlist against the RTL, with
 ``scan_en`` held at 0 and ``scan_out`` taken off both sides, compared 1,536
-points and found no difference in 7.5 s. With one AND2 of a copy of the
+points and found no difference in 4.1 s. With one AND2 of a copy of the
 netlist changed to an OR2 it reported the design not equivalent.
 
 An early sign-off run on the placed DEF, with the bank's port budgets

@@ -20,6 +20,12 @@ repair_timing -setup -repair_tns 100
 report_stage repaired
 
 # detailed placement
+# Legalizing moves the port buffers and their registers, so setup is repaired
+# once more on the legal places, and the few cells that it changes are
+# legalized again.
+detailed_placement
+estimate_parasitics -placement
+repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
