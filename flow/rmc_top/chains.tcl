@@ -44,10 +44,12 @@ proc sole_successor {inst} {
 }
 
 # chain of one clock domain
-# Flops are taken by location in bands of rows, west to east and back. A
-# flop that alone feeds another (a synchronizer's first stage) is followed by
-# it in the chain, so that it still feeds that stage alone and no chain ends
-# on it.
+# Flops are taken by location in bands of rows, from the band farthest from
+# the scan output to the nearest, back and forth so that the last band runs
+# towards the output, which the last flop drives in functional timing too.
+# A flop that alone feeds another (a synchronizer's first stage) is followed
+# by it in the chain, so that it still feeds that stage alone and no chain
+# ends on it.
 proc stitch_domain_chain {clock_port in_port out_port {band 10.0}} {
   set block [ord::get_db_block]
   set band_dbu [ord::microns_to_dbu $band]
@@ -67,12 +69,19 @@ proc stitch_domain_chain {clock_port in_port out_port {band 10.0}} {
     }
   }
 
+  set out [$block findBTerm $out_port]
+  set out_box [$out getBBox]
+  set out_x [$out_box xCenter]
+  set out_band [expr {[$out_box yCenter] / $band_dbu}]
+  set die [$block getDieArea]
+  set eastward [expr {$out_x > [$die xCenter]}]
   set heads {}
   foreach inst [dict keys $members] {
     if {![dict exists $followers $inst]} {
       lassign [$inst getLocation] x y
-      set row [expr {$y / $band_dbu}]
-      lappend heads [list $row [expr {$row % 2 ? -$x : $x}] $inst]
+      set distance [expr {abs($y / $band_dbu - $out_band)}]
+      set key [expr {($distance % 2 == 0) == $eastward ? $x : -$x}]
+      lappend heads [list [expr {-$distance}] $key $inst]
     }
   }
   set order {}
@@ -104,7 +113,6 @@ proc stitch_domain_chain {clock_port in_port out_port {band 10.0}} {
   }
 
   # the RTL ties the port low until the chain is stitched
-  set out [$block findBTerm $out_port]
   set tied [$out getNet]
   $out disconnect
   if {$tied ne "NULL" && ![llength [$tied getBTerms]] && ![has_loads $tied]} {

@@ -1,14 +1,14 @@
 source flow/common/kit.tcl
 
-set stage $::env(PICTURE_STAGE)
-set image $::env(PICTURE_FILE)
-
 read_lef $kit_tech_lef
 foreach flavour $::env(FLOW_FLAVOURS) {
   read_lef [kit_cell_lef $flavour]
 }
 read_lef $::env(BANK_LEF)
-read_def build/flow/rmc_top/$stage.def
+read_def $::env(PICTURE_DEF)
 
-set hidden {Nets/Power Nets/Ground Nets/Signal Nets/Clock}
-save_image -width 600 -display_option {{Heat Maps/Placement Density} true} {*}[concat {*}[lmap item $hidden { list -display_option [list $item false] }]] $image
+# cells are drawn only above a pixel or so, so the picture is taken fine
+# and scaled down afterwards
+set hidden {Nets/Signal Nets/Clock Nets/Power Nets/Ground}
+set options [concat {*}[lmap item $hidden { list -display_option [list $item false] }]]
+save_image -resolution 0.1 {*}$options $::env(PICTURE_PNG)

@@ -8,9 +8,15 @@ rmc_top_RESETS := rst_n reg_rst_n
 rmc_top_BLACKBOXES := rmc_bank
 TOP_SETUP := $(FLOW_COMMON) flow/rmc_top/setup.tcl $(rmc_top_SDC)
 
-# the bank's abstract comes with its power grid
-export BANK_LEF ?= $(BANK)/rmc_bank.lef
+# The bank's abstract comes with its power grid. The top keeps a copy of the
+# one that it was placed with, for its later stages and checks.
+BANK_ABSTRACT ?= $(BANK)/rmc_bank.lef
+export BANK_LEF := $(TOP)/rmc_bank.lef
 $(BANK)/rmc_bank.lef: $(BANK)/grid.odb ;
+
+$(BANK_LEF): $(BANK_ABSTRACT) FORCE
+	mkdir -p $(@D)
+	cmp -s $< $@ || cp $< $@
 
 $(TOP)/synth.sum: FORCE
 	$(call content_sum,$(rmc_top_RTL) $(rmc_top_SDC) $(SYNTH_SCRIPTS) tools/synth_top.tcl tools/rmc_top.mk,$(rmc_top_FLAVOURS) $(rmc_top_PARAMETERS) $(rmc_top_BLACKBOXES))
@@ -39,10 +45,37 @@ $(TOP)/place.sum: $(TOP)/grid.odb FORCE
 $(TOP)/place.odb: $(TOP)/place.sum
 	$(call pnr_stage,rmc_top,flow/rmc_top/place.tcl)
 
-# picture of the placed top
+# picture of the placed top, taken fine and scaled down
 runs/rmc_top_place.png: $(TOP)/place.odb flow/rmc_top/picture.tcl
-	FLOW_FLAVOURS="$(rmc_top_FLAVOURS)" PICTURE_DEF=$(TOP)/place.def PICTURE_PNG=$@ QT_QPA_PLATFORM=offscreen \
-	  openroad -no_init -exit flow/rmc_top/picture.tcl > $(TOP)/picture.log 2>&1 || { tail -20 $(TOP)/picture.log; exit 1; }
+	FLOW_FLAVOURS="$(rmc_top_FLAVOURS)" PICTURE_DEF=$(TOP)/place.def PICTURE_PNG=$(TOP)/place_full.png \
+	  QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/rmc_top/picture.tcl > $(TOP)/picture.log 2>&1 \
+	  || { tail -20 $(TOP)/picture.log; exit 1; }
+	convert $(TOP)/place_full.png -resize 360x $@
+
+# floorplan and scan targets of both levels
+KIT_LEF := $(PLATFORM_DIR)/lef
+CELL_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
+CHECK_FLOORPLAN := python3 scripts/check_floorplan.py
+CHECK_BANK := $(CHECK_FLOORPLAN) --level bank --settings flow/rmc_bank/setup.tcl \
+  --lef $(CELL_LEFS) $(KIT_LEF)/fakeram_256x128.lef $(KIT_LEF)/fakeregfile_32x46.lef
+CHECK_TOP := $(CHECK_FLOORPLAN) --level top --settings flow/rmc_top/setup.tcl --lef $(CELL_LEFS) $(BANK_LEF)
+
+.PHONY: check-floorplan check-floorplan-bank check-floorplan-top check-floorplan-case
+check-floorplan: check-floorplan-bank check-floorplan-top check-floorplan-case
+
+check-floorplan-bank: $(BANK)/place.odb
+	$(CHECK_BANK) --def $(BANK)/place.def
+
+check-floorplan-top: $(TOP)/place.odb
+	$(CHECK_TOP) --def $(TOP)/place.def
+
+# the check must catch a bank left unmirrored, and that rule alone
+check-floorplan-case: $(TOP)/place.odb tests/cases/floorplan_unmirrored_bank.sed
+	mkdir -p build/checks
+	sed -f tests/cases/floorplan_unmirrored_bank.sed $(TOP)/place.def > build/checks/unmirrored_bank.def
+	! $(CHECK_TOP) --def build/checks/unmirrored_bank.def > build/checks/unmirrored_bank.txt
+	grep -q "^FAIL bank orientation: .*g_bank\[5\] N, not FN" build/checks/unmirrored_bank.txt
+	test `grep -c "^FAIL" build/checks/unmirrored_bank.txt` -eq 1
 
 .PHONY: top-synth top-floorplan top-scan top-grid top-place top-picture
 top-synth: $(TOP)/synth.v
