@@ -118,10 +118,15 @@ module rmc_bank_route
   // The channel of a store or acquire is known before the decision: of two
   // such heads only the older can leave. This keeps the wide payload
   // selection off the end of the decision.
+  logic [1:0] valid_store;
+  logic [1:0] valid_acquire;
+
+  assign valid_store = head_valid & head_store;
+  assign valid_acquire = head_valid & head_acquire;
   assign store_issue = |(issue & head_store);
-  assign store_channel = head_store[1] && (!head_store[0] || second_older);
+  assign store_channel = valid_store[1] && (!valid_store[0] || second_older);
   assign acquire_issue = |(issue & head_acquire);
-  assign acquire_channel = head_acquire[1] && (!head_acquire[0] || second_older);
+  assign acquire_channel = valid_acquire[1] && (!valid_acquire[0] || second_older);
   assign acquire_peer = acquire_channel ? head_addr[1][47:45] : head_addr[0][47:45];
   assign acquire_id = acquire_channel ? head_id[1] : head_id[0];
 
