@@ -1,10 +1,4 @@
 #!/usr/bin/env python3
-"""Hold a placed level and its flow settings to the floorplan and scan targets.
-
-Usage: check_floorplan.py --level bank|top --def PLACED.def --settings SETUP.tcl --lef FILE...
-
-Prints one line per rule and exits 1 if any rule fails or cannot be judged.
-"""
 
 import argparse
 import math
