@@ -59,9 +59,21 @@ proc stitch_scan_chain {in_port out_port {band 10.0}} {
   set flops [lsort -integer -index 1 $flops]
   set flops [lsort -integer -index 0 $flops]
 
-  set previous [[$block findBTerm $in_port] getNet]
-  foreach flop $flops {
-    set inst [lindex $flop 2]
+  link_scan_chain [lmap flop $flops { lindex $flop 2 }] $in_port $out_port
+  puts "scan: one chain of [llength $flops] flops from $in_port to $out_port"
+  return [llength $flops]
+}
+
+# one chain through the flops in the order given, from in_port to out_port
+proc link_scan_chain {flops in_port out_port} {
+  set block [ord::get_db_block]
+  set in [$block findBTerm $in_port]
+  set previous [$in getNet]
+  if {$previous eq "NULL"} {
+    set previous [odb::dbNet_create $block $in_port]
+    $in connect $previous
+  }
+  foreach inst $flops {
     set input [$inst findITerm SI]
     $input disconnect
     $input connect $previous
@@ -83,8 +95,6 @@ proc stitch_scan_chain {in_port out_port {band 10.0}} {
     odb::dbNet_destroy $tied
   }
   $out connect $previous
-  puts "scan: one chain of [llength $flops] flops from $in_port to $out_port"
-  return [llength $flops]
 }
 
 proc has_loads {net} {
