@@ -225,13 +225,13 @@ module rmc_tb;
   always @(posedge reg_clk) if (reg_rst_n === 1'b1) reg_armed <= 1'b1;
 
   always @(posedge clk or negedge clk) begin
-    if (core_armed && $isunknown({sm_req0_ready, sm_req1_ready, sm_rsp0_valid, sm_rsp1_valid, link_req_valid, scan_out}))
+    if (core_armed && rmc_tb_unknown({sm_req0_ready, sm_req1_ready, sm_rsp0_valid, sm_rsp1_valid, link_req_valid, scan_out}))
       model.error($sformatf("FOURSTATE control output unknown: ready %b%b rsp_valid %b%b link_req_valid %b scan_out %b",
                             sm_req0_ready, sm_req1_ready, sm_rsp0_valid, sm_rsp1_valid, link_req_valid, scan_out));
   end
 
   always @(posedge reg_clk or negedge reg_clk) begin
-    if (reg_armed && $isunknown(reg_ack)) model.error("FOURSTATE reg_ack unknown");
+    if (reg_armed && rmc_tb_unknown(reg_ack)) model.error("FOURSTATE reg_ack unknown");
   end
 
   `include "rmc_tb_regs.svh"

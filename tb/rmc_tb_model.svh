@@ -117,7 +117,7 @@ class rmc_tb_model;
   function void respond(int channel, logic [7:0] id_value, logic [255:0] data, longint when_cycle, longint stamp);
     rmc_tb_txn txn;
 
-    if ($isunknown(id_value)) begin
+    if (rmc_tb_unknown(id_value)) begin
       error($sformatf("response on channel %0d with an unknown ID", channel));
       return;
     end
@@ -127,7 +127,7 @@ class rmc_tb_model;
       return;
     end
     responses[channel]++;
-    if ($isunknown(data)) error($sformatf("%s answered with unknown data", txn.name()));
+    if (rmc_tb_unknown(data)) error($sformatf("%s answered with unknown data", txn.name()));
 
     if (txn.is_acquire()) begin
       if (data != 0) error($sformatf("%s acknowledged with data %s", txn.name(), brief(data)));

@@ -7,6 +7,11 @@ package rmc_tb_pkg;
     return hash;
   endfunction
 
+  // an X or Z bit makes the reduction unknown; two-state simulators never see one
+  function automatic bit rmc_tb_unknown(logic [255:0] value);
+    return (value ^ value) !== '0;
+  endfunction
+
   function automatic bit [47:0] rmc_tb_line(int peer, int bank, int set, int tag);
     bit [47:0] addr = '0;
     addr[47:45] = 3'(peer);

@@ -504,7 +504,17 @@
     reg_expect(REG_STATUS, {11'd0, 5'd0, 8'hff, 1'b0, 7'(LINK_CREDITS)});
 
     // cache disabled: every load misses and nothing is installed
-    for (int i = 0; i < 8; i++) fresh.push_back(new_line(2, i, 9));
+    cached.delete();
+    for (int i = 0; i < 8; i++) begin
+      cached.push_back(new_line(0, i, 10));
+      fresh.push_back(new_line(0, i, 9));
+    end
+    foreach (cached[i]) for (int sector = 0; sector < 2; sector++) void'(load(sector, sector_addr(cached[i], sector)));
+    drain(5000);
+    misses_before = model.link_loads;
+    foreach (cached[i]) for (int sector = 0; sector < 2; sector++) void'(load(1 - sector, sector_addr(cached[i], sector)));
+    drain(5000);
+    if (model.link_loads != misses_before) model.error("loads of cached lines missed with the cache enabled");
     reg_store(REG_CONTROL, 32'hffff_fffe);
     reg_expect(REG_CONTROL, 32'd0);
     txns.delete();
@@ -698,6 +708,8 @@
     acquire_full_tracking();
     acquire_under_hits();
     acquire_other_sector();
+    acquire_then_hits();
+    acquire_refresh_in_flight();
     acquire_wrap_guard();
     acquire_across_channels();
   endtask
@@ -813,6 +825,46 @@
       drain(2000);
       if (model.link_loads != loads_before) model.error($sformatf("sector 1 of %h missed again after its refill at the new epoch", line));
       void'(load(0, sector_addr(line, 0)));
+      drain(2000);
+    end
+  endtask
+
+  // loads right behind an acquire, while a hit stream keeps the bank's scrubber from the old lines
+  task automatic acquire_then_hits();
+    bit [47:0] lines[$];
+    for (int set = 8; set < 16; set++) lines.push_back(new_line(6, 2, set));
+    foreach (lines[i]) for (int sector = 0; sector < 4; sector++) void'(load(i % 2, sector_addr(lines[i], sector)));
+    drain(2000);
+    for (int i = 0; i < hit_lines[2].size(); i++) agent[1].stream.push_back(hit_addr(2, i));
+    agent[1].stream_on = 1;
+    for (int round = 0; round < 3; round++) begin
+      step(20);
+      foreach (lines[i]) for (int sector = 0; sector < 4; sector++) peer_write(lines[i] | (48'(sector) << 5));
+      void'(acquire(0, 6));
+      foreach (lines[i]) void'(load(0, sector_addr(lines[i], (i + round) % 4)));
+      while (agent[0].busy()) step();
+    end
+    agent[1].stream_on = 0;
+    agent[1].stream.delete();
+    drain(2000);
+  endtask
+
+  // a fill in flight across an acquire, after a miss to another sector has moved its line to the new epoch
+  task automatic acquire_refresh_in_flight();
+    for (int round = 0; round < 4; round++) begin
+      bit [47:0] line = new_line(7, random.below(8), random.below(32));
+      rmc_tb_txn first;
+      link.hold = 1;
+      first = load(round % 2, sector_addr(line, 0));
+      wait_named(first);
+      link.hold = 0;
+      peer_write(line);
+      wait_txn(acquire(round % 2, 7), 500);
+      wait_txn(load(1 - round % 2, sector_addr(line, 1)), 500);
+      link.release_at(first, cycle + round);
+      drain(2000);
+      void'(load(0, sector_addr(line, 0)));
+      void'(load(1, sector_addr(line, 0)));
       drain(2000);
     end
   endtask
