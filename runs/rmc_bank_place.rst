@@ -90,6 +90,37 @@ No slew, capacitance or fanout limit is broken. The placed netlist holds
 19,343 cells, 17,840 of them logic cells without buffers and ties, and 5.6% of
 all cells are SLVT.
 
+Power grid
+----------
+
+The grid has rails on M1 and M2, M5 straps north to south over the whole core
+and M6 straps east to west, which are the bank's supply pins. A static drop
+analysis on the placed bank, with 0.2 activity on the inputs, the SRAMs at
+the specification's power (3.0 and 0.8 mW) and every M6 strap fed as the
+top's M7 will feed it, found the worst drop in the channel between the tag
+arrays, where buffers crowd beside the arrays' pins:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M5 strap pitch
+     - Power
+     - VDD drop
+     - VSS drop
+   * - 5.4 um
+     - 24.8 mW
+     - 0.95%
+     - 0.96%
+   * - 2.7 um
+     - 24.8 mW
+     - 0.48%
+     - 0.56%
+
+The first grid left almost nothing of the bank's 1.0% share, so the M5 pitch
+was halved, which takes 9% of the M5 tracks. These are estimates on placed
+wires with a guessed activity, and sign-off's analysis on the routed bank
+with the workload's activity decides.
+
 Checks
 ------
 

@@ -11,7 +11,8 @@ set pin_layers {M4 M6}
 
 # power grid
 set rail_width 0.018
-set strap_pitch 5.40
+set vertical_pitch 2.70
+set horizontal_pitch 5.40
 
 # placement
 set place_density 0.62
