@@ -467,6 +467,10 @@
     end
     drain(5000);
     reg_expect(REG_EPOCHS, expected_epochs());
+    void'(acquire(0, 5));
+    void'(acquire(1, 5));
+    drain(5000);
+    reg_expect(REG_EPOCHS, expected_epochs());
 
     // fill tracking occupancy, with fills held at the link
     link.hold = 1;
@@ -546,7 +550,9 @@
     bit [47:0] target = line | (48'd2 << 5);
     longint start;
     longint requests_before;
+    rmc_tb_txn hits[$];
 
+    warm_hit_lines();
     for (int sector = 0; sector < 4; sector++) void'(load(0, sector_addr(line, sector)));
     drain(5000);
     link.latency_min = 5;
@@ -556,10 +562,13 @@
     for (int round = 0; round < 2; round++) begin
       link.withhold_until = cycle + 100000;
       requests_before = link.requests;
-      for (int i = 0; i < LINK_CREDITS; i++) void'(load(i % 2, sector_addr(new_line(2, i % 8, 20), 0)));
+      for (int i = 0; i < LINK_CREDITS; i++) void'(load(i % 2, sector_addr(new_line(2, i % 4, 20), 0)));
       while (link.requests - requests_before < LINK_CREDITS) step();
       start = cycle;
       link.withhold_until = start + 300;
+      if (round == 1) begin
+        for (int i = 0; i < 16; i++) hits.push_back(load(i % 2, hit_addr(4 + i % 4, i)));
+      end
       for (int i = 0; i < 12; i++) begin
         int channel = (i + round) % 2;
         case (i % 4)
@@ -574,6 +583,7 @@
         step(i % 3);
       end
       while (cycle < start + 300) step();
+      foreach (hits[i]) if (!hits[i].done) model.error($sformatf("%s to a cached line waited for the withheld credits", hits[i].name()));
       if (link.last_request_cycle > start) model.error($sformatf("link request at cycle %0d while no credit was held", link.last_request_cycle));
       drain(5000);
       for (int sector = 0; sector < 4; sector++) begin
@@ -592,6 +602,31 @@
     order_back_to_back();
     order_install_collisions();
     order_bypass_full();
+    order_set_held();
+  endtask
+
+  // five lines of one set miss with their fills held, so the fifth finds every way held and installs nothing
+  task automatic order_set_held();
+    for (int round = 0; round < 2; round++) begin
+      int bank = random.below(8);
+      int set = random.below(32);
+      bit [47:0] lines[$];
+      rmc_tb_txn misses[$];
+      rmc_tb_txn again;
+      for (int i = 0; i < 5; i++) lines.push_back(new_line(4, bank, set));
+      link.hold = 1;
+      foreach (lines[i]) begin
+        misses.push_back(load(round, sector_addr(lines[i], 0)));
+        wait_named(misses[i]);
+      end
+      link.release_all(cycle);
+      drain(2000);
+      again = load(1 - round, sector_addr(lines[4], 0));
+      drain(2000);
+      if (!again.named) model.error($sformatf("%s hit a line whose fill found every way of its set held", again.name()));
+      foreach (lines[i]) void'(load(i % 2, sector_addr(lines[i], 0)));
+      drain(2000);
+    end
   endtask
 
   // loads and stores to one sector, back to back on one channel or across both
