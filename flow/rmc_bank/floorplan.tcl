@@ -35,9 +35,9 @@ source $kit_dir/openRoad/make_tracks.tcl
 
 # data arrays
 # The four arrays stand in one row against the north edge of the core. Each
-# pair of a sector faces its own channel, the first array mirrored so that its
-# pins on the left edge turn east. They are set one M4 pitch below the top
-# of the core, because place_macro moves their pins onto the tracks.
+# pair of a sector faces its own channel, its west array mirrored so that the
+# pins on its left edge turn east. The row is set one M4 pitch below the top
+# of the core, because place_macro moves the pins onto the tracks.
 set core_top [expr {$core_margin + $core_height}]
 set ram_y [expr {$core_top - $ram_height - 0.048}]
 set x $core_margin
