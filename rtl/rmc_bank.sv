@@ -2,7 +2,7 @@ module rmc_bank
   import rmc_pkg::*;
   import rmc_bank_pkg::*;
 #(
-  parameter int MSHR_ENTRIES = 16
+  parameter int MSHR_ENTRIES = 24
 ) (
   input  logic                 clk,
   input  logic                 rst_n,

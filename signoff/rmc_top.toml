@@ -33,6 +33,17 @@ from = ["rst_n", "reg_rst_n"]
 modes = ["func"]
 reason = "asynchronous resets, each asserted at once and released through its own synchronizer"
 
+# register port
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.request_q", "u_regs.core_ack_q"]
+reason = "four-phase request and acknowledge between reg_clk and clk"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.hold_write_q", "u_regs.hold_addr_q", "u_regs.hold_enable_q", "u_regs.core_rdata_q"]
+reason = "held by the handshake while the other domain reads them"
+
 # scan
 [[inserted]]
 hold = { scan_en = 0 }
