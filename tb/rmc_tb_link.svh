@@ -84,7 +84,7 @@ class rmc_tb_link;
         model.error($sformatf("link load miss tag %h has opcode %b address %h mask %h, wdata %s", tag, opcode, addr, mask, rmc_tb_model::brief(wdata)));
       if (!txn.is_load() || txn.sector() != sector)
         model.error($sformatf("link load miss address %h tag %h names %s", addr, tag, txn.name()));
-      if (tag[13:9] >= 16)
+      if (tag[13:9] >= MSHR_ENTRIES)
         model.error($sformatf("link load miss tag %h names fill tracking entry %0d", tag, tag[13:9]));
       if (miss_open.exists(tag[16:9]))
         model.error($sformatf("link load miss reuses tag %h of bank %0d entry %0d before its fill", tag, tag[16:14], tag[13:9]));

@@ -1,5 +1,8 @@
 package rmc_tb_pkg;
 
+  // fill tracking entries of a bank, as the specification gives them
+  localparam int MSHR_ENTRIES = 16;
+
   // bank of an address: the XOR of the 3-bit groups of the line address [47:7]
   function automatic bit [2:0] rmc_tb_bank_of(bit [47:0] addr);
     bit [2:0] hash = 3'd0;

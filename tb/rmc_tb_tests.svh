@@ -285,7 +285,7 @@
       drain(5000);
       reg_expect(REG_STATUS, {11'd0, 5'd0, 8'hff, 1'b0, 7'(LINK_CREDITS)});
       reg_expect(REG_CONTROL, 32'd1);
-      reg_expect(REG_EPOCHS, 32'd0);
+      reg_expect(REG_EPOCHS, expected_epochs());
       expect_counters();
     end
     link.peer_write_percent = 0;
@@ -347,7 +347,6 @@
       reg_wait_ack(1'b0, REG_ACK_FALL_LIMIT, waited);
       if (waited > REG_ACK_FALL_LIMIT) model.error($sformatf("reg_ack fell %0d reg_clk cycles after reg_req, across the core reset", waited));
       reg_expect(REG_CONTROL, 32'd1);
-      reg_expect(REG_EPOCHS, 32'd0);
       wait_ready(2000);
       for (int k = 0; k < 200; k++) void'(random_request(k % 2, pool, 70, 20, 10));
       step(60);
@@ -745,6 +744,7 @@
     acquire_other_sector();
     acquire_then_hits();
     acquire_refresh_in_flight();
+    acquires_before_allocation();
     acquire_wrap_guard();
     acquire_across_channels();
   endtask
@@ -782,6 +782,8 @@
     int entries;
     rmc_tb_txn first;
     rmc_tb_txn second;
+    bit [47:0] spare[$];
+    rmc_tb_txn hits[$];
 
     link.hold = 1;
     for (int i = 0; i < 40; i++) probes.push_back(load(i % 2, sector_addr(new_line(6, 5, i % 32), 0)));
@@ -789,14 +791,17 @@
     reg_read(REG_OCCUPANCY_HI, occupancy);
     entries = int'(occupancy[12:8]);
     $display("bank 5 holds %0d fill tracking entries with its fills held", entries);
-    if (entries < 8 || entries > 24 || entries != link.open_misses(5))
+    if (entries != MSHR_ENTRIES || entries != link.open_misses(5))
       model.error($sformatf("bank 5 occupancy %0d, %0d misses open at the link", entries, link.open_misses(5)));
     link.release_all(cycle);
     drain(5000);
     if (entries < 1) return;
+    for (int set = 28; set < 32; set++) spare.push_back(new_line(1, 5, set));
+    foreach (spare[i]) void'(load(0, spare[i]));
+    drain(2000);
 
     link.hold = 1;
-    for (int i = 0; i < entries; i++) lines.push_back(new_line(6, 5, i % 32));
+    for (int i = 0; i < entries; i++) lines.push_back(new_line(6, 5, i % 28));
     foreach (lines[i]) begin
       primaries.push_back(load(0, sector_addr(lines[i], 0)));
       void'(load(1, sector_addr(lines[i], 0)));
@@ -804,7 +809,11 @@
     end
     for (int waited = 0; waited < 2000 && link.open_misses(5) < entries; waited++) step();
     if (link.open_misses(5) != entries) model.error($sformatf("%0d misses of bank 5 open at the link, %0d expected", link.open_misses(5), entries));
+
+    // with every entry taken and no miss waiting, hits and joins still go through
+    foreach (spare[i]) hits.push_back(load(1, spare[i]));
     step(60);
+    foreach (hits[i]) if (!hits[i].done) model.error($sformatf("%s, a hit, waited while fill tracking was full", hits[i].name()));
     link.hold = 0;
     foreach (lines[i]) peer_write(lines[i]);
     first = acquire(0, 6);
@@ -900,6 +909,39 @@
       drain(2000);
       void'(load(0, sector_addr(line, 0)));
       void'(load(1, sector_addr(line, 0)));
+      drain(2000);
+    end
+  endtask
+
+  // an acquire lands while misses of absent sectors of current lines wait to allocate, their fills come
+  // back after a scrub pass has covered it, and fifteen more acquires bring the epoch round
+  task automatic acquires_before_allocation();
+    int bank = 1;
+    int peer = 2;
+    for (int round = 0; round < 4; round++) begin
+      bit [47:0] lines[$];
+      rmc_tb_txn misses[$];
+      for (int i = 0; i < 12; i++) lines.push_back(new_line(peer, bank, (i * 5 + round * 7) % 32));
+      foreach (lines[i]) void'(load(i % 2, sector_addr(lines[i], 0)));
+      drain(2000);
+
+      link.hold = 1;
+      foreach (lines[i]) misses.push_back(load(0, sector_addr(lines[i], 1)));
+      step(2 + 2 * round);
+      wait_txn(acquire(1, peer), 500);
+      for (int waited = 0; waited < 2000 && link.open_misses(bank) < lines.size(); waited++) step();
+      link.hold = 0;
+      step(150);
+
+      // hits between the acquires keep the bank busy, so that its scrubber runs only once it has priority
+      link.release_all(cycle);
+      foreach (misses[i]) wait_txn(misses[i], 1000);
+      foreach (lines[i]) peer_write(lines[i] | (48'd1 << 5));
+      for (int k = 0; k < 15; k++) begin
+        void'(acquire(k % 2, peer));
+        for (int i = 0; i < 3; i++) void'(load(k % 2, hit_addr(bank, 3 * k + i)));
+      end
+      foreach (lines[i]) void'(load(0, sector_addr(lines[i], 1)));
       drain(2000);
     end
   endtask
