@@ -110,7 +110,7 @@ module rmc_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // register clock at 199 MHz, so that its edges walk across those of clk
+  // register clock at 201 MHz, so that its edges walk across those of clk
   initial begin
     #0.37;
     forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;

@@ -598,14 +598,15 @@
     link.latency_min = 3;
     link.latency_max = 12;
     link.reorder = 1;
-    order_back_to_back();
-    order_install_collisions();
-    order_bypass_full();
-    order_set_held();
+    back_to_back();
+    install_collisions();
+    bypass_full();
+    set_held();
   endtask
 
   // five lines of one set miss with their fills held, so the fifth finds every way held and installs nothing
-  task automatic order_set_held();
+  task automatic set_held();
+    $display("case set_held");
     for (int round = 0; round < 2; round++) begin
       int bank = random.below(8);
       int set = random.below(32);
@@ -629,7 +630,8 @@
   endtask
 
   // loads and stores to one sector, back to back on one channel or across both
-  task automatic order_back_to_back();
+  task automatic back_to_back();
+    $display("case back_to_back");
     for (int cached = 0; cached < 2; cached++) begin
       for (int store_first = 0; store_first < 2; store_first++) begin
         for (int pairing = 0; pairing < 3; pairing++) begin
@@ -659,7 +661,8 @@
   endtask
 
   // an invalidation and a fill install to one set in nearby cycles, with a younger load behind the invalidation
-  task automatic order_install_collisions();
+  task automatic install_collisions();
+    $display("case install_collisions");
     for (int variant = 0; variant < 3; variant++) begin
       for (int offset = -3; offset <= 8; offset++) begin
         int bank = random.below(8);
@@ -701,7 +704,8 @@
   endtask
 
   // stores fill the bypass table behind withheld credits; a later load of the last stored sector
-  task automatic order_bypass_full();
+  task automatic bypass_full();
+    $display("case bypass_full");
     for (int round = 0; round < 2; round++) begin
       bit [47:0] target = sector_addr(new_line(5, 4, 11), 1);
       longint stalled = 0;
@@ -737,20 +741,21 @@
     link.latency_min = 4;
     link.latency_max = 20;
     link.reorder = 1;
-    acquire_cleared_entry();
+    cleared_entry();
     warm_hit_lines();
-    acquire_full_tracking();
-    acquire_under_hits();
-    acquire_other_sector();
-    acquire_then_hits();
-    acquire_refresh_in_flight();
+    full_tracking();
+    under_hits();
+    other_sector();
+    loads_after_acquire();
+    refresh_in_flight();
     acquires_before_allocation();
-    acquire_wrap_guard();
-    acquire_across_channels();
+    wrap_guard();
+    across_channels();
   endtask
 
   // a clear must keep the tag: a later install under a zeroed tag would serve tag 0
-  task automatic acquire_cleared_entry();
+  task automatic cleared_entry();
+    $display("case cleared_entry");
     for (int sector = 1; sector < 4; sector++) begin
       int bank = random.below(8);
       int set = random.below(32);
@@ -774,7 +779,7 @@
   endtask
 
   // every fill tracking entry of a bank holds secondaries when an acquire arrives
-  task automatic acquire_full_tracking();
+  task automatic full_tracking();
     rmc_tb_txn probes[$];
     rmc_tb_txn primaries[$];
     bit [47:0] lines[$];
@@ -784,6 +789,7 @@
     rmc_tb_txn second;
     bit [47:0] spare[$];
     rmc_tb_txn hits[$];
+    $display("case full_tracking");
 
     link.hold = 1;
     for (int i = 0; i < 40; i++) probes.push_back(load(i % 2, sector_addr(new_line(6, 5, i % 32), 0)));
@@ -832,8 +838,9 @@
   endtask
 
   // acknowledgements rank above bank responses, so a hit stream on the channel cannot hold one back
-  task automatic acquire_under_hits();
+  task automatic under_hits();
     int longest = 0;
+    $display("case under_hits");
     for (int bank = 0; bank < 8; bank++) for (int i = 0; i < hit_lines[bank].size(); i++) agent[0].stream.push_back(hit_addr(bank, i));
     agent[0].stream_on = 1;
     step(100);
@@ -851,7 +858,8 @@
   endtask
 
   // miss to sector 0, acquire, miss to sector 1 of the same line, then sector 1 must hit
-  task automatic acquire_other_sector();
+  task automatic other_sector();
+    $display("case other_sector");
     for (int round = 0; round < 2; round++) begin
       bit [47:0] line = new_line(7, random.below(8), random.below(32));
       longint loads_before;
@@ -874,8 +882,9 @@
   endtask
 
   // loads right behind an acquire, while a hit stream keeps the bank's scrubber from the old lines
-  task automatic acquire_then_hits();
+  task automatic loads_after_acquire();
     bit [47:0] lines[$];
+    $display("case loads_after_acquire");
     for (int set = 8; set < 16; set++) lines.push_back(new_line(6, 2, set));
     foreach (lines[i]) for (int sector = 0; sector < 4; sector++) void'(load(i % 2, sector_addr(lines[i], sector)));
     drain(2000);
@@ -894,7 +903,8 @@
   endtask
 
   // a fill in flight across an acquire, after a miss to another sector has moved its line to the new epoch
-  task automatic acquire_refresh_in_flight();
+  task automatic refresh_in_flight();
+    $display("case refresh_in_flight");
     for (int round = 0; round < 4; round++) begin
       bit [47:0] line = new_line(7, random.below(8), random.below(32));
       rmc_tb_txn first;
@@ -918,6 +928,7 @@
   task automatic acquires_before_allocation();
     int bank = 1;
     int peer = 2;
+    $display("case acquires_before_allocation");
     for (int round = 0; round < 4; round++) begin
       bit [47:0] lines[$];
       rmc_tb_txn misses[$];
@@ -947,11 +958,12 @@
   endtask
 
   // an acquire held by the wrap guard; a later load on the other channel must not hit an older line
-  task automatic acquire_wrap_guard();
+  task automatic wrap_guard();
     bit [47:0] line = new_line(4, 3, 2);
     rmc_tb_txn acquires[$];
     rmc_tb_txn txn;
     int longest = 0;
+    $display("case wrap_guard");
     for (int sector = 0; sector < 4; sector++) void'(load(0, sector_addr(line, sector)));
     drain(2000);
     for (int i = 0; i < hit_lines[3].size(); i++) agent[1].stream.push_back(hit_addr(3, i));
@@ -979,7 +991,8 @@
   endtask
 
   // channel 1 has a fill of old data in flight, channel 0's acquire is acknowledged, channel 1 loads again
-  task automatic acquire_across_channels();
+  task automatic across_channels();
+    $display("case across_channels");
     for (int offset = 0; offset < 4; offset++) begin
       bit [47:0] target = sector_addr(new_line(5, random.below(8), random.below(32)), random.below(4));
       rmc_tb_txn first;

@@ -30,6 +30,6 @@ bench-verilator: $(TB_BUILD)/verilator/$(TB_TOP)
 	  log=$(TB_BUILD)/verilator/$$run.log; \
 	  start=$$(date +%s.%N); \
 	  $< $(call tb_plusargs,$$run) > $$log 2>&1; \
-	  seconds=$$(echo "$$(date +%s.%N) - $$start" | bc); \
+	  seconds=$$(printf "%.2f" $$(echo "$$(date +%s.%N) - $$start" | bc)); \
 	  if $(call tb_passed,$$log); then echo "pass  $$run  $${seconds}s"; else echo "FAIL  $$run  $$log"; status=1; fi; \
 	done; exit $$status
