@@ -82,15 +82,14 @@ module rmc_tb;
   rmc_tb_sm_agent agent[2];
   string test_name = "workload";
   int seed = 1;
-  longint cycle;
+  longint cycle = 0;
   longint watchdog_cycles = 150000;
   event cycle_done;
-  int reset_edges;
-  bit reset_acted;
-  bit reset_noise;
-  bit core_ready_seen;
-  longint first_ready_cycle[2];
-  bit ready_seen[2];
+  int reset_edges = 0;
+  bit reset_acted = 0;
+  bit reset_noise = 0;
+  longint first_ready_cycle[2] = '{default: 0};
+  bit ready_seen[2] = '{default: 0};
   int next_tag = 64;
 
   initial begin
@@ -207,7 +206,7 @@ module rmc_tb;
   endfunction
 
   // the asynchronous assertion forces the valids and readies low at once
-  realtime core_release_time;
+  realtime core_release_time = 0;
 
   always @(negedge rst_n) begin
     #0.001;
@@ -219,8 +218,8 @@ module rmc_tb;
   always @(posedge rst_n) core_release_time = $realtime;
 
   // four-state check of the control outputs once each reset has acted
-  bit core_armed;
-  bit reg_armed;
+  bit core_armed = 0;
+  bit reg_armed = 0;
   always @(posedge clk) if (rst_n === 1'b1) core_armed <= 1'b1;
   always @(posedge reg_clk) if (reg_rst_n === 1'b1) reg_armed <= 1'b1;
 

@@ -1,9 +1,9 @@
 class rmc_tb_response;
-  bit [17:0] tag;
-  bit [255:0] data;
-  longint due;
-  bit held;
-  bit late;
+  bit [17:0] tag = 0;
+  bit [255:0] data = 0;
+  longint due = 0;
+  bit held = 0;
+  bit late = 0;
   rmc_tb_txn txn;
 endclass
 
@@ -12,8 +12,8 @@ class rmc_tb_link;
   rmc_tb_random random;
 
   // credits
-  int credits_total;
-  int design_credits;
+  int credits_total = 0;
+  int design_credits = 0;
   longint credit_due[$];
   longint withhold_until = -1;
   int credit_delay_min = 1;
@@ -22,22 +22,22 @@ class rmc_tb_link;
   // fills and completions
   int latency_min = 8;
   int latency_max = 8;
-  int late_percent;
-  bit reorder;
-  bit hold;
+  int late_percent = 0;
+  bit reorder = 0;
+  bit hold = 0;
   rmc_tb_response pending[$];
   bit miss_open[bit [7:0]];
 
   // writes by other GPUs
-  int peer_write_percent;
+  int peer_write_percent = 0;
   bit [42:0] peer_pool[$];
-  longint peer_writes;
+  longint peer_writes = 0;
 
   // what is driven in the coming cycle
   rmc_tb_response driven;
-  bit credit_driven;
+  bit credit_driven = 0;
 
-  longint requests;
+  longint requests = 0;
   longint last_request_cycle = -1;
 
   function new(rmc_tb_model model, rmc_tb_random random, int credits_total);

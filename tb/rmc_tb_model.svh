@@ -3,32 +3,32 @@ class rmc_tb_model;
 
   // presented or accepted requests, by channel and ID
   rmc_tb_txn slot[2][256];
-  int outstanding;
+  int outstanding = 0;
 
   // window starts
-  longint last_acquire[2][8];
-  longint last_acquire_any[8];
-  longint acked_acquire[8];
+  longint last_acquire[2][8] = '{default: 0};
+  longint last_acquire_any[8] = '{default: 0};
+  longint acked_acquire[8] = '{default: 0};
   longint reset_stamp = -1;
-  bit strict_acquire;
+  bit strict_acquire = 0;
 
   // per-sector acceptance order of stores and atomics
   rmc_tb_txn last_write[bit [42:0]];
   int accept_order[bit [42:0]];
   int link_order[bit [42:0]];
 
-  int epoch[8];
-  int serial;
-  int errors;
-  longint cycle;
+  int epoch[8] = '{default: 0};
+  int serial = 0;
+  int errors = 0;
+  longint cycle = 0;
 
   // port counts since the last core reset
-  longint load_responses;
-  longint fill_answers;
-  longint link_loads;
-  longint link_fills;
-  longint responses[2];
-  longint accepts[2];
+  longint load_responses = 0;
+  longint fill_answers = 0;
+  longint link_loads = 0;
+  longint link_fills = 0;
+  longint responses[2] = '{default: 0};
+  longint accepts[2] = '{default: 0};
 
   function new();
     clear_acquires();

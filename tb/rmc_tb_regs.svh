@@ -2,8 +2,8 @@
   localparam int REG_ACK_RISE_LIMIT = 10;
   localparam int REG_ACK_FALL_LIMIT = 2;
 
-  bit reg_last_ack;
-  logic [31:0] reg_last_rdata;
+  bit reg_last_ack = 0;
+  logic [31:0] reg_last_rdata = '0;
 
   task automatic reg_raise(bit write, bit [7:0] address, bit [31:0] data, bit immediate);
     if (!immediate) begin

@@ -1,16 +1,16 @@
 class rmc_tb_sm_agent;
-  int channel;
+  int channel = 0;
   rmc_tb_model model;
   rmc_tb_random random;
 
   rmc_tb_txn queue[$];
   rmc_tb_txn current;
-  int gap_percent;
+  int gap_percent = 0;
 
   // background loads, issued whenever the queue is empty
   bit [47:0] stream[$];
-  int stream_next;
-  bit stream_on;
+  int stream_next = 0;
+  bit stream_on = 0;
 
   function new(int channel, rmc_tb_model model, rmc_tb_random random);
     this.channel = channel;

@@ -1,4 +1,4 @@
-  bit ended;
+  bit ended = 0;
 
   task automatic end_run();
     if (ended) return;

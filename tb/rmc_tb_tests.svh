@@ -102,7 +102,7 @@
   endtask
 
   // requests of every kind on a small address set, so that they collide in sectors, sets and banks
-  bit toggling;
+  bit toggling = 0;
 
   task automatic toggle_cache();
     bit enable = 0;

@@ -1,36 +1,36 @@
 class rmc_tb_txn;
-  int serial;
-  int channel;
-  bit [7:0] id;
-  bit [2:0] opcode;
-  bit [47:0] addr;
-  bit [255:0] wdata;
-  bit [31:0] mask;
+  int serial = 0;
+  int channel = 0;
+  bit [7:0] id = 0;
+  bit [2:0] opcode = 0;
+  bit [47:0] addr = 0;
+  bit [255:0] wdata = 0;
+  bit [31:0] mask = 0;
 
   // acceptance at the SM port
-  bit accepted;
-  longint accept_cycle;
-  longint accept_stamp;
+  bit accepted = 0;
+  longint accept_cycle = 0;
+  longint accept_stamp = 0;
 
   // allowed-value window of a load
-  longint window_stamp;
+  longint window_stamp = 0;
   rmc_tb_txn prior_write;
-  bit strict;
+  bit strict = 0;
 
   // link side
-  bit named;
-  bit fill_sent;
-  bit [255:0] fill_data;
-  longint link_cycle;
-  longint fill_cycle;
-  int sector_order;
+  bit named = 0;
+  bit fill_sent = 0;
+  bit [255:0] fill_data = 0;
+  longint link_cycle = 0;
+  longint fill_cycle = 0;
+  int sector_order = 0;
   int version = -1;
 
   // response
-  bit done;
-  bit lost;
-  bit [255:0] rsp_data;
-  longint rsp_cycle;
+  bit done = 0;
+  bit lost = 0;
+  bit [255:0] rsp_data = 0;
+  longint rsp_cycle = 0;
 
   function new(int serial, int channel, bit [2:0] opcode, bit [47:0] addr, bit [255:0] wdata, bit [31:0] mask);
     this.serial = serial;
