@@ -6,9 +6,9 @@ class rmc_tb_model;
   int outstanding = 0;
 
   // window starts
-  longint last_acquire[2][8] = '{default: 0};
-  longint last_acquire_any[8] = '{default: 0};
-  longint acked_acquire[8] = '{default: 0};
+  longint last_acquire[2][8];
+  longint last_acquire_any[8];
+  longint acked_acquire[8];
   longint reset_stamp = -1;
   bit strict_acquire = 0;
 
@@ -17,7 +17,7 @@ class rmc_tb_model;
   int accept_order[bit [42:0]];
   int link_order[bit [42:0]];
 
-  int epoch[8] = '{default: 0};
+  int epoch[8];
   int serial = 0;
   int errors = 0;
   longint cycle = 0;
@@ -27,11 +27,13 @@ class rmc_tb_model;
   longint fill_answers = 0;
   longint link_loads = 0;
   longint link_fills = 0;
-  longint responses[2] = '{default: 0};
-  longint accepts[2] = '{default: 0};
+  longint responses[2];
+  longint accepts[2];
 
   function new();
     clear_acquires();
+    responses = '{0, 0};
+    accepts = '{0, 0};
   endfunction
 
   function void clear_acquires();
