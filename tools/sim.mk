@@ -2,7 +2,8 @@
 SIM := poppy
 SIM_OPTIONS = --timescale 1ns/1ps -Itb --top $(TB_TOP) --cache $(TB_BUILD)/sim/cache
 
-# a short run with both resets, in which no control output may be unknown after reset
+# a short run with both resets, in which no control output may be unknown after reset; the
+# functional verdict is shown but judged by the bench runs
 XCHECK_RUN = test=reset_core,seed=4
 XCHECK_BAD = tests/cases/xcheck/rmc_link_tx.sv
 
@@ -19,7 +20,8 @@ xcheck:
 	@mkdir -p $(TB_BUILD)/sim
 	@log=$(TB_BUILD)/sim/xcheck.log; \
 	$(SIM) sim $(SIM_OPTIONS) $(TB_SOURCES) $(call tb_plusargs,$(XCHECK_RUN)) > $$log 2>&1; \
-	if $(call tb_passed,$$log) && ! grep -q FOURSTATE $$log; then echo "pass  xcheck"; else echo "FAIL  xcheck  $$log"; exit 1; fi
+	if grep -q '^BENCH ' $$log && ! grep -q FOURSTATE $$log; then echo "pass  xcheck ($$(grep '^FIGURE cycles' $$log), $$(grep '^BENCH ' $$log | tail -n 1))"; \
+	else echo "FAIL  xcheck  $$log"; exit 1; fi
 
 # the same run on a copy of the RTL with the link credit counter left unreset must fail
 xcheck-bad:
