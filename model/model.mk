@@ -1,5 +1,5 @@
 MODEL_BUILD := build/model
-MODEL_NAMES := messages
+MODEL_NAMES := messages pipeline
 MODEL_THREADS := 4
 MODEL_TIMEOUT := 300
 MODEL_CC := gcc -std=c11 -O2 -mcx16
