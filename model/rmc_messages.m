@@ -151,7 +151,7 @@ var
   memory_peer: peer_count_t;
   returns: array [0..ENTRIES+SLOTS-1] of return_t;
 
--- helpers
+-- lookups
 
 function find_way(line: line_t): 0..WAYS;
 begin

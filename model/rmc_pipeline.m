@@ -118,7 +118,7 @@ var
   memory_stores: array [line_t] of array [sector_t] of store_count_t;
   memory_peer: peer_count_t;
 
--- helpers
+-- lookups
 
 function find_way(view: ways_t; line: line_t): 0..WAYS;
 begin
