@@ -38,6 +38,7 @@ class rmc_tb_link;
   bit credit_driven = 0;
 
   longint requests = 0;
+  int sector_loads[bit [42:0]];
   longint last_request_cycle = -1;
 
   function new(rmc_tb_model model, rmc_tb_random random, int credits_total);
@@ -90,6 +91,7 @@ class rmc_tb_link;
         model.error($sformatf("link load miss reuses tag %h of bank %0d entry %0d before its fill", tag, tag[16:14], tag[13:9]));
       miss_open[tag[16:9]] = 1;
       model.link_loads++;
+      sector_loads[sector] = sector_loads.exists(sector) ? sector_loads[sector] + 1 : 1;
       response.data = model.memory.current(sector);
       response.late = random.chance(late_percent);
     end else begin

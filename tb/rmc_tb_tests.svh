@@ -1,14 +1,18 @@
   int acquire_latency_limit = 8;
 
-  // lines kept in the cache for hit traffic: peer 1, sets 0 to 3, two ways in every bank
+  // lines kept in the cache for hit traffic: peer 1, every way of sets 0 and 1 in every bank
   bit [47:0] hit_lines[8][$];
 
   task automatic warm_hit_lines();
     for (int bank = 0; bank < 8; bank++) begin
-      for (int set = 0; set < 4; set++) begin
-        for (int way = 0; way < 2; way++) hit_lines[bank].push_back(new_line(1, bank, set));
+      for (int set = 0; set < 2; set++) begin
+        for (int way = 0; way < 4; way++) hit_lines[bank].push_back(new_line(1, bank, set));
       end
     end
+    reload_hit_lines();
+  endtask
+
+  task automatic reload_hit_lines();
     for (int bank = 0; bank < 8; bank++) begin
       for (int i = 0; i < hit_lines[bank].size(); i++) begin
         for (int sector = 0; sector < 4; sector++) void'(load((bank + i) % 2, sector_addr(hit_lines[bank][i], sector)));
@@ -195,17 +199,22 @@
     foreach (lines[i]) for (int sector = 0; sector < 4; sector++) agent[1].stream.push_back(sector_addr(lines[i], sector));
     drain(5000);
 
-    // channel 1 keeps bank 6 busy, so its scrubber only runs once it is given priority
+    // channel 1 keeps bank 6 busy, so its scrubber only runs once it is given priority; the targets are
+    // cached again at the start of each round and checked sixteen acquires later, when their epoch comes round
     link.latency_min = 20;
     link.latency_max = 80;
     link.reorder = 1;
     agent[1].stream_on = 1;
     for (int round = 0; round < 3; round++) begin
+      if (round > 0) begin
+        foreach (targets[i]) for (int sector = 0; sector < 4; sector++) void'(load(0, sector_addr(targets[i], sector)));
+        while (agent[0].busy()) step();
+        step(100);
+      end
       foreach (targets[i]) for (int sector = 0; sector < 4; sector++) peer_write(targets[i] | (48'(sector) << 5));
-      for (int r = 0; r < 20; r++) begin
+      for (int r = 0; r < 16; r++) begin
         acquires.push_back(acquire(0, 3));
-        if (r % 4 == 1) void'(load(0, sector_addr(targets[random.below(targets.size())], random.below(4))));
-        if (r % 5 == 2) void'(load(0, sector_addr(others[random.below(others.size())], random.below(4))));
+        if (r % 3 == 1) void'(load(0, sector_addr(others[random.below(others.size())], random.below(4))));
       end
       last = acquires[acquires.size() - 1];
       wait_accepted(last);
@@ -215,6 +224,7 @@
         rmc_tb_txn txn = load(1, sector_addr(targets[i], i % 4));
         txn.strict = 1;
       end
+      foreach (targets[i]) void'(load(0, sector_addr(targets[i], (i + 1) % 4)));
       foreach (acquires[i]) wait_txn(acquires[i]);
       step(40);
     end
@@ -602,26 +612,70 @@
     install_collisions();
     bypass_full();
     set_held();
+    joins();
+    aliases();
+  endtask
+
+  // loads to one sector while its fill is in flight join it and send nothing more
+  task automatic joins();
+    $display("case joins");
+    for (int bank = 0; bank < 8; bank++) begin
+      bit [47:0] target = sector_addr(new_line(4, bank, 4 + random.below(28)), random.below(4));
+      link.hold = 1;
+      void'(load(bank % 2, target));
+      for (int i = 0; i < 3; i++) begin
+        step(i);
+        void'(load((bank + i + 1) % 2, target));
+      end
+      for (int waited = 0; waited < 2000 && !link.sector_loads.exists(target[47:5]); waited++) step();
+      step(40);
+      link.hold = 0;
+      link.release_all(cycle);
+      drain(2000);
+      void'(load(0, target));
+      drain(2000);
+      if (link.sector_loads[target[47:5]] != 1)
+        model.error($sformatf("%0d link loads for five loads of sector %h, one expected", link.sector_loads[target[47:5]], target[47:5]));
+    end
+  endtask
+
+  // lines that differ only in one set bit, with the same tags, fill every way of each set in every bank
+  task automatic aliases();
+    $display("case aliases");
+    for (int bank = 0; bank < 8; bank++) begin
+      bit [47:0] lines[$];
+      int base = 4 + random.below(28);
+      int tag = next_tag + 1;
+      next_tag += 4;
+      for (int flip = 0; flip < 6; flip++) begin
+        int set = flip == 0 ? base : base ^ (1 << (flip - 1));
+        for (int way = 0; way < 4; way++) lines.push_back(rmc_tb_line(3, bank, set, tag + way));
+      end
+      for (int pass = 0; pass < 2; pass++) begin
+        foreach (lines[i]) for (int sector = 0; sector < 4; sector++) void'(load((i + pass) % 2, sector_addr(lines[i], sector)));
+      end
+    end
+    drain(5000);
   endtask
 
   // five lines of one set miss with their fills held, so the fifth finds every way held and installs nothing
   task automatic set_held();
     $display("case set_held");
-    for (int round = 0; round < 2; round++) begin
-      int bank = random.below(8);
-      int set = random.below(32);
+    for (int round = 0; round < 8; round++) begin
+      int bank = round;
+      int set = 4 + random.below(28);
       bit [47:0] lines[$];
       rmc_tb_txn misses[$];
       rmc_tb_txn again;
       for (int i = 0; i < 5; i++) lines.push_back(new_line(4, bank, set));
       link.hold = 1;
       foreach (lines[i]) begin
-        misses.push_back(load(round, sector_addr(lines[i], 0)));
+        misses.push_back(load(round % 2, sector_addr(lines[i], 0)));
         wait_named(misses[i]);
       end
       link.release_all(cycle);
       drain(2000);
-      again = load(1 - round, sector_addr(lines[4], 0));
+      again = load(1 - round % 2, sector_addr(lines[4], 0));
       drain(2000);
       if (!again.named) model.error($sformatf("%s hit a line whose fill found every way of its set held", again.name()));
       foreach (lines[i]) void'(load(i % 2, sector_addr(lines[i], 0)));
@@ -636,7 +690,7 @@
       for (int store_first = 0; store_first < 2; store_first++) begin
         for (int pairing = 0; pairing < 3; pairing++) begin
           for (int gap = 0; gap < 4; gap++) begin
-            bit [47:0] line = new_line(4, random.below(8), random.below(32));
+            bit [47:0] line = new_line(4, (gap + 4 * pairing) % 8, 4 + random.below(28));
             bit [47:0] target = sector_addr(line, random.below(4));
             int first_channel = pairing == 2 ? 1 : 0;
             int second_channel = pairing == 0 ? 0 : 1 - first_channel;
@@ -665,8 +719,8 @@
     $display("case install_collisions");
     for (int variant = 0; variant < 3; variant++) begin
       for (int offset = -3; offset <= 8; offset++) begin
-        int bank = random.below(8);
-        int set = random.below(32);
+        int bank = (offset + 3 + variant) % 8;
+        int set = 4 + random.below(28);
         bit [47:0] line = new_line(4, bank, set);
         bit [47:0] other = new_line(4, bank, set);
         bit [47:0] target = line;
@@ -789,25 +843,43 @@
     rmc_tb_txn second;
     bit [47:0] spare[$];
     rmc_tb_txn hits[$];
+    bit [31:0] occupancy_low;
+    longint loads_before;
     $display("case full_tracking");
 
+    // every bank's entries taken, two more misses waiting in each, then the fills in any order
     link.hold = 1;
-    for (int i = 0; i < 40; i++) probes.push_back(load(i % 2, sector_addr(new_line(6, 5, i % 32), 0)));
-    step(300);
+    for (int i = 0; i < MSHR_ENTRIES + 2; i++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        bit [47:0] line = new_line(6, bank, 4 + i % 28);
+        lines.push_back(line);
+        probes.push_back(load((i + bank) % 2, sector_addr(line, 0)));
+      end
+    end
+    step(400);
+    reg_read(REG_OCCUPANCY_LO, occupancy_low);
     reg_read(REG_OCCUPANCY_HI, occupancy);
+    for (int bank = 0; bank < 8; bank++) begin
+      int live = int'(bank < 4 ? occupancy_low[8 * bank +: 5] : occupancy[8 * (bank - 4) +: 5]);
+      if (live != MSHR_ENTRIES || live != link.open_misses(bank))
+        model.error($sformatf("bank %0d occupancy %0d, %0d misses open at the link", bank, live, link.open_misses(bank)));
+    end
     entries = int'(occupancy[12:8]);
     $display("bank 5 holds %0d fill tracking entries with its fills held", entries);
-    if (entries != MSHR_ENTRIES || entries != link.open_misses(5))
-      model.error($sformatf("bank 5 occupancy %0d, %0d misses open at the link", entries, link.open_misses(5)));
     link.release_all(cycle);
     drain(5000);
+    loads_before = model.link_loads;
+    foreach (lines[i]) void'(load(i % 2, sector_addr(lines[i], 0)));
+    drain(5000);
+    if (model.link_loads != loads_before) model.error($sformatf("%0d of %0d loads missed again after their fills", model.link_loads - loads_before, lines.size()));
+    lines.delete();
     if (entries < 1) return;
     for (int set = 28; set < 32; set++) spare.push_back(new_line(1, 5, set));
     foreach (spare[i]) void'(load(0, spare[i]));
     drain(2000);
 
     link.hold = 1;
-    for (int i = 0; i < entries; i++) lines.push_back(new_line(6, 5, i % 28));
+    for (int i = 0; i < entries; i++) lines.push_back(new_line(7, 5, i % 28));
     foreach (lines[i]) begin
       primaries.push_back(load(0, sector_addr(lines[i], 0)));
       void'(load(1, sector_addr(lines[i], 0)));
@@ -841,6 +913,7 @@
   task automatic under_hits();
     int longest = 0;
     $display("case under_hits");
+    reload_hit_lines();
     for (int bank = 0; bank < 8; bank++) for (int i = 0; i < hit_lines[bank].size(); i++) agent[0].stream.push_back(hit_addr(bank, i));
     agent[0].stream_on = 1;
     step(100);
