@@ -192,6 +192,7 @@
     int held = 0;
 
     for (int set = 0; set < 8; set++) targets.push_back(new_line(3, 6, set));
+    for (int bank = 0; bank < 8; bank++) if (bank != 6) targets.push_back(new_line(3, bank, 20 + bank));
     for (int bank = 0; bank < 4; bank++) others.push_back(new_line(3, bank, 12));
     for (int set = 16; set < 24; set++) lines.push_back(new_line(5, 6, set));
     foreach (targets[i]) for (int sector = 0; sector < 4; sector++) void'(load(i % 2, sector_addr(targets[i], sector)));
@@ -643,16 +644,20 @@
   task automatic aliases();
     $display("case aliases");
     for (int bank = 0; bank < 8; bank++) begin
-      bit [47:0] lines[$];
+      bit [47:0] lines[6][4];
       int base = 4 + random.below(28);
       int tag = next_tag + 1;
       next_tag += 4;
       for (int flip = 0; flip < 6; flip++) begin
         int set = flip == 0 ? base : base ^ (1 << (flip - 1));
-        for (int way = 0; way < 4; way++) lines.push_back(rmc_tb_line(3, bank, set, tag + way));
+        for (int way = 0; way < 4; way++) lines[flip][way] = rmc_tb_line(3, bank, set, tag + way);
       end
       for (int pass = 0; pass < 2; pass++) begin
-        foreach (lines[i]) for (int sector = 0; sector < 4; sector++) void'(load((i + pass) % 2, sector_addr(lines[i], sector)));
+        for (int way = 0; way < 4; way++) begin
+          for (int sector = 0; sector < 4; sector++) begin
+            for (int flip = 0; flip < 6; flip++) void'(load((flip + pass) % 2, sector_addr(lines[flip][way], sector)));
+          end
+        end
       end
     end
     drain(5000);
@@ -834,38 +839,37 @@
 
   // every fill tracking entry of a bank holds secondaries when an acquire arrives
   task automatic full_tracking();
-    rmc_tb_txn probes[$];
-    rmc_tb_txn primaries[$];
     bit [47:0] lines[$];
-    bit [31:0] occupancy;
-    int entries;
-    rmc_tb_txn first;
-    rmc_tb_txn second;
     bit [47:0] spare[$];
     rmc_tb_txn hits[$];
+    rmc_tb_txn first;
+    rmc_tb_txn second;
     bit [31:0] occupancy_low;
+    bit [31:0] occupancy_high;
     longint loads_before;
+    int open;
     $display("case full_tracking");
 
-    // every bank's entries taken, two more misses waiting in each, then the fills in any order
+    // every entry of every bank taken, some with a secondary, eight more misses waiting in each bank,
+    // then the fills in any order and a hit on every line
     link.hold = 1;
-    for (int i = 0; i < MSHR_ENTRIES + 2; i++) begin
+    for (int i = 0; i < MSHR_ENTRIES + 8; i++) begin
       for (int bank = 0; bank < 8; bank++) begin
         bit [47:0] line = new_line(6, bank, 4 + i % 28);
         lines.push_back(line);
-        probes.push_back(load((i + bank) % 2, sector_addr(line, 0)));
+        void'(load((i + bank) % 2, sector_addr(line, 0)));
+        if (i % 3 == 0) void'(load((i + bank + 1) % 2, sector_addr(line, 0)));
       end
     end
     step(400);
     reg_read(REG_OCCUPANCY_LO, occupancy_low);
-    reg_read(REG_OCCUPANCY_HI, occupancy);
+    reg_read(REG_OCCUPANCY_HI, occupancy_high);
     for (int bank = 0; bank < 8; bank++) begin
-      int live = int'(bank < 4 ? occupancy_low[8 * bank +: 5] : occupancy[8 * (bank - 4) +: 5]);
+      int live = int'(bank < 4 ? occupancy_low[8 * bank +: 5] : occupancy_high[8 * (bank - 4) +: 5]);
       if (live != MSHR_ENTRIES || live != link.open_misses(bank))
         model.error($sformatf("bank %0d occupancy %0d, %0d misses open at the link", bank, live, link.open_misses(bank)));
     end
-    entries = int'(occupancy[12:8]);
-    $display("bank 5 holds %0d fill tracking entries with its fills held", entries);
+    $display("bank 5 holds %0d fill tracking entries with its fills held", occupancy_high[12:8]);
     link.release_all(cycle);
     drain(5000);
     loads_before = model.link_loads;
@@ -873,20 +877,25 @@
     drain(5000);
     if (model.link_loads != loads_before) model.error($sformatf("%0d of %0d loads missed again after their fills", model.link_loads - loads_before, lines.size()));
     lines.delete();
-    if (entries < 1) return;
+
+    // every entry of every bank holds a secondary when an acquire arrives, so every replay misses again
     for (int set = 28; set < 32; set++) spare.push_back(new_line(1, 5, set));
     foreach (spare[i]) void'(load(0, spare[i]));
     drain(2000);
-
     link.hold = 1;
-    for (int i = 0; i < entries; i++) lines.push_back(new_line(7, 5, i % 28));
-    foreach (lines[i]) begin
-      primaries.push_back(load(0, sector_addr(lines[i], 0)));
-      void'(load(1, sector_addr(lines[i], 0)));
-      if (i % 2 == 0) void'(load(0, sector_addr(lines[i], 0)));
+    for (int i = 0; i < MSHR_ENTRIES; i++) begin
+      for (int bank = 0; bank < 8; bank++) lines.push_back(new_line(7, bank, i % 28));
     end
-    for (int waited = 0; waited < 2000 && link.open_misses(5) < entries; waited++) step();
-    if (link.open_misses(5) != entries) model.error($sformatf("%0d misses of bank 5 open at the link, %0d expected", link.open_misses(5), entries));
+    foreach (lines[i]) begin
+      void'(load(i % 2, sector_addr(lines[i], 0)));
+      void'(load(1 - i % 2, sector_addr(lines[i], 0)));
+    end
+    for (int waited = 0; waited < 3000 && open < 8 * MSHR_ENTRIES; waited++) begin
+      step();
+      open = 0;
+      for (int bank = 0; bank < 8; bank++) open += link.open_misses(bank);
+    end
+    if (open != 8 * MSHR_ENTRIES) model.error($sformatf("%0d misses open at the link, %0d expected", open, 8 * MSHR_ENTRIES));
 
     // with every entry taken and no miss waiting, hits and joins still go through
     foreach (spare[i]) hits.push_back(load(1, spare[i]));
@@ -894,18 +903,15 @@
     foreach (hits[i]) if (!hits[i].done) model.error($sformatf("%s, a hit, waited while fill tracking was full", hits[i].name()));
     link.hold = 0;
     foreach (lines[i]) peer_write(lines[i]);
-    first = acquire(0, 6);
-    second = acquire(1, 6);
+    first = acquire(0, 7);
+    second = acquire(1, 7);
     wait_txn(first, 500);
     wait_txn(second, 500);
-    foreach (lines[i]) begin
-      void'(load(1, sector_addr(lines[i], 0)));
-      if (i % 3 == 0) void'(load(0, sector_addr(lines[i], 0)));
-    end
+    foreach (lines[i]) if (i % 3 == 0) void'(load(1, sector_addr(lines[i], 0)));
     step(40);
     link.release_all(cycle);
     drain(5000);
-    foreach (lines[i]) void'(load(i % 2, sector_addr(lines[i], 0)));
+    foreach (lines[i]) if (i % 2 == 0) void'(load(i % 4 / 2, sector_addr(lines[i], 0)));
     drain(2000);
   endtask
 
