@@ -40,6 +40,31 @@ $(eval $(call pnr_rules,rmc_bank,floorplan,synth.v))
 $(eval $(call pnr_rules,rmc_bank,scan,floorplan.odb))
 $(eval $(call pnr_rules,rmc_bank,grid,scan.odb))
 $(eval $(call pnr_rules,rmc_bank,place,grid.odb))
+$(eval $(call pnr_rules,rmc_bank,cts,place.odb))
+$(eval $(call pnr_rules,rmc_bank,groute,cts.odb))
+$(eval $(call pnr_rules,rmc_bank,route,groute.odb))
+$(eval $(call pnr_rules,rmc_bank,eco,route.odb))
+$(eval $(call pnr_rules,rmc_bank,final,eco.odb))
+
+# detailed routing takes most of the run, so it gets more threads
+$(BANK)/route.odb $(BANK)/eco.odb: private THREADS := 8
+
+# layout
+kit_query = $(shell printf 'source flow/common/kit.tcl\nputs %s\n' '$(1)' | tclsh)
+LAYOUT_LEFS = $(call kit_query,"$$kit_tech_lef [lmap flavour {$(1)} {kit_cell_lef $$flavour}] [kit_macro_lefs]")
+
+$(BANK)/final.def $(BANK)/final.v $(BANK)/final.spef: $(BANK)/final.odb ;
+$(BANK)/final.gds: $(BANK)/final.def flow/common/stream.py flow/common/kit.tcl
+	$(PYTHON_EXE) flow/common/stream.py --def $< --out $@ --lef $(call LAYOUT_LEFS,$(rmc_bank_FLAVOURS)) \
+	  --tech $(call kit_query,$$kit_layout_tech) --cells $(call kit_query,$$kit_cell_gds) \
+	  --empty '$(call kit_query,[join $$kit_empty_cells |])' > $(BANK)/stream.log 2>&1 \
+	  || { tail -20 $(BANK)/stream.log; exit 1; }
+	tail -1 $(BANK)/stream.log
+
+# views for the top, one corner a session
+$(BANK)/views/rmc_bank.lef: $(BANK)/final.odb ;
+$(BANK)/views/rmc_bank_%.lib: $(BANK)/final.odb flow/rmc_bank/views.tcl $(rmc_bank_SETUP)
+	FLOW_VIEW_CORNER=$* $(call pnr_stage,rmc_bank,flow/rmc_bank/views.tcl)
 
 $(BANK)/check.ok: $(BANK)/place.odb flow/rmc_bank/check.tcl flow/common/checks.tcl
 	$(call pnr_stage,rmc_bank,flow/rmc_bank/check.tcl)
@@ -49,19 +74,34 @@ $(BANK)/place.png: $(BANK)/place.odb flow/common/picture.tcl
 	PICTURE_DEF=$(BANK)/place.def PICTURE_PNG=$@ FLOW_FLAVOURS="$(rmc_bank_FLAVOURS)" QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash flow/common/picture.tcl > $(BANK)/picture.log 2>&1
 
+# picture of the routed bank, taken fine and scaled down
+runs/rmc_bank_route.png: $(BANK)/final.def flow/common/picture.tcl
+	PICTURE_DEF=$< PICTURE_PNG=$(BANK)/route_full.png FLOW_FLAVOURS="$(rmc_bank_FLAVOURS)" QT_QPA_PLATFORM=offscreen \
+	  openroad -exit -no_init -no_splash flow/common/picture.tcl > $(BANK)/picture.log 2>&1 \
+	  || { tail -20 $(BANK)/picture.log; exit 1; }
+	convert $(BANK)/route_full.png -resize 360x $@
+
 rmc_bank_NETLIST := $(BANK)/place.v
 $(BANK)/place.v: $(BANK)/place.odb ;
 rmc_bank_CLOCKS := clk
 build/equivalence/rmc_bank/pass: $(rmc_bank_NETLIST)
 
-.PHONY: bank-synth bank-floorplan bank-scan bank-grid bank-place bank-equivalence bank-picture bank-cells ci-bank-flow
+.PHONY: bank-synth bank-floorplan bank-scan bank-grid bank-place bank-cts bank-groute bank-route bank-eco bank-final bank-gds bank-views bank-equivalence bank-picture bank-route-picture bank-cells ci-bank-flow
 bank-synth: $(BANK)/synth.v
 bank-floorplan: $(BANK)/floorplan.odb
 bank-scan: $(BANK)/scan.odb
 bank-grid: $(BANK)/grid.odb
 bank-place: $(BANK)/place.odb
+bank-cts: $(BANK)/cts.odb
+bank-groute: $(BANK)/groute.odb
+bank-route: $(BANK)/route.odb
+bank-eco: $(BANK)/eco.odb
+bank-final: $(BANK)/final.odb
+bank-gds: $(BANK)/final.gds
+bank-views: $(BANK)/views/rmc_bank.lef $(BANK)/views/rmc_bank_slow.lib $(BANK)/views/rmc_bank_fast.lib
 bank-equivalence: build/equivalence/rmc_bank/pass
 bank-picture: $(BANK)/place.png
+bank-route-picture: runs/rmc_bank_route.png
 
 bank-cells: $(BANK)/synth.v
 	@tclsh flow/common/cells.tcl $<

@@ -8,6 +8,9 @@ set kit_tech_lef $kit_dir/lef/asap7_tech_1x_201209.lef
 set kit_rc_script $kit_dir/setRC.tcl
 set kit_rcx_rules $kit_dir/rcx_patterns.rules
 
+# corners by role, as the libraries name them
+set kit_corners {slow SS fast FF typical TT}
+
 # cell names end in the flavour's tag, as INVx2_ASAP7_75t_SL
 set kit_tags {RVT R LVT L SLVT SL}
 set kit_site asap7sc7p5t
@@ -15,14 +18,22 @@ set kit_tap_cell TAPCELL_ASAP7_75t_R
 set kit_tie_high {TIEHIx1_ASAP7_75t_R H}
 set kit_tie_low {TIELOx1_ASAP7_75t_R L}
 set kit_port_driver BUFx2_ASAP7_75t_R
+set kit_fill_cells {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}
 
 # DFFHQx4 has no scan twin, and the scan flops come in after the floorplan.
 # Latches and flops with an asynchronous set or clear have no scan twin either.
 set kit_dont_use {DFFHQx4_* DFFLQx4_* DFFASRHQNx1_* SDF* DHLx* DLLx*}
 # the delay cells are kept for hold repair behind the clock tree
 set kit_delay_cells {HB*}
+set kit_clock_gates {ICG*}
 
 set kit_macros {fakeram_256x128 fakeregfile_32x46}
+
+# layout
+set kit_layout_tech $kit_dir/KLayout/asap7.lyt
+set kit_cell_gds [glob $kit_dir/gds/asap7sc7p5t_28_*_220121a.gds]
+# the fakerams and fakeregfiles ship no layout
+set kit_empty_cells {fake.*}
 
 proc kit_cell_lef {flavour} {
   global kit_dir kit_tags

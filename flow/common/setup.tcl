@@ -1,4 +1,5 @@
 source [file join [file dirname [info script]] kit.tcl]
+source [file join [file dirname [info script]] clock.tcl]
 
 set design $::env(FLOW_DESIGN)
 set flow_out $::env(FLOW_OUT)
@@ -7,19 +8,38 @@ set flavours $::env(FLOW_FLAVOURS)
 file mkdir $flow_out/reports
 
 # timing views
-# Setup is judged at SS before the clock tree, so the slow views alone are
-# read. The cell libraries come first because the first sets the time unit.
-foreach flavour $flavours {
-  foreach liberty [kit_liberty SS $flavour] {
-    read_liberty $liberty
-  }
+# Placement judges setup at SS alone. A stage from the clock tree on sets
+# flow_corners to {slow fast} before it opens its database, so that hold is
+# timed and repaired at FF too. The cell libraries come first because the
+# first sets the time unit.
+if {![info exists flow_corners]} {
+  set flow_corners slow
 }
-foreach liberty [kit_macro_liberty] {
-  read_liberty $liberty
+
+proc read_timing_views {} {
+  global flow_corners flavours kit_corners
+  set options {}
+  if {[llength $flow_corners] > 1} {
+    define_corners {*}$flow_corners
+  }
+  foreach corner $flow_corners {
+    if {[llength $flow_corners] > 1} {
+      set options [list -corner $corner]
+    }
+    foreach flavour $flavours {
+      foreach liberty [kit_liberty [dict get $kit_corners $corner] $flavour] {
+        read_liberty {*}$options $liberty
+      }
+    }
+    foreach liberty [kit_macro_liberty] {
+      read_liberty {*}$options $liberty
+    }
+  }
 }
 
 # The scan enable is left free in the flow, so that it gets a buffer tree
-# and the shift paths get hold repair. Sign-off holds it in each mode.
+# and the shift paths get hold repair. Sign-off holds it in each mode, so
+# its own paths are not timed here.
 set free_ports {scan_en}
 
 proc read_constraints {} {
@@ -27,14 +47,27 @@ proc read_constraints {} {
   read_sdc $flow_sdc
   foreach port $free_ports {
     unset_case_analysis [get_ports $port]
+    set_false_path -from [get_ports $port]
   }
   source $kit_rc_script
+  # The kit's estimate for clock wires is 51 ohm/um, and the trees run on M5
+  # at 19.
+  set_wire_rc -clock -layer M5
   set_dont_use [concat $kit_dont_use $kit_delay_cells]
+}
+
+# hold repair, with the delay cells that are held back elsewhere
+proc repair_hold {margin} {
+  global kit_delay_cells
+  unset_dont_use $kit_delay_cells
+  repair_timing -hold -hold_margin $margin
+  set_dont_use $kit_delay_cells
 }
 
 # first stage: the netlist on the kit's views
 proc open_netlist {netlist} {
   global kit_tech_lef flavours design
+  read_timing_views
   read_lef $kit_tech_lef
   foreach flavour $flavours {
     read_lef [kit_cell_lef $flavour]
@@ -49,6 +82,7 @@ proc open_netlist {netlist} {
 
 proc open_stage {stage} {
   global flow_out
+  read_timing_views
   read_db $flow_out/$stage.odb
   read_constraints
 }
@@ -145,4 +179,34 @@ proc report_floorplan {} {
   puts [format "cells %.1f um2, macros %.1f um2, utilization %.1f%%" \
     [dict get $area cells] [dict get $area macros] \
     [expr {100 * ([dict get $area cells] + [dict get $area macros]) / $core_area}]]
+}
+
+# Vt mix and hold buffers, taps and fill aside
+proc report_cell_mix {stage} {
+  global flow_out
+  set cells 0
+  set slvt 0
+  set area 0.0
+  set hold_area 0.0
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} {
+      continue
+    }
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+    set cell_area [expr {[ord::dbu_to_microns [$master getWidth]] * [ord::dbu_to_microns [$master getHeight]]}]
+    set area [expr {$area + $cell_area}]
+    if {[string match hold* [$inst getName]]} {
+      set hold_area [expr {$hold_area + $cell_area}]
+    }
+  }
+  set text [format "%s: %d cells, %.1f%% SLVT, cell area %.1f um2, hold buffers %.1f um2 (%.1f%%)" \
+    $stage $cells [expr {100.0 * $slvt / $cells}] $area $hold_area [expr {100 * $hold_area / $area}]]
+  puts $text
+  set file [open $flow_out/reports/$stage.mix w]
+  puts $file $text
+  close $file
 }

@@ -12,12 +12,13 @@ set_voltage_domain -power VDD -ground VSS
 # standard cell grid
 # Rails on M1 and M2 follow the rows. M5 straps run north to south and cross
 # every macro, M6 straps run east to west and are the bank's supply pins,
-# which the top joins from M7.
+# which the top joins from M7. The M6 straps end at the core, because signal
+# pins on M6 at the east edge would be shut in by them.
 define_pdn_grid -name core -pins M6
 add_pdn_stripe -grid core -layer M1 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M2 -width $rail_width -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch $vertical_pitch -offset 0.30
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $horizontal_pitch -offset 0.51 -extend_to_boundary
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch $horizontal_pitch -offset 0.51
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}

@@ -16,3 +16,36 @@ set horizontal_pitch 5.40
 
 # placement
 set place_density 0.62
+
+# clock tree
+set clock_buffer BUFx12f_ASAP7_75t_SL
+set clock_cluster 20
+set clock_skew 10.0
+set clock_latency 220.0
+# The placement estimate of the tree reads about 13 ps over its extraction
+# after routing, so the tree is built that much later and trimmed then.
+set clock_estimate_excess 13.0
+set clock_share 0.9
+set clock_pad_cells {}
+foreach size {BUFx2 BUFx4f BUFx6f BUFx12f} {
+  foreach tag {R L SL} {
+    lappend clock_pad_cells ${size}_ASAP7_75t_$tag
+  }
+}
+
+# timing repair
+set hold_margin 10.0
+
+# routing
+set signal_layers M2-M6
+set clock_layers M4-M6
+
+# A stage behind the clock tree reads both corners, and the SDC on the built
+# tree.
+proc open_built_stage {stage} {
+  global signal_layers clock_layers
+  set ::flow_corners {slow fast}
+  set ::clock_tree_built 1
+  open_stage $stage
+  set_routing_layers -signal $signal_layers -clock $clock_layers
+}
