@@ -192,7 +192,9 @@
     int held = 0;
 
     for (int set = 0; set < 8; set++) targets.push_back(new_line(3, 6, set));
-    for (int bank = 0; bank < 8; bank++) if (bank != 6) targets.push_back(new_line(3, bank, 20 + bank));
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int way = 0; way < 4; way++) targets.push_back(new_line(3, bank, 20 + bank % 4));
+    end
     for (int bank = 0; bank < 4; bank++) others.push_back(new_line(3, bank, 12));
     for (int set = 16; set < 24; set++) lines.push_back(new_line(5, 6, set));
     foreach (targets[i]) for (int sector = 0; sector < 4; sector++) void'(load(i % 2, sector_addr(targets[i], sector)));
@@ -643,24 +645,31 @@
   // lines that differ only in one set bit, with the same tags, fill every way of each set in every bank
   task automatic aliases();
     $display("case aliases");
-    for (int bank = 0; bank < 8; bank++) begin
-      bit [47:0] lines[6][4];
-      int base = 4 + random.below(28);
-      int tag = next_tag + 1;
-      next_tag += 4;
-      for (int flip = 0; flip < 6; flip++) begin
-        int set = flip == 0 ? base : base ^ (1 << (flip - 1));
-        for (int way = 0; way < 4; way++) lines[flip][way] = rmc_tb_line(3, bank, set, tag + way);
-      end
-      for (int pass = 0; pass < 2; pass++) begin
-        for (int way = 0; way < 4; way++) begin
-          for (int sector = 0; sector < 4; sector++) begin
-            for (int flip = 0; flip < 6; flip++) void'(load((flip + pass) % 2, sector_addr(lines[flip][way], sector)));
+    for (int group = 0; group < 2; group++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        bit [47:0] lines[6][4];
+        int base = 4 + random.below(28);
+        int tag = next_tag + 1;
+        next_tag += 4;
+        for (int flip = 0; flip < 6; flip++) begin
+          int set = flip == 0 ? base : base ^ (1 << (flip - 1));
+          for (int way = 0; way < 4; way++) lines[flip][way] = rmc_tb_line(3, bank, set, tag + way);
+        end
+
+        // group 0 alternates the sets from load to load, group 1 fills one set at a time
+        for (int pass = 0; pass < 2; pass++) begin
+          for (int outer = 0; outer < (group == 0 ? 4 : 6); outer++) begin
+            for (int sector = 0; sector < 4; sector++) begin
+              for (int inner = 0; inner < (group == 0 ? 6 : 4); inner++) begin
+                bit [47:0] line = group == 0 ? lines[inner][outer] : lines[outer][inner];
+                void'(load((inner + pass) % 2, sector_addr(line, sector)));
+              end
+            end
           end
         end
       end
+      drain(5000);
     end
-    drain(5000);
   endtask
 
   // five lines of one set miss with their fills held, so the fifth finds every way held and installs nothing
@@ -889,6 +898,10 @@
     foreach (lines[i]) begin
       void'(load(i % 2, sector_addr(lines[i], 0)));
       void'(load(1 - i % 2, sector_addr(lines[i], 0)));
+      if (i % 8 == 3) begin
+        void'(load(i % 2, sector_addr(lines[i], 0)));
+        void'(load(1 - i % 2, sector_addr(lines[i], 0)));
+      end
     end
     for (int waited = 0; waited < 3000 && open < 8 * MSHR_ENTRIES; waited++) begin
       step();
