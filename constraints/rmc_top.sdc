@@ -100,12 +100,22 @@ if {$mode eq "func"} {
   set_output_delay {*}$register_clock -max 4000 $register_side_outputs
 }
 
+# bank chains in functional operation
+# With scan_en at 0 every bank's shift mux takes its functional input, so
+# nothing that reaches a bank's scan_in is captured. The bank's timing view
+# cannot carry that case, so these paths are cut here.
+if {$mode eq "func"} {
+  set_false_path -to [get_pins {g_bank*.u_bank/scan_in}]
+}
+
 # asynchronous resets
 # Both resets assert without a clock and deassert through their own
 # synchronizer, so a path from either pin has no cycle to meet. Each is held
 # to one period of its own clock to bound the wire, and has no hold check.
-set_input_delay {*}$core_clock 0 [get_ports rst_n]
-set_input_delay {*}$register_clock 0 [get_ports reg_rst_n]
+# Their delays count from the ideal edge, because the bound ignores clock
+# latency and a reference pin would take the tree's latency off it.
+set_input_delay -clock clk 0 [get_ports rst_n]
+set_input_delay -clock reg_clk 0 [get_ports reg_rst_n]
 set_max_delay $core_period -ignore_clock_latency -from [get_ports rst_n]
 set_false_path -hold -from [get_ports rst_n]
 set_max_delay $register_period -ignore_clock_latency -from [get_ports reg_rst_n]
