@@ -101,7 +101,9 @@ proc loaded_drivers {text heading} {
 }
 
 # parasitics
-copy_renamed $::env(FLAT_TOP_SPEF) $out/rmc_top.spef {g_bank\\\[([0-9]+)\\\]\\\.u_bank(?=[:\s])}
+if {![copy_renamed $::env(FLAT_TOP_SPEF) $out/rmc_top.spef {g_bank\\\[([0-9]+)\\\]\\\.u_bank(?=[:\s])}]} {
+  error "flat_timing: no bank instance named in $::env(FLAT_TOP_SPEF)"
+}
 read_spef $out/rmc_top.spef
 foreach bank $banks {
   read_spef -path g_bank_${bank}_u_bank $::env(FLAT_BANK_SPEF)
