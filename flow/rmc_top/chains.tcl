@@ -76,17 +76,32 @@ proc stitch_domain_chain {clock_port in_port out_port {band 10.0}} {
   set die [$block getDieArea]
   set eastward [expr {$out_x > [$die xCenter]}]
   set heads {}
+  set groups {}
   foreach inst [dict keys $members] {
     if {![dict exists $followers $inst]} {
       lassign [$inst getLocation] x y
       set distance [expr {abs($y / $band_dbu - $out_band)}]
       set key [expr {($distance % 2 == 0) == $eastward ? $x : -$x}]
-      lappend heads [list [expr {-$distance}] $key $inst]
+      set group [[[$inst findITerm CLK] getNet] getName]
+      dict lappend groups $group $distance
+      lappend heads [list $group [expr {-$distance}] $key $inst]
     }
   }
+
+  # Flops behind one clock gate stay together, so that a link of the chain
+  # seldom joins two branches of the tree and needs no hold repair. Groups
+  # are taken from the farthest from the scan output to the nearest.
+  set ranks {}
+  dict for {group distances} $groups {
+    dict set ranks $group [expr {-[tcl::mathop::+ {*}$distances] / double([llength $distances])}]
+  }
+  set heads [lmap head $heads { linsert $head 0 [dict get $ranks [lindex $head 0]] }]
+  set heads [lsort -integer -index 3 $heads]
+  set heads [lsort -integer -index 2 $heads]
+  set heads [lsort -index 1 $heads]
   set order {}
-  foreach head [lsort -integer -index 0 [lsort -integer -index 1 $heads]] {
-    set inst [lindex $head 2]
+  foreach head [lsort -real -index 0 $heads] {
+    set inst [lindex $head 4]
     lappend order $inst
     while {[dict exists $successors $inst]} {
       set inst [dict get $successors $inst]

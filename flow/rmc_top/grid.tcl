@@ -43,7 +43,9 @@ pdngen
 
 # bumps
 # Every M9 strap takes a bump each 50 um, VSS 25 um above VDD, so each rail
-# is fed on a 50 um grid. The list is written for the static drop check.
+# is fed on a 50 um grid. A bump's pad covers 16 um of its strap, so the
+# list for the static drop check feeds each one at five points along it,
+# since M9 is thin enough for a single point to overstate the drop.
 set die_height [ord::dbu_to_microns [[$block getDieArea] yMax]]
 set bumps {}
 foreach {net first} {VDD 25.0 VSS 50.0} {
@@ -64,11 +66,15 @@ set toml [open $flow_out/bumps.toml w]
 puts $csv "net,layer,x_um,y_um"
 dict for {net points} $bumps {
   set points [lsort -real -index 1 [lsort -real -index 0 $points]]
+  set feeds {}
   foreach point $points {
-    puts $csv [format {%s,M9,%.3f,%.3f} $net {*}$point]
+    lassign $point x y
+    puts $csv [format {%s,M9,%.3f,%.3f} $net $x $y]
+    foreach offset {-8.0 -4.0 0.0 4.0 8.0} {
+      lappend feeds [format {["M9", %.3f, %.3f]} $x [expr {$y + $offset}]]
+    }
   }
-  set entries [lmap point $points { format {["M9", %.3f, %.3f]} {*}$point }]
-  puts $toml "sources.$net = \[[join $entries {, }]\]"
+  puts $toml "sources.$net = \[[join $feeds {, }]\]"
   puts "grid: [llength $points] bumps on $net"
 }
 close $csv

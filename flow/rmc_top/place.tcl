@@ -29,8 +29,14 @@ proc pin_group {edge from to pattern} {
   set_io_pin_constraint -region $region -pin_names [lsort -dictionary $names] -group -order
 }
 
-place_pin -pin_name clk -layer M5 -location [list $centre 0] -pin_size {0.024 0.5}
-place_pin -pin_name rst_n -layer M5 -location [list [expr {$centre - 1.008}] 0] -pin_size {0.024 0.5}
+# The clock and reset pins sit on M5 tracks, wholly inside the die.
+set m5_tracks [lmap x [[$block findTrackGrid [[ord::get_db_tech] findLayer M5]] getGridX] { ord::dbu_to_microns $x }]
+proc nearest {value choices} {
+  lindex [lsort -real -index 0 [lmap choice $choices { list [expr {abs($choice - $value)}] $choice }]] 0 1
+}
+set clock_x [nearest $centre $m5_tracks]
+place_pin -pin_name clk -layer M5 -location [list $clock_x 0.25] -pin_size {0.024 0.5}
+place_pin -pin_name rst_n -layer M5 -location [list [nearest [expr {$clock_x - 1.008}] $m5_tracks] 0.25] -pin_size {0.024 0.5}
 set near 4.0
 set far [expr {$near + $pin_group_span}]
 set farthest [expr {$far + 2.0 + $pin_group_span}]
@@ -45,6 +51,26 @@ pin_group right $edge_margin $south_band_top {^(scan_|test_mode)}
 place_pins -hor_layers $edge_pin_layers -ver_layers $end_pin_layers -min_distance 2 -min_distance_in_tracks
 
 save_stage pins
+
+# reset synchronizer
+# The core reset's synchronizer gates link_req_valid and the SM ready
+# outputs as well as driving every reset, so it sits at the middle of the
+# spine, as far from the north ports as from the south ones.
+set middle_y [ord::microns_to_dbu [expr {[ord::dbu_to_microns [[$block getDieArea] yMax]] / 2}]]
+set x [ord::microns_to_dbu [expr {floor($centre / [site_width]) * [site_width]}]]
+foreach row [$block getRows] {
+  lassign [$row getOrigin] row_x row_y
+  if {$row_y <= $middle_y && $middle_y < $row_y + [[$row getSite] getHeight] && [[$row getBBox] xMax] > $x} {
+    break
+  }
+}
+foreach stage {u_first u_second} {
+  set inst [$block findInst u_core_reset.$stage]
+  $inst setOrient [$row getOrient]
+  $inst setLocation $x $row_y
+  $inst setPlacementStatus FIRM
+  set x [expr {$x + [[$inst getMaster] getWidth]}]
+}
 
 # global placement
 global_placement -timing_driven -routability_driven -density $place_density

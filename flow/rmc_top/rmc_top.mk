@@ -8,10 +8,14 @@ rmc_top_RESETS := rst_n reg_rst_n
 rmc_top_BLACKBOXES := rmc_bank
 TOP_SETUP := $(FLOW_COMMON) flow/rmc_top/setup.tcl $(rmc_top_SDC)
 
-# The bank's abstract comes with its power grid. The top keeps a copy of the
-# one that it was placed with, for its later stages and checks.
-BANK_ABSTRACT ?= $(BANK)/rmc_bank.lef
+# The bank's views come from its final stage, or before it is routed, its
+# abstract with the power grid. The top keeps a copy of the abstract that it
+# was placed with, for its later stages and checks.
+BANK_VIEWS := $(BANK)/views
+BANK_ABSTRACT ?= $(firstword $(wildcard $(BANK_VIEWS)/rmc_bank.lef) $(BANK)/rmc_bank.lef)
+BANK_LIBS := $(wildcard $(BANK_VIEWS)/rmc_bank_slow.lib $(BANK_VIEWS)/rmc_bank_fast.lib)
 export BANK_LEF := $(TOP)/rmc_bank.lef
+export BANK_VIEWS
 $(BANK)/rmc_bank.lef: $(BANK)/grid.odb ;
 
 $(BANK_LEF): $(BANK_ABSTRACT) FORCE
@@ -45,6 +49,29 @@ $(TOP)/place.sum: $(TOP)/grid.odb FORCE
 $(TOP)/place.odb: $(TOP)/place.sum
 	$(call pnr_stage,rmc_top,flow/rmc_top/place.tcl)
 
+# from the clock tree on
+rmc_top_SETUP := $(TOP_SETUP) flow/rmc_top/clock.tcl $(BANK_LIBS)
+$(eval $(call pnr_rules,rmc_top,cts,place.odb))
+$(eval $(call pnr_rules,rmc_top,groute,cts.odb))
+$(eval $(call pnr_rules,rmc_top,route,groute.odb))
+$(eval $(call pnr_rules,rmc_top,final,route.odb))
+
+# detailed routing takes 8 threads
+$(TOP)/route.odb: private THREADS := 8
+
+# GDS, with the bank's own layout placed eight times from its one file
+$(TOP)/cells.gds: $(BANK)/final.gds flow/rmc_top/merge_gds.py flow/common/kit.tcl
+	$(PYTHON_EXE) flow/rmc_top/merge_gds.py $@ $(call kit_query,$$kit_cell_gds) $<
+
+$(TOP)/final.def: $(TOP)/final.odb ;
+$(TOP)/final.gds: $(TOP)/final.def $(TOP)/cells.gds flow/common/stream.py flow/common/kit.tcl
+	$(PYTHON_EXE) flow/common/stream.py --def $< --out $@ \
+	  --lef $(call kit_query,"$$kit_tech_lef [lmap flavour {$(rmc_top_FLAVOURS)} {kit_cell_lef $$flavour}]") \
+	  --tech $(call kit_query,$$kit_layout_tech) --cells $(TOP)/cells.gds \
+	  --empty '$(call kit_query,[join $$kit_empty_cells |])' > $(TOP)/stream.log 2>&1 \
+	  || { tail -20 $(TOP)/stream.log; exit 1; }
+	tail -1 $(TOP)/stream.log
+
 # picture of the placed top, taken fine and scaled down
 runs/rmc_top_place.png: $(TOP)/place.odb flow/rmc_top/picture.tcl
 	FLOW_FLAVOURS="$(rmc_top_FLAVOURS)" PICTURE_DEF=$(TOP)/place.def PICTURE_PNG=$(TOP)/place_full.png \
@@ -77,10 +104,15 @@ check-floorplan-case: $(TOP)/place.odb tests/cases/floorplan_unmirrored_bank.sed
 	grep -q "^FAIL bank orientation: .*g_bank\[5\] N, not FN" build/checks/unmirrored_bank.txt
 	test `grep -c "^FAIL" build/checks/unmirrored_bank.txt` -eq 1
 
-.PHONY: top-synth top-floorplan top-scan top-grid top-place top-picture
+.PHONY: top-synth top-floorplan top-scan top-grid top-place top-cts top-groute top-route top-final top-gds top-picture
 top-synth: $(TOP)/synth.v
 top-floorplan: $(TOP)/macro.odb
 top-scan: $(TOP)/scan.odb
 top-grid: $(TOP)/grid.odb
 top-place: $(TOP)/place.odb
+top-cts: $(TOP)/cts.odb
+top-groute: $(TOP)/groute.odb
+top-route: $(TOP)/route.odb
+top-final: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
 top-picture: runs/rmc_top_place.png

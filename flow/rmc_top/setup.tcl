@@ -1,8 +1,21 @@
 # macros
 # The top's only macros are the hardened banks, read from the abstract that
-# the bank's flow writes.
+# the bank's flow writes, and timed by its view of each corner once that
+# exists.
 proc kit_macro_lefs {} {
   list $::env(BANK_LEF)
+}
+
+proc kit_macro_liberty {} {
+  upvar 1 corner corner
+  if {![info exists corner]} {
+    set corner slow
+  }
+  set view $::env(BANK_VIEWS)/rmc_bank_$corner.lib
+  if {[file exists $view]} {
+    return [list $view]
+  }
+  return {}
 }
 
 # floorplan
@@ -16,7 +29,7 @@ set bank_halo_y 5.4
 
 # routing
 set signal_layers M2-M7
-set clock_layers M4-M7
+set clock_layers M6-M7
 
 # pins
 set edge_pin_layers {M4 M6}
@@ -30,8 +43,63 @@ set rail_width 0.018
 # placement
 set place_density 0.60
 
+# Estimates follow the extraction rules, because the clock is balanced on
+# them and the plain wire values made the routed tree 20 ps faster.
 proc top_layers {} {
-  global signal_layers clock_layers
+  global signal_layers clock_layers kit_rcx_rules
   set_routing_layers -signal $signal_layers -clock $clock_layers
   set_wire_rc -clock -layer M5
+  set_extraction_rules_file $kit_rcx_rules
 }
+
+# clock tree
+set root_cell INVx5_ASAP7_75t_SL
+set tree_cell INVx13_ASAP7_75t_SL
+set branch_cells {INVx3_ASAP7_75t_SL INVx8_ASAP7_75t_SL}
+set gate_cell ICGx4_ASAP7_75t_SL
+set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
+set root_offset 3.0
+set trunk_stages 2
+set arm_repeater 1
+set bank_clock_target 280.0
+set bank_insertion 220.0
+set flop_clock_target 500.0
+# pad cells with their delay in ps ahead of a gate and another pad at SS
+set pad_ladder {
+  BUFx3_ASAP7_75t_SL 13.0 BUFx2_ASAP7_75t_SL 15.0 BUFx3_ASAP7_75t_L 16.2 BUFx2_ASAP7_75t_L 18.7
+  BUFx4_ASAP7_75t_SL 19.0 BUFx3_ASAP7_75t_R 21.7 BUFx4_ASAP7_75t_L 22.9 HB1xp67_ASAP7_75t_SL 23.1
+  BUFx2_ASAP7_75t_R 25.1 HB1xp67_ASAP7_75t_L 28.7 BUFx4_ASAP7_75t_R 30.4 HB2xp67_ASAP7_75t_SL 33.2
+  HB1xp67_ASAP7_75t_R 37.8 HB2xp67_ASAP7_75t_L 41.0 HB3xp67_ASAP7_75t_SL 44.3 HB2xp67_ASAP7_75t_R 54.4
+  HB3xp67_ASAP7_75t_L 54.5 HB4xp67_ASAP7_75t_SL 56.4 HB4xp67_ASAP7_75t_L 69.3 HB3xp67_ASAP7_75t_R 72.8
+  HB4xp67_ASAP7_75t_R 92.7
+}
+set pad_tolerance 3.0
+
+# repair
+set hold_margin 4.0
+
+# Long wires are buffered before the clock is balanced, since their buffers
+# move the tree's routes. Setup is repaired on the balanced tree, and hold
+# last.
+proc repair_on_routes {step} {
+  global hold_margin
+  global_route -start_incremental
+  switch $step {
+    design {
+      repair_design
+    }
+    setup {
+      repair_timing -setup -repair_tns 100
+    }
+    hold {
+      repair_timing -hold -hold_margin $hold_margin
+    }
+  }
+  detailed_placement
+  check_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+# routing
+set route_iterations 64

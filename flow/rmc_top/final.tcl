@@ -1,0 +1,27 @@
+set flow_corners {slow fast}
+set ::clock_tree_built 1
+source flow/common/setup.tcl
+source flow/rmc_top/setup.tcl
+source flow/rmc_top/clock.tcl
+
+open_stage route
+top_layers
+set_propagated_clock [all_clocks]
+
+# fill
+filler_placement $kit_fill_cells
+global_connect
+check_placement -verbose
+
+# final database
+# The files are written before extraction, which drops the router's patches.
+save_stage final
+write_verilog $flow_out/final.v
+
+# extracted timing
+extract_parasitics -ext_model_file $kit_rcx_rules
+write_spef $flow_out/final.spef
+read_spef $flow_out/final.spef
+report_clock_figures
+report_stage final
+report_floorplan
