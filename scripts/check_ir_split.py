@@ -28,7 +28,8 @@ def drops(path):
             raise SystemExit(f"check_ir_split: {path}: {item['name']} has no figure ({item['text']})")
         found[match.group(1)] = float(value.group(1))
     if not found:
-        raise SystemExit(f"check_ir_split: {path} gives no drop for any net")
+        first = check["items"][0] if check["items"] else {"name": "ir", "text": check["status"]}
+        raise SystemExit(f"check_ir_split: FAIL, {path} gives no drop ({first['name']}: {first['text']})")
     return found
 
 
