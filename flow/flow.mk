@@ -98,7 +98,7 @@ bank-route: $(BANK)/route.odb
 bank-eco: $(BANK)/eco.odb
 bank-final: $(BANK)/final.odb
 bank-gds: $(BANK)/final.gds
-bank-views: $(BANK)/views/rmc_bank.lef $(BANK)/views/rmc_bank_slow.lib $(BANK)/views/rmc_bank_fast.lib
+bank-views: $(BANK)/views/rmc_bank.lef $(foreach corner,slow typical fast,$(BANK)/views/rmc_bank_$(corner).lib)
 bank-equivalence: build/equivalence/rmc_bank/pass
 bank-picture: $(BANK)/place.png
 bank-route-picture: runs/rmc_bank_route.png

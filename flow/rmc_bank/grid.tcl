@@ -26,8 +26,17 @@ add_pdn_connect -grid core -layers {M5 M6}
 # macros
 # The SRAMs' supply pins are M4 bars across the macro, joined to the M5
 # straps above them.
-define_pdn_grid -name macros -macro -cells $kit_macros -halo [lrepeat 4 $macro_halo] -grid_over_boundary
-add_pdn_connect -grid macros -layers {M4 M5}
+define_pdn_grid -name data_arrays -macro -cells fakeram_256x128 -halo [lrepeat 4 $macro_halo] -grid_over_boundary
+add_pdn_connect -grid data_arrays -layers {M4 M5}
+
+# Only two M5 straps of a net cross a tag array. Sign-off feeds a macro's
+# current in at its centre, from where the thin M4 bars to those straps
+# dropped 8.5 mV, so the tag arrays get M5 straps of their own at a finer
+# pitch.
+define_pdn_grid -name tag_arrays -macro -cells fakeregfile_32x46 -halo [lrepeat 4 $macro_halo] -grid_over_boundary
+add_pdn_stripe -grid tag_arrays -layer M5 -width 0.12 -spacing 0.072 -pitch $tag_array_pitch -offset 0.30
+add_pdn_connect -grid tag_arrays -layers {M4 M5}
+add_pdn_connect -grid tag_arrays -layers {M5 M6}
 
 pdngen
 check_power_grid -net VDD

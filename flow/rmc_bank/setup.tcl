@@ -13,6 +13,7 @@ set pin_layers {M4 M6}
 set rail_width 0.018
 set vertical_pitch 2.70
 set horizontal_pitch 5.40
+set tag_array_pitch 1.08
 
 # placement
 set place_density 0.62
