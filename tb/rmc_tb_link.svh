@@ -187,6 +187,18 @@ class rmc_tb_link;
     response.due = when_cycle;
   endfunction
 
+  // fills of each bank in the order of their entries, one bank a cycle
+  function void release_by_entry(bit downwards, longint when_cycle);
+    foreach (pending[i]) begin
+      if (pending[i].held && !pending[i].tag[17]) begin
+        int rank = downwards ? 31 - int'(pending[i].tag[13:9]) : int'(pending[i].tag[13:9]);
+        pending[i].held = 0;
+        pending[i].due = when_cycle + 8 * rank + int'(pending[i].tag[16:14]);
+      end
+    end
+    release_all(when_cycle + 8 * 32);
+  endfunction
+
   function void release_all(longint when_cycle);
     hold = 0;
     foreach (pending[i]) begin

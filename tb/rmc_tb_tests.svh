@@ -656,12 +656,12 @@
           for (int way = 0; way < 4; way++) lines[flip][way] = rmc_tb_line(3, bank, set, tag + way);
         end
 
-        // group 0 alternates the sets from load to load, group 1 fills one set at a time
+        // group 0 puts each flipped set right after the base set, group 1 fills one set at a time
         for (int pass = 0; pass < 2; pass++) begin
           for (int outer = 0; outer < (group == 0 ? 4 : 6); outer++) begin
             for (int sector = 0; sector < 4; sector++) begin
-              for (int inner = 0; inner < (group == 0 ? 6 : 4); inner++) begin
-                bit [47:0] line = group == 0 ? lines[inner][outer] : lines[outer][inner];
+              for (int inner = 0; inner < (group == 0 ? 10 : 4); inner++) begin
+                bit [47:0] line = group == 0 ? lines[inner % 2 == 0 ? 0 : inner / 2 + 1][outer] : lines[outer][inner];
                 void'(load((inner + pass) % 2, sector_addr(line, sector)));
               end
             end
@@ -703,8 +703,9 @@
     for (int cached = 0; cached < 2; cached++) begin
       for (int store_first = 0; store_first < 2; store_first++) begin
         for (int pairing = 0; pairing < 3; pairing++) begin
-          for (int gap = 0; gap < 4; gap++) begin
-            bit [47:0] line = new_line(4, (gap + 4 * pairing) % 8, 4 + random.below(28));
+          for (int trial = 0; trial < (cached && store_first ? 32 : 4); trial++) begin
+            int gap = trial % 4;
+            bit [47:0] line = new_line(4, (trial / 4 + gap + 4 * pairing) % 8, 4 + random.below(28));
             bit [47:0] target = sector_addr(line, random.below(4));
             int first_channel = pairing == 2 ? 1 : 0;
             int second_channel = pairing == 0 ? 0 : 1 - first_channel;
@@ -860,32 +861,35 @@
     $display("case full_tracking");
 
     // every entry of every bank taken, some with a secondary, eight more misses waiting in each bank,
-    // then the fills in any order and a hit on every line
-    link.hold = 1;
-    for (int i = 0; i < MSHR_ENTRIES + 8; i++) begin
-      for (int bank = 0; bank < 8; bank++) begin
-        bit [47:0] line = new_line(6, bank, 4 + i % 28);
-        lines.push_back(line);
-        void'(load((i + bank) % 2, sector_addr(line, 0)));
-        if (i % 3 == 0) void'(load((i + bank + 1) % 2, sector_addr(line, 0)));
+    // then the fills by entry number, downwards and then upwards, and a hit on every line
+    for (int order = 0; order < 2; order++) begin
+      link.hold = 1;
+      for (int i = 0; i < MSHR_ENTRIES + 8; i++) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          bit [47:0] line = new_line(6, bank, 4 + i % 28);
+          lines.push_back(line);
+          void'(load((i + bank) % 2, sector_addr(line, 0)));
+          if (i % 3 == 0) void'(load((i + bank + 1) % 2, sector_addr(line, 0)));
+        end
       end
+      step(400);
+      reg_read(REG_OCCUPANCY_LO, occupancy_low);
+      reg_read(REG_OCCUPANCY_HI, occupancy_high);
+      for (int bank = 0; bank < 8; bank++) begin
+        int live = int'(bank < 4 ? occupancy_low[8 * bank +: 5] : occupancy_high[8 * (bank - 4) +: 5]);
+        if (live != MSHR_ENTRIES || live != link.open_misses(bank))
+          model.error($sformatf("bank %0d occupancy %0d, %0d misses open at the link", bank, live, link.open_misses(bank)));
+      end
+      $display("bank 5 holds %0d fill tracking entries with its fills held", occupancy_high[12:8]);
+      link.hold = 0;
+      link.release_by_entry(order == 0, cycle);
+      drain(8000);
+      loads_before = model.link_loads;
+      foreach (lines[i]) void'(load(i % 2, sector_addr(lines[i], 0)));
+      drain(5000);
+      if (model.link_loads != loads_before) model.error($sformatf("%0d of %0d loads missed again after their fills", model.link_loads - loads_before, lines.size()));
+      lines.delete();
     end
-    step(400);
-    reg_read(REG_OCCUPANCY_LO, occupancy_low);
-    reg_read(REG_OCCUPANCY_HI, occupancy_high);
-    for (int bank = 0; bank < 8; bank++) begin
-      int live = int'(bank < 4 ? occupancy_low[8 * bank +: 5] : occupancy_high[8 * (bank - 4) +: 5]);
-      if (live != MSHR_ENTRIES || live != link.open_misses(bank))
-        model.error($sformatf("bank %0d occupancy %0d, %0d misses open at the link", bank, live, link.open_misses(bank)));
-    end
-    $display("bank 5 holds %0d fill tracking entries with its fills held", occupancy_high[12:8]);
-    link.release_all(cycle);
-    drain(5000);
-    loads_before = model.link_loads;
-    foreach (lines[i]) void'(load(i % 2, sector_addr(lines[i], 0)));
-    drain(5000);
-    if (model.link_loads != loads_before) model.error($sformatf("%0d of %0d loads missed again after their fills", model.link_loads - loads_before, lines.size()));
-    lines.delete();
 
     // every entry of every bank holds a secondary when an acquire arrives, so every replay misses again
     for (int set = 28; set < 32; set++) spare.push_back(new_line(1, 5, set));
