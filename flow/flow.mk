@@ -79,7 +79,7 @@ runs/rmc_bank_route.png: $(BANK)/final.def flow/common/picture.tcl
 	PICTURE_DEF=$< PICTURE_PNG=$(BANK)/route_full.png FLOW_FLAVOURS="$(rmc_bank_FLAVOURS)" QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash flow/common/picture.tcl > $(BANK)/picture.log 2>&1 \
 	  || { tail -20 $(BANK)/picture.log; exit 1; }
-	convert $(BANK)/route_full.png -resize 360x $@
+	convert $(BANK)/route_full.png -resize 360x -colors 64 $@
 
 rmc_bank_NETLIST := $(BANK)/place.v
 $(BANK)/place.v: $(BANK)/place.odb ;

@@ -9,7 +9,8 @@ foreach lef [kit_macro_lefs] {
 }
 read_def $::env(PICTURE_DEF)
 
-# cells and signal wires, with the supply straps and rails left out
+# cells and signal wires, with the supply straps, rails, fill and names left out
 save_image -resolution 0.25 \
   -display_option {Nets/Power false} -display_option {Nets/Ground false} \
+  -display_option [list "Instances/Physical/Fill cell" false] -display_option {Misc/Instances/Names false} \
   $::env(PICTURE_PNG)
