@@ -34,6 +34,46 @@ The insertion to any sink is therefore 500 ps planned, under the limit of
 595 ps, and the planned skew between a top flop and a bank flop is at most
 10/2 + 15/2 + 20/2 = 22.5 ps.
 
+Building the insertion
+----------------------
+
+The tree is built from ``BUFx12f_ASAP7_75t_SL`` on the wire values of M5,
+with at most 20 sinks a leaf. Built as fast as it goes, it reaches the sinks
+at about 194 ps on placement estimates, and the branches behind the clock
+gates spread over 17 ps. The flow therefore sizes every level of branch heads
+(the clock gates, then the cells three, two and one stages above the sinks)
+to bring its sinks level, and puts buffers between the clock port and the
+root for the rest of the 220 ps.
+
+The placement estimate of the tree reads about 13 ps more than extraction
+after routing (234 against 220 ps on the same tree), so the tree is built to
+220 + 13 = 233 ps. After routing, the heads are sized again on extracted
+wires, only among cells of their own width so that the wiring stays, and
+the root cells make up any remaining shortfall.
+
+The SRAM clock pins leave the clock net while the register tree is built,
+and are then joined at its root. The root is built again with the latency
+of the register tree counted, so the SRAMs are clocked among the registers
+and not on a faster tree of their own.
+
+Insertion is counted from the loads of the clock port, since the driving
+cell of the SDC stands for the top's tree. With that driver's edge at the
+pin the bank reaches 221 ps. The timing views are written without the
+driving cell, and with an ideal edge at the pin they give about 207 ps, so
+the top reads the insertion from the views at the slew that its own tree
+delivers.
+
+Hold margin
+-----------
+
+Hold is repaired with 10 ps in hand at both corners. Flat timing of a
+partition inside its top reads hold 4 to 6 ps worse than the partition
+alone, and the flow's FF hold on extracted wires lay up to 3 ps above
+sign-off's. The SRAM inputs need 50 ps of hold from the macro views, which
+the repair meets like any other check. Hold buffers are taken from the
+``HB`` delay cells, which give more delay for their area than plain buffers,
+and must stay under 10% of the standard-cell area.
+
 Port budgets
 ------------
 
