@@ -617,6 +617,41 @@
     set_held();
     joins();
     aliases();
+    neighbour_installs();
+  endtask
+
+  // fills install into one set while hits stream to a set one bit away that holds lines of the same tags
+  task automatic neighbour_installs();
+    $display("case neighbour_installs");
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int bit_index = 0; bit_index < 5; bit_index++) begin
+        int base = 4 + random.below(28);
+        int tag = next_tag + 1;
+        bit [47:0] near[$];
+        rmc_tb_txn misses[$];
+        next_tag += 2;
+        for (int way = 0; way < 2; way++) near.push_back(rmc_tb_line(5, bank, base ^ (1 << bit_index), tag + way));
+        foreach (near[i]) for (int sector = 0; sector < 4; sector++) void'(load(i % 2, sector_addr(near[i], sector)));
+        drain(2000);
+        agent[0].stream.delete();
+        agent[1].stream.delete();
+        foreach (near[i]) for (int sector = 0; sector < 4; sector++) agent[(i + sector) % 2].stream.push_back(sector_addr(near[i], sector));
+        link.hold = 1;
+        for (int way = 0; way < 2; way++) for (int sector = 0; sector < 4; sector++) misses.push_back(load(sector % 2, sector_addr(rmc_tb_line(5, bank, base, tag + way), sector)));
+        foreach (misses[i]) wait_named(misses[i]);
+        link.hold = 0;
+        agent[0].stream_on = 1;
+        agent[1].stream_on = 1;
+        step(5);
+        foreach (misses[i]) link.release_at(misses[i], cycle + 2 + i);
+        step(20);
+        agent[0].stream_on = 0;
+        agent[1].stream_on = 0;
+        drain(2000);
+      end
+    end
+    agent[0].stream.delete();
+    agent[1].stream.delete();
   endtask
 
   // loads to one sector while its fill is in flight join it and send nothing more
