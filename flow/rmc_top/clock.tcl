@@ -1,5 +1,6 @@
 # a clock buffer centred on x y (um), driven by input_net, with a new output
-# net of the same name
+# net named after it. The net's name must differ from the instance's, or
+# the extracted parasitics would name the instance's pins.
 proc clock_buffer {name master x y input_net} {
   set block [ord::get_db_block]
   set cell [[ord::get_db] findMaster $master]
@@ -12,7 +13,7 @@ proc clock_buffer {name master x y input_net} {
   $inst setLocation $x $y
   $inst setPlacementStatus PLACED
   [$inst findITerm A] connect $input_net
-  set net [odb::dbNet_create $block $name]
+  set net [odb::dbNet_create $block ${name}_out]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
   return $net
@@ -344,19 +345,17 @@ proc repair_and_balance {} {
 }
 
 # The built trunk, branches and pads are kept from repairs, and released
-# while they are balanced.
+# while they are balanced. Their nets stay free, so that the tree builder can
+# work below the branches.
 proc hold_clock_structure {held} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {![string match clk_* [$inst getName]]} {
       continue
     }
-    set net [[[$inst findITerm Y] getNet] getName]
     if {$held} {
       set_dont_touch [$inst getName]
-      set_dont_touch $net
     } else {
       unset_dont_touch [$inst getName]
-      unset_dont_touch $net
     }
   }
 }

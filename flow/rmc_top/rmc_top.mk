@@ -79,6 +79,13 @@ runs/rmc_top_place.png: $(TOP)/place.odb flow/rmc_top/picture.tcl
 	  || { tail -20 $(TOP)/picture.log; exit 1; }
 	convert $(TOP)/place_full.png -resize 360x $@
 
+# picture of the routed top with its clock nets
+runs/rmc_top_route.png: $(TOP)/final.odb flow/rmc_top/picture.tcl
+	FLOW_FLAVOURS="$(rmc_top_FLAVOURS)" PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(TOP)/route_full.png \
+	  PICTURE_SHOW=Nets/Clock QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/rmc_top/picture.tcl \
+	  > $(TOP)/picture.log 2>&1 || { tail -20 $(TOP)/picture.log; exit 1; }
+	convert $(TOP)/route_full.png -resize 360x $@
+
 # floorplan and scan targets of both levels
 KIT_LEF := $(PLATFORM_DIR)/lef
 CELL_LEFS := $(KIT_LEF)/asap7_tech_1x_201209.lef $(foreach vt,R L SL,$(KIT_LEF)/asap7sc7p5t_28_$(vt)_1x_220121a.lef)
@@ -115,4 +122,4 @@ top-groute: $(TOP)/groute.odb
 top-route: $(TOP)/route.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
-top-picture: runs/rmc_top_place.png
+top-picture: runs/rmc_top_place.png runs/rmc_top_route.png

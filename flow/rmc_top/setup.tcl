@@ -18,13 +18,18 @@ proc kit_macro_liberty {} {
   return {}
 }
 
+# test_mode is left free too, like scan_en, because nets that it holds
+# constant in functional operation switch in scan shift, and repairs judge
+# only what they see switch.
+lappend free_ports test_mode
+
 # floorplan
 set edge_margin 2.16
 set spine_width 60.048
 set bank_channel 9.984
 set south_band 48.0
 set north_band 40.0
-set bank_halo_x 2.16
+set bank_halo_x 4.32
 set bank_halo_y 5.4
 
 # routing
@@ -41,7 +46,7 @@ set tap_distance 25
 set rail_width 0.018
 
 # placement
-set place_density 0.60
+set place_density 0.50
 
 # Estimates follow the extraction rules, because the clock is balanced on
 # them and the plain wire values made the routed tree 20 ps faster.
