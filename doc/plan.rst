@@ -77,8 +77,8 @@ Units
      - function
    * - ``rmc_sm_port`` (x2)
      - south band
-     - Request buffer with registered ``ready``, opcode decode, bank hash,
-       acceptance order.
+     - Two-entry request buffer with registered ``ready``, opcode decode,
+       bank hash, acceptance order against the other channel.
    * - ``rmc_bank_route``
      - south band
      - Bank credits, dispatch of each channel's head in order, the
@@ -90,25 +90,32 @@ Units
    * - ``rmc_epoch``
      - south band
      - Eight 4-bit epochs, acquire acceptance, broadcast to the banks, wrap
-       guard, acknowledgement queues.
+       guard, one pending acknowledgement for each channel.
    * - ``rmc_link_tx``
      - north band
-     - Miss stream grants, the request queue, credit counter and the
-       ``link_req_*`` registers.
+     - Grants of the banks' miss offers, the four-entry request queue, the
+       credit counter and the ``link_req_*`` registers.
    * - ``rmc_link_rx``
      - north band
-     - ``link_fill_*`` registers and the fill bus.
+     - ``link_fill_*`` registers, the fill bus with its register at
+       mid-height, and the link responses.
    * - ``rmc_rsp_merge`` (x2)
      - spine and south band
      - Response grants, the row-by-row merge of bank responses, the final
        merge with link responses and acknowledgements, the port registers.
+   * - ``rmc_spine_hold`` (x16)
+     - spine, beside each bank
+     - One-entry register that takes a bank's response or miss offer, with a
+       registered ``ready``.
    * - ``rmc_regs``
      - south band, west of the spine
      - Register port handshake, its crossing, and the registers.
    * - ``rmc_bank``
      - partition (x8)
-     - Input queue, lookup pipeline, tag and data SRAMs, fill tracking
-       (``rmc_mshr``), miss stream, response queue, scrubber.
+     - Input queue (``rmc_bank_inq``), lookup pipeline
+       (``rmc_bank_lookup``), fill tracking (``rmc_mshr``), scrubber
+       (``rmc_bank_scrub``), response and miss queues (``rmc_bank_queue``),
+       tag and data SRAMs.
 
 SRAMs, clock gates and synchronizers sit behind wrappers: ``rmc_sram_data``
 (``fakeram_256x128``), ``rmc_sram_tag`` (``fakeregfile_32x46``),
@@ -123,19 +130,24 @@ Request buffers and acceptance order
 
 Each SM port has a two-entry request buffer. ``ready`` for the next cycle is
 computed from the buffer's occupancy after the current cycle's transfer and
-dispatch, and registered, so a full buffer never drops a request. Each entry
-carries a 2-bit acceptance stamp from a counter shared by the channels, which
-is enough to tell which of the at most four buffered requests is older.
-Within one cycle, channel 0 gets the older stamp.
+dispatch, and registered, so a full buffer never drops a request. The opcode
+is decoded and the bank hashed as the request is written.
+
+Each entry also counts the entries of the other channel's buffer that were
+accepted before it (0 to 2). The count is set at acceptance and falls by one
+each time the other channel's head leaves. Within one cycle, channel 0 is the
+older, so an entry of channel 1 accepted in the same cycle as one of channel 0
+counts it.
 
 Dispatch
 ~~~~~~~~
 
 The bank route takes the head of each channel's buffer. A channel's requests
 leave in order. The head of a channel is held while the other channel's buffer
-holds an older store, atomic or acquire, so no request passes an older
-ordering request of the other channel. Loads of the two channels can pass one
-another. Each head then needs its own resource:
+holds an older store, atomic or acquire, including in the cycle in which that
+request leaves, so no request passes an older ordering request of the other
+channel. Loads of the two channels can pass one another. Each head then needs
+its own resource:
 
 .. list-table::
    :header-rows: 1
@@ -148,11 +160,11 @@ another. Each head then needs its own resource:
        cache enable as ``req_uncached``.
    * - store, atomic
      - A bypass slot is free and the route holds a credit of its bank. The
-       payload is written into the slot and the invalidation is sent in the
+       payload is sent to the slot and the invalidation to the bank in the
        same cycle.
    * - acquire
-     - The wrap guard is open for its peer and its channel's acknowledgement
-       queue has room. The epoch unit takes it.
+     - The wrap guard is open for its peer and its channel has no
+       acknowledgement pending. The epoch unit takes it.
 
 When both heads need one bank, or both need the bypass table or the epoch
 unit, the older goes first and the other waits a cycle. The route sends at
@@ -164,46 +176,57 @@ names.
 Bank credits start at ``BANK_CREDITS`` (8) after reset. A ``req_credit``
 pulse is registered at the top and returns the credit in the next cycle. A
 credit spent on a request at the bank port in cycle R can be spent again on a
-request at the port in cycle R+5 (commit in R+2, the pulse in R+3, the top's
-register in R+4), so eight credits keep a bank busy every cycle.
+request at the port in cycle R+5 (issue from the input queue in R+1, the pulse
+in R+2, the top's register in R+3, the dispatch decision in R+4), so eight
+credits keep a bank busy every cycle.
 
 Bypass table
 ~~~~~~~~~~~~
 
 The table has eight slots, each with the opcode, address, mask, write data,
-channel and ID of one store or atomic. It takes one write a cycle from the
-route over the payload bus. A slot is used from dispatch until the link
-request of its store is sent, and is then free again. With no waiting, a slot
-lives about 8 cycles (the invalidation through the bank, the miss stream grant
-and the link request register), so eight slots keep up with one store a cycle,
+channel and ID of one store or atomic. It takes one payload a cycle from the
+route. The payload travels north through a register at dispatch and one at
+mid-height and is written into its slot two cycles after dispatch, before the
+bank can release the slot. A slot is used from dispatch until the link
+request of its store is sent, and is free again in the cycle after that.
+With no waiting, a slot lives about 9 cycles (the invalidation through the
+bank, the spine hold register, the grant, the request queue and the link
+request register), so eight slots keep up with close to one store a cycle,
 the most that the link takes. Eight slots hold about 2,800 flops.
 
 Epochs and the wrap guard
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-``rmc_epoch`` holds the current epoch of each peer. It takes at most one
-acquire a cycle. Taking an acquire for peer p in cycle t increments p's epoch
-at the end of t, so in cycle t+1 every bank sees the new ``epoch_value`` with
-the ``epoch_advance[p]`` pulse. Requests accepted after the acquire leave the
-route no earlier than cycle t+1 and reach the banks in t+2 or later. The
-acknowledgement enters the acquire's channel queue (four entries) in cycle
-t+1, when every bank holds the new epoch.
+``rmc_epoch`` holds the current epoch of each peer. Taking an acquire for
+peer p in cycle t increments p's epoch at the end of t, so in cycle t+1 every
+bank sees the new ``epoch_value`` with the ``epoch_advance[p]`` pulse. Requests
+accepted after the acquire leave the route no earlier than cycle t+1 and reach
+the banks in t+2 or later. The acknowledgement is pending on the acquire's
+channel from cycle t+1. With no link response on that channel, it takes the
+port slot of cycle t+3, when every bank has held the new epoch in its own
+register since t+2. A channel with an acknowledgement pending takes no other
+acquire, and the epoch unit takes at most one acquire in two cycles.
 
 The guard is derived in `Epoch wrap invariant`_. The epoch unit holds an
 acquire for peer p while the largest ``scrub_uncovered[p]`` over the banks,
-plus the acquires for p that are on their way, is 14 or more. An acquire is on
-its way from the cycle after it is taken until the counts that the guard sees
-include it. The maximum over the banks is formed row by row in the spine.
+plus the acquires for p on their way, is 14 or more. The guard is a register,
+which is why no acquire is taken in the cycle after another. An acquire is on
+its way from its pulse for eight cycles. The banks' counts reach the guard
+through a register at the spine and one after the maximum, which is formed
+over the eight banks in a tree of three levels. A count that a bank shows
+within 7 cycles of the pulse is therefore seen before the acquire stops being
+counted as on its way. The bank shows it after 2 cycles.
 
 Link requests
 ~~~~~~~~~~~~~
 
-``rmc_link_tx`` grants the bank miss streams with ``miss_ready``, at most one
-bank a cycle, and only while its four-entry queue has room for the grant. The
-grant goes round robin to banks that offered in the previous cycle and were
-not served in it. When none waits, it goes to the bank served last, so that a
-single bank can send a miss every cycle. The granted bank's offer travels up
-the spine through one multiplexer for each row into the queue.
+Each bank's miss offer is taken into a one-entry hold register at the spine.
+Its ``miss_ready`` is registered and is high whenever the hold register will
+be empty in the next cycle or its content leaves in it, so a single bank can
+send a miss every cycle. ``rmc_link_tx`` grants one held offer a cycle, round
+robin over the banks, while its four-entry queue in the north band has room.
+The granted offer runs up the spine through one AND-OR stage for each row into
+the queue.
 
 For a miss, the request is opcode 000 with the address rebuilt from the
 miss fields and the bank number, [4:0] zero, and a zero mask and write data.
@@ -211,35 +234,33 @@ For a release, the payload is read from the bypass table slot and sent as it
 was accepted, and the slot is freed. The tag is built as in :doc:`interface`.
 
 The credit counter starts at ``LINK_CREDITS`` and is reduced by each request
-sent. ``link_req_credit`` is registered at the port, and a credit seen in that
-register is usable in the same cycle's send decision, whose register drives
-the port in the next cycle. A credit pulse in cycle t therefore allows a
-request in cycle t+2.
+sent from the head of the queue. ``link_req_credit`` enters the counter
+directly, so a credit pulse in cycle t can be spent by the send decision of
+cycle t+1, whose register drives the port in cycle t+2.
 
 Fills and responses
 ~~~~~~~~~~~~~~~~~~~
 
-``rmc_link_rx`` registers ``link_fill_*`` at the north port. From that register
-the fill bus runs down the spine past every bank row to the south band. A fill
-for a bank raises ``fill_valid`` of bank tag[16:14] alone, with tag[13:9] as
-``fill_entry``. At the south band the same bus is registered again and forms a
-link response for channel tag[8] with ID tag[7:0], for fills and completions
-alike.
+``rmc_link_rx`` registers ``link_fill_*`` at the north port and again at
+mid-height. Banks of rows 2 and 3 take their fills from the north register
+and banks of rows 0 and 1 from the mid-height register. A fill for a bank
+raises ``fill_valid`` of bank tag[16:14] alone, with tag[13:9] as
+``fill_entry``. The mid-height register also forms the link response for
+channel tag[8] with ID tag[7:0], for fills and completions alike.
 
-Each channel's ``rmc_rsp_merge`` picks one response a cycle for its port
-register, in this priority:
+Each bank's response offer is taken into its own one-entry hold register at
+the spine. The register's registered ``ready`` drives both bits of the bank's
+``rsp_ready``, so the top takes a response of either channel from every bank
+whose hold register has room. Each channel's ``rmc_rsp_merge`` gives out the
+port slot of the next cycle, in this priority:
 
-1. the link response from the south fill register,
-2. the head of the channel's acknowledgement queue,
-3. the bank response granted for this cycle.
+1. the link response, known a cycle early from the north fill register,
+2. the channel's pending acknowledgement,
+3. one held bank response of the channel, round robin over the banks.
 
-Bank responses are granted by ``rsp_ready``, registered, at most one bank for
-each channel a cycle, with the same round robin as miss grants. No grant is
-given for a cycle that a link response or an acknowledgement will take. Both
-are known a cycle early (the link response sits in the north register, and the
-acknowledgement queue is a register), so the grant never wastes a bank's
-response. The granted response runs down the spine through one AND-OR stage
-for each row, selected by the grants, into the port register.
+Because the slot is given a cycle ahead, a granted bank response is never
+displaced. It runs down the spine through one AND-OR stage for each row into
+the port register.
 
 Registers
 ~~~~~~~~~
@@ -247,9 +268,10 @@ Registers
 ``rmc_regs`` keeps the port handshake in the ``reg_clk`` domain and the
 registers in the ``clk`` domain. The request crosses by a level that a two-stage
 ``rmc_sync`` carries into ``clk``, and the core's acknowledge crosses back the
-same way. Address, write flag and write data are held in ``reg_clk`` registers
-for the whole access, and the read value is held in a ``clk`` register from the
-core's acknowledge until the next access, so both cross as qualified data.
+same way. Address, write flag and the written CONTROL bit are held in
+``reg_clk`` registers for the whole access, and the read value is held in a
+``clk`` register from the core's access until the next access, so both cross
+as qualified data.
 
 The handshake follows these rules:
 
@@ -261,9 +283,10 @@ The handshake follows these rules:
   seen low.
 - The ``clk`` read data register and ``reg_rdata`` are not reset.
 
-The counters are updated every cycle from the events of that cycle (up to two
-bank responses, one link load request and one fill). CONTROL is used by the
-route directly, since it lives in the ``clk`` domain.
+Each counter event (a bank response sent to a port, a link load request, a
+fill for a bank) is registered once and then counted, so a counter lags its
+events by two cycles. CONTROL is used by the route directly, since it lives in
+the ``clk`` domain.
 
 Bank
 ----
@@ -286,34 +309,76 @@ a request is at the ``req`` port, a hit runs as follows:
      - work
    * - R
      - input
-     - The request is written into the input queue (8 entries).
+     - The request is written into the input queue (8 entries, one for each
+       credit).
    * - R+1
      - issue
-     - The read port picks an operation. Its set addresses the tag SRAMs.
+     - The read port picks an operation, and its set addresses the tag
+       SRAMs. A request leaves the input queue here.
    * - R+2
-     - compare
-     - Tag data with forwarded writes, hit check, fill tracking match,
-       decision and commit. A hit addresses its data SRAM pair.
+     - tag read
+     - The tag SRAM outputs, with the tag write of the issue cycle applied,
+       are registered. Fill tracking is matched against the line and set.
    * - R+3
-     - data
-     - Sector data out of the pair. Any tag write of the operation is made.
-       The response is written into the response queue.
+     - decide
+     - The tag write of the tag read cycle is applied. Hit check, join or
+       allocation, the tag write. A hit addresses its data SRAM pair.
    * - R+4
+     - data
+     - The sector leaves the pair and is written into the response queue.
+   * - R+5
      - output
-     - The response queue head drives ``rsp_*``.
+     - The response queue's output register drives ``rsp_*``.
 
-The read port takes, in order of priority: a replay, the head of the input
-queue (a load or an invalidation), a scrub read. While any peer's uncovered
-count is 8 or more, the scrub read comes first. The input queue issues nothing
-while its head is blocked (see `Fill tracking`_), or while the response queue
-(four entries) has no room for every hit that the pipeline could still
-produce.
+The register at the end of the tag read stage keeps the SRAM access and the
+hit compare in separate cycles, which costs the bank one cycle of the hit
+latency.
+
+The read port takes, in order of priority:
+
+1. a scrub read, while any peer's uncovered count is 8 or more,
+2. a replay,
+3. the head of the input queue (a load or an invalidation),
+4. a scrub read.
+
+After the initial sweep the scrubber always has a read to offer, so it takes
+every cycle that no replay or request uses.
+
+An invalidation leaves the input queue whenever the read port takes it. A load
+leaves only while the free fill tracking entries outnumber the loads in the
+tag read and decide stages, so every load that misses finds an entry, and no
+lookup ever waits in the pipeline for one. ``req_credit`` pulses in the cycle
+after a request leaves the input queue.
+
+The tag read and decide stages advance together. The decide stage is held,
+and the tag read stage with it, in these cases:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - decide stage holds
+     - held
+   * - a lookup that missed, an invalidation that clears a way, or a scrub
+       read that clears a way, while a fill is in the bank's fill stage
+     - one cycle, for the install
+   * - a hit on the data pair that the fill in the fill stage writes
+     - one cycle
+   * - a hit, while the response queue (4 entries) has no free place
+     - until a place is free
+   * - a miss or an invalidation, while the miss queue (4 entries) is full
+     - until the queue has room
+
+The first case is decided before the victim is known, so every lookup that
+misses waits for a fill, whether or not it writes the tag. While held, the tag
+read stage reads its set again, because the SRAMs keep read data for one cycle
+only.
 
 A lookup hits when a way's tag and source match, its epoch equals the current
-epoch of its source (``epoch_value`` in the compare cycle), and the sector is
-valid.
+epoch of its source (``epoch_value`` as registered in the bank, in the decide
+cycle), and the sector is valid.
 
-The compare stage decides what each operation does:
+The decide stage decides what each operation does:
 
 .. list-table::
    :header-rows: 1
@@ -321,76 +386,81 @@ The compare stage decides what each operation does:
 
    * - operation
      - action
-   * - load, hit
+   * - load or replay, hit
      - Reads the data pair and responds.
-   * - load, miss, entry live for its sector
-     - Joins that entry as a secondary target if one of its three target
-       slots is free, else blocks.
-   * - load, miss, line at the current epoch
-     - Takes a free entry with that way. No tag write.
-   * - load, miss, line at an old epoch
-     - Takes a free entry and rewrites the way with the current epoch and
-       all sector valids clear.
-   * - load, miss, line absent
-     - Takes a free entry and a victim way, which is written with the tag,
+   * - load, miss, a live entry of its sector waits for its fill and has a
+       free target slot
+     - Joins that entry as a secondary target.
+   * - miss, line at the current epoch
+     - Takes a free entry (a replay re-arms its own) with that way. No tag
+       write.
+   * - miss, line at an old epoch
+     - Takes an entry and rewrites the way with the tag, source, current
+       epoch and all sector valids clear.
+   * - miss, line absent
+     - Takes an entry and a victim way, which is written with the tag,
        source, current epoch and valids clear. With every way of the set
        held by live entries, the entry is flagged no-install and no way is
        written.
    * - load, uncached
-     - Always misses, takes a free entry of its own flagged no-install, and
-       never joins or is joined.
+     - Misses even when its sector is valid, never joins, and takes an entry
+       of its own flagged no-install. No tag write.
    * - invalidation
-     - Clears the sector's valid bit in a matching way (tag and source, any
-       epoch), marks stale every live entry and every miss in flight of its
-       sector, and queues the release of its bypass slot.
+     - Clears its sector's valid bit, with a masked write, in each way whose
+       tag and source match and whose bit is set, at any epoch. Marks stale
+       every live entry of its sector and the miss of that sector one stage
+       behind it. Queues the release of its bypass slot. Where the sector is
+       not valid it writes nothing.
    * - scrub read
-     - Clears every valid bit of each way whose epoch differs from the
-       current epoch of its source.
+     - Clears every valid bit of each way that holds a valid sector at an
+       epoch other than the current epoch of its own source.
 
-A load that needs an entry when none is free, or a secondary slot when none is
-free, blocks. A request leaves the input queue when its compare commits, and
-``req_credit`` pulses in the next cycle.
+A replay never joins. A load whose sector's entry has had its fill or has no
+free target slot is handled as a miss, so two entries can track one sector.
+Both then use the line's way.
 
-The victim is the lowest-numbered way, not held by a live entry, that has no
-valid sector at the current epoch of its source. Failing that, it is the next
-way not held by a live entry, counting from a per-bank pointer that advances
-at each victim choice.
+The victim is the lowest-numbered way, not held by a live entry, whose sector
+valids are all clear. Failing that, it is the lowest-numbered such way that
+holds valid sectors at an old epoch of its source. Failing that, it is the
+first way not held by a live entry counting from a per-bank pointer, which
+then moves to the way after the one chosen.
 
 Tag write port and forwarding
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The tag write port has two users, in this priority:
+The tag write port has three users, in this priority:
 
-1. a fill install (set the sector's valid bit, by the write mask),
-2. the write of the operation in the data stage (allocation, rewrite,
-   invalidation clear or scrub clear).
+1. the initial sweep after reset (all four ways of one set a cycle),
+2. a fill install (set the sector's valid bit, by the write mask),
+3. the write of the decide stage (allocation, rewrite, invalidation clear or
+   scrub clear).
 
-When the install takes the port, the pipeline holds for one cycle and the
-operation's write is made in the next. Clears change only valid bits, through
-the write mask, and never the tag, source or epoch.
+A decide stage that would write in a cycle with a fill is held (see above).
+Invalidation and scrub clears change only valid bits, by the write mask, and
+never the tag, source or epoch.
 
-The compare stage sees every tag write that an older operation or an install
-has issued, whether or not it has reached the array. A read returns the old
-contents of a row written at the same edge, so three writes are forwarded:
-those made at the end of the read cycle, the data stage's write and the
-install of the compare cycle. Each is applied, through its mask, to the way
-and set it names. The register files do not hold their read data, so a
-compare stage that is held keeps a registered copy of its tag data, to which
-later writes are applied in the same way.
+A read returns the old contents of a row written at the same edge, so every
+tag write not yet seen by a lookup is forwarded to it. The write made in the
+issue cycle is applied as the SRAM outputs are registered, and the write made
+in the tag read cycle is applied in the decide stage. A held decide stage keeps
+its tag data in a register and applies each write of the cycles in which it
+is held. The write of the previous cycle is kept with its way enables already
+matched against the sets of both stages, so the merge in the decide stage
+costs one multiplexer.
 
 Data SRAMs
 ~~~~~~~~~~
 
-A fill writes both SRAMs of its pair in the cycle after it arrives, at the
-same time as its install. A hit that needs the same pair in that cycle waits
-one cycle, and the hit in the other pair goes ahead. Because the data write is
+A fill writes both SRAMs of its pair in the cycle after it reaches the bank,
+the cycle of its install. A hit that needs the same pair in that cycle waits
+one cycle, and a hit in the other pair goes ahead. Because the data write is
 never later than the install, a lookup that sees a valid bit always reads the
 new data.
 
 Fill tracking
 ~~~~~~~~~~~~~
 
-``rmc_mshr`` has ``MSHR_ENTRIES`` entries (16). Each entry holds:
+``rmc_mshr`` has ``MSHR_ENTRIES`` entries (24). Each entry holds:
 
 .. list-table::
    :header-rows: 1
@@ -399,101 +469,115 @@ Fill tracking
    * - field
      - meaning
    * - live
-     - Set at allocation, cleared when the fill has arrived and every
-       secondary target has been replayed.
+     - Set at allocation, cleared when the fill has arrived and no
+       secondary target is left to replay.
+   * - waiting
+     - A link request is outstanding. Set at allocation and at a re-arm,
+       cleared by the fill.
    * - line, sector
      - Source, tag and set of the line, and the sector.
    * - way
      - The way that the fill installs into.
-   * - primary
-     - Channel and ID of the requester that the link fill answers.
    * - targets
-     - Up to three secondary targets (valid, channel, ID).
+     - Up to three secondary targets (channel, ID) and their count.
    * - stale
      - The fill must not install.
    * - no-install
-     - Uncached load, or no way free. The fill never installs.
-   * - requested
-     - A link request is outstanding for the entry.
+     - Uncached load, or no way free. The fill never installs, and the entry
+       holds no way.
+
+The primary requester is not kept in the entry. Its channel and ID travel
+with the miss into the link tag, and the top answers it from the fill's tag.
 
 An entry is marked stale by:
 
 - an acquire pulse for its source, while it is live,
 - an invalidation of its sector, while it is live.
 
-The same marks reach a miss that has read its tag but has not yet taken its
-entry (in the compare stage or held there), including a replay, and the entry
-is allocated already stale. This is needed because a miss of an absent sector
-in a line at the current epoch writes no tag, so without the mark its fill
-could install under the epoch that the acquire has just retired. An install
-sees a mark made in its own cycle.
+Allocation writes the epoch current in the decide cycle. The entry is
+allocated already stale when an advance of its source came in any cycle from
+the tag read to the allocation (replays included), or when an invalidation of
+its sector committed in the decide stage while the miss was one stage behind
+it. A read in the cycle of an advance pulse counts as having seen the old
+epoch. The mark is needed because a miss of an absent sector in a line at the
+current epoch writes no tag, so without it the fill could install under an
+epoch that the acquire has retired.
 
 When a fill arrives, the top answers the primary requester from the fill bus.
 The bank installs the fill (data and valid bit) unless the entry is stale or
-no-install. It then replays the secondary targets through the lookup pipeline,
-one a cycle with the top priority of the read port, from the cycle after the
-install. A replay that hits responds. A replay that misses in a live entry of
-its sector joins it again. A replay that misses otherwise re-arms its own
-entry. It becomes the new primary, the stale flag is cleared, and a new link
-request is queued. Replays therefore never need a free entry.
+no-install, an advance of its source comes in the install's cycle, or an
+invalidation of its sector is in the decide stage in that cycle, committed or
+not. An install therefore sees every mark made in its own cycle.
 
-A blocked load stays at the head of the input queue. Operations from the input
-queue behind it in the pipeline are cancelled and issued again later, so the
-queue commits in order. The head is tried again after the next change that can
-unblock it (an entry freed or a target slot freed). In the meantime the read
-port serves replays and the scrubber, so fills keep completing and the bank
-cannot stop (the pipeline model checks this).
+The secondary targets are then replayed through the lookup pipeline, one at a
+time for each entry, the next once the previous has left the decide stage.
+A replay is always a cached lookup, also for a target that joined an uncached
+entry. A replay that hits responds. A replay that misses re-arms its own
+entry. It becomes the new primary, its stale flag is set afresh as at an
+allocation, and a new miss is queued, while the targets still waiting stay
+with the entry. Replays therefore never need a free entry.
+
+A target that joins an entry in the cycle of that entry's fill is kept and
+replayed. The pipeline does not produce that case, because a lookup that
+misses is held while a fill is installed and sees the install, or its
+absence, one cycle later.
 
 Miss stream
 ~~~~~~~~~~~
 
-Misses and releases leave the bank in the order in which their operations
-committed. The miss stream is a queue of entry and slot numbers,
-``MSHR_ENTRIES`` + 8 deep, which covers one request for every entry and one
-release for every slot of the top's bypass table. The head is offered on
-``miss_*``, with the line and primary requester read from its entry. A
-re-armed entry queues a new request behind what is already waiting.
+The decide stage writes each miss and each release into the bank's miss queue
+(four entries, the last of them the output register) in the order in which
+the operations commit. An entry carries the line and the requester, so the
+top needs nothing from fill tracking. The head is offered on ``miss_*``. A
+re-armed entry queues a new miss behind what is already waiting.
 
 Scrubber
 ~~~~~~~~
 
-After reset the scrubber first clears every tag entry, one set a cycle for 32
-cycles, and raises ``scrub_ready``. Requests are refused until every bank has
-done so.
+After reset the scrubber first clears every tag entry, one set of all four
+ways a cycle for 32 cycles, and raises ``scrub_ready`` in the cycle after.
+Requests are refused until every bank has done so.
 
-It then reads the sets in turn through the read port, in cycles that no replay
-or request uses, and clears every way whose epoch differs from the current
-epoch of its source. A pass covers all 32 sets. For each peer the bank keeps
-two counts, the advances since the start of the current pass and the
-advances not covered (``scrub_uncovered``). An advance increments both. When a
-pass ends, the uncovered count takes the value of the first, which restarts
-at zero as the next pass starts. Both saturate at 15.
+It then reads the sets in turn through the read port and clears every way
+whose epoch differs from the current epoch of its source. A pass is the reads
+of sets 0 to 31 and starts when the read of set 0 leaves the decide stage.
+For each peer the bank keeps two counts, the advances since the start of the
+current pass and the advances not covered (``scrub_uncovered``). An advance
+increments both. When a pass ends, the uncovered count takes the value of
+the first, which restarts at zero as the next pass starts. Both saturate at
+15. An advance shows in ``scrub_uncovered`` 2 cycles after its pulse at the
+bank's port.
 
 While any peer's uncovered count is 8 or more, scrub reads take the read port
 ahead of replays and requests. A pass then issues one read a cycle and
-finishes within 32 cycles plus one cycle for each install that takes the
-write port, which is at most about 50 cycles with 16 entries.
+finishes within 32 cycles plus the cycles in which it is held, one for each
+install that meets a clearing read and any wait of a hit ahead of it for the
+response queue. With 24 entries and the response queue draining, that is
+about 60 cycles.
 
 Epoch wrap invariant
 ~~~~~~~~~~~~~~~~~~~~
 
-A valid sector is installed only by a non-stale fill, whose entry saw no
-advance of its source between the tag read and the install. The line's epoch
-therefore equals the current epoch at the install. The sector would hit again
-falsely only if its source made 16 more advances before a scrubber cleared it.
+A valid sector is installed only by a fill whose entry saw no advance of its
+source from the tag read to the install. The line's epoch therefore equals
+the current epoch at the install. The sector would hit again falsely only if
+its source made 16 more advances before a scrubber cleared it.
 
 A completed pass that started after the first of those advances clears the
 sector, so while the sector survives every advance since its install is
 uncovered. Its age in advances is at most the uncovered count, which must stay
 at 15 or below. The guard holds an acquire while the count plus the acquires
 on their way reaches 14, which keeps one count in reserve for the lag between
-the bank's registered count and the top's view of it.
+the bank's registered count and the top's view of it. The protocol models
+(:doc:`protocol_model`) run with 2-bit epochs and a guard of 2, the same
+margin below the wrap. Both also pass with a guard of 3, so with the stale
+mark at allocation the reserve is not needed, and it is kept.
 
 The priority threshold of 8 leaves six advances between priority and the
 guard. A count reaches 8 only when passes are not completing from idle slots.
-At priority the current pass ends within about 50 cycles and the next one,
-which covers every advance so far, within another 50. A peer that makes no
-more than six acquires in 100 cycles is therefore never held, and a lower
+At priority the current pass ends within about 60 cycles and the next one,
+which covers every advance so far, within another 60. A peer that makes no
+more than six acquires in 120 cycles is therefore never held, and a lower
 threshold would take lookup slots under ordinary acquire rates.
 
 Ordering rules
@@ -509,7 +593,7 @@ These rules together give the ordering in :doc:`interface`:
      - reason
    * - Invalidations travel with loads through the route and the bank input
        queue, and a bank releases a bypass slot into its own miss stream after
-       the invalidation has passed the compare stage.
+       the invalidation has passed the decide stage.
      - Requests to one sector reach the link in the bank's order, so a load
        accepted after a store sees that store or a later one.
    * - A channel's head is held while the other channel's buffer holds an
@@ -523,12 +607,26 @@ These rules together give the ordering in :doc:`interface`:
      - Acquires landing while a miss waits would leave its entry clean, and
        its fill would install a sector under an epoch that later comes round
        again.
-   * - An invalidation marks stale every live entry and every miss in flight
-       of its sector. An install sees a mark made in its own cycle.
+   * - An invalidation marks stale every live entry of its sector and the
+       miss of its sector one stage behind it. An install sees a mark made in
+       its own cycle.
      - A fill requested before a store must not install after it.
    * - A replay that misses re-arms its own entry.
      - Replays need no free entry, so full fill tracking cannot stop the
        bank.
+   * - A load enters the pipeline only while the free entries outnumber the
+       loads in it, and a lookup that misses is held while a fill is
+       installed.
+     - No lookup waits in the pipeline for an entry, so none can hold back
+       the replay that would free one, and no lookup joins an entry in the
+       cycle of its fill.
+   * - A full miss queue holds the decide stage.
+     - Misses and releases keep the order of commit and are never dropped.
+   * - A store's request and a load's first miss keep acceptance order among
+       the requests to their sector. A replayed load that misses again sends
+       a new request, which can follow a younger store.
+     - The replayed load then returns that store's version or a later one,
+       which its window allows.
    * - No request accepted after an acquire reaches a bank before the
        acquire's pulse.
      - Loads after an acquire compare against the new epoch.
@@ -547,22 +645,23 @@ Reset domains
 ~~~~~~~~~
 
 ``rst_n`` resets the core, the link interface and the registers. Its
-``rmc_reset_sync`` in the south band asserts its output as soon as ``rst_n``
-falls. That output forces ``sm_req0_ready``, ``sm_req1_ready``,
-``sm_rsp0_valid``, ``sm_rsp1_valid`` and ``link_req_valid`` low through a gate
-after their registers, so nothing is accepted or sent from the asserting edge
-on. Every other ``clk`` flop, in the top and in the banks, resets synchronously
-from the synchronized reset, which is distributed to the banks through one
-register stage in the spine. After the release, the banks sweep their tags and
-raise ``scrub_ready``. The ports' ``ready`` rises in the cycle after the top
-has seen all eight, about 37 cycles after ``rst_n`` rises.
+``rmc_reset_sync`` sits at the middle of the spine and asserts its output as
+soon as ``rst_n`` falls. That output forces ``sm_req0_ready``,
+``sm_req1_ready``, ``sm_rsp0_valid``, ``sm_rsp1_valid`` and ``link_req_valid``
+low through a gate after their registers, so nothing is accepted or sent from
+the asserting edge on. Every other ``clk`` flop, in the top and in the banks,
+resets synchronously from the synchronized reset, which drives the banks'
+``rst_n`` directly. After the release, the banks sweep their tags and raise
+``scrub_ready``. The top registers the eight ``scrub_ready`` bits, and the
+ports' ``ready`` rises from the 37th rising edge of ``clk`` after ``rst_n``
+rises.
 
 The register port's ``reg_clk`` side is not reset by ``rst_n``. An acknowledge
 already given stays high until ``reg_req`` falls. An access still waiting for
 the core is made once the core leaves reset, because its internal request is
-still high, and is acknowledged about six ``reg_clk`` cycles after ``rst_n``
-rises. The ``clk`` read data register is not reset, so the data of an
-acknowledge that is still high does not change.
+still high. In simulation such a read was acknowledged 4 ``reg_clk`` cycles
+after ``rst_n`` rose. The ``clk`` read data register is not reset, so the data
+of an acknowledge that is still high does not change.
 
 ``reg_rst_n``
 ~~~~~~~~~~~~~
@@ -590,44 +689,54 @@ The hit path, counted from the request's transfer at the SM port (cycle 0):
    :widths: 12 88
 
    * - cycle
-     - register or SRAM that the request or its response is in
+     - where the request or its response is
    * - 1
-     - SM port request buffer (decode, hash, dispatch decision)
+     - SM port request buffer, dispatch decision
    * - 2
      - bank route register, driving the bank's ``req_*``
    * - 3
-     - bank input queue (issue, tag SRAM address)
+     - bank input queue, issue (tag SRAM address)
    * - 4
-     - tag SRAM (compare, data SRAM address)
+     - tag read register
    * - 5
-     - data SRAM
+     - decide stage (data SRAM address)
    * - 6
-     - bank response queue head on ``rsp_*``, seen by the grant logic
+     - data SRAM, written into the response queue's output register
    * - 7
-     - transfer on the grant, through the spine merge
+     - bank ``rsp_*``, taken into the spine hold register, slot granted
    * - 8
-     - south port register, ``sm_rspN_valid``
+     - spine hold register, merged down the spine into the port register
+   * - 9
+     - port register, ``sm_rspN_valid``
 
-The uncontended hit latency is 8 cycles in every bank, against the bound of
-9. The cycle to spare is kept for a register at mid-height on the request
-buses, should the top's timing need one.
+The uncontended hit latency is 9 cycles in every bank, four in the top and
+five in the bank, which is the bound. No register can be added on the request
+or response paths.
 
 The fill path, counted from ``link_fill_valid`` (cycle 0): cycle 1 is the north
-fill register, cycle 2 the south fill register, and cycle 3 the port register.
-The fill latency is 3 cycles against 7. The bank's install is in cycle 2.
+fill register, cycle 2 the mid-height register, and cycle 3 the port register.
+The fill latency is 3 cycles against 7. The install is in cycle 2 in banks of
+rows 2 and 3 and in cycle 3 in banks of rows 0 and 1.
 
 Two sector hits a cycle need the two channels to name different banks in each
 cycle. Each bank does one lookup a cycle, each bank's credit loop is shorter
 than its eight credits, and each channel's merge grants one bank response a
 cycle. One fill a cycle needs the north band to take a fill every cycle, which
 it always does, and one response slot for each, which link responses take
-first. In a mixed workload the other channel's slot carries the hits.
+first. In a mixed workload the other channel's slot carries the hits. The
+testbench's workload run measures 2.0 hits and 1.0 fills a cycle, and
+latencies of 9 and 3 cycles.
 
 Sizes
 -----
 
 Bank area
 ~~~~~~~~~
+
+The bank outline is derived from the first synthesis of the full bank
+(runs/synthesis.rst). Fill tracking costs about 300 cells an entry, so the
+planned 22,000 cells would need about 40 entries. ``MSHR_ENTRIES`` = 24 is
+the nearest size in the allowed range of 8 to 24.
 
 .. list-table::
    :header-rows: 1
@@ -642,21 +751,23 @@ Bank area
    * - ``fakeregfile_32x46``, 6.08 x 16.80 um
      - 4
      - 409
-   * - standard cells, estimate at 0.13 um2 a cell
-     - 22,000
-     - 2,860
+   * - standard cells of the synthesized netlist, ``MSHR_ENTRIES`` = 24
+     - 16,686
+     - 2,296
    * - total
      -
-     - 8,887
-   * - bank at 54% utilization
+     - 8,322
+   * - core at 54% utilization
      -
-     - 16,457
+     - 15,411
 
-The bank is therefore 125 x 132 um (16,500 um2). The cell count is an estimate
-(about 3,600 flops, most of them in fill tracking, the response queue and the
-input queue), and the first synthesis sets it, together with
-``MSHR_ENTRIES``, which may lie between 8 and 24. The bank outline is then
-recomputed from the synthesized area at 54%.
+The core width is set by the row of data SRAMs. Four SRAMs of 16.72 um, two
+channels of 20 um and a strip of 16 um on the pin side give 122.88 um, which
+is 122.90 um on the site grid. The height is then 15,411 / 122.90 = 125.39 um,
+or 125.55 um on the row grid. With a margin of 1.08 um on every side the bank
+is 125.06 x 127.71 um. Placement and its repairs bring the utilization to
+57.4%, and the clock tree and hold buffers to 59.8% at sign-off, with 22,790
+cells (runs/rmc_bank_place.rst and runs/rmc_bank_route.rst).
 
 Spine width
 ~~~~~~~~~~~
@@ -689,12 +800,16 @@ and 2:
 
 These run vertically on M5 (pitch 0.048 um) and M7 (pitch 0.064 um), 36.5
 tracks an um together. With 70% of the tracks free of power, clock and local
-wiring, the spine needs 1,478 / (0.7 x 36.5) = 58 um, so it is 60 um wide. M7
-over the banks is free of bank wiring and takes the fill and payload buses
-where the spine is crowded.
+wiring, the spine needs 1,478 / (0.7 x 36.5) = 58 um, so it is 60.05 um wide.
+M7 over the banks is free of bank wiring and takes the
+fill and payload buses where the spine is crowded.
 
 Die size
 ~~~~~~~~
+
+Banks are placed on a grid of 0.432 um in x and 0.192 um in y, so that the
+pins of both orientations meet the top's M4 and M6 tracks. Each bank
+therefore takes 125.28 x 127.87 um of the floorplan.
 
 .. list-table::
    :header-rows: 1
@@ -702,14 +817,14 @@ Die size
 
    * - width
      - um
-   * - two bank columns
-     - 250
+   * - two bank columns, 125.28 um each
+     - 250.56
    * - spine
-     - 60
-   * - edge margin, both sides
-     - 20
+     - 60.05
+   * - core margin, both sides
+     - 4.32
    * - total
-     - 330
+     - 314.93
 
 .. list-table::
    :header-rows: 1
@@ -717,22 +832,26 @@ Die size
 
    * - height
      - um
-   * - four bank rows
-     - 528
-   * - three channels between rows, 12 um each
-     - 36
    * - south band (SM ports, route, epochs, registers, clock root)
-     - 48
+     - 48.00
+   * - four bank rows, 127.87 um each
+     - 511.49
+   * - three channels between rows, 9.98 um each
+     - 29.95
    * - north band (link ports, bypass table, link request and fill)
-     - 36
-   * - channels between the bands and the bank rows
-     - 12
+     - 40.00
+   * - core margin, both sides
+     - 4.32
+   * - rounding to the row grid
+     - 0.20
    * - total
-     - 660
+     - 633.96
 
-The die is 330 x 660 um, twice as tall as wide. The 1,252 pins of the south
-edge take about 160 um at four tracks a pin, alternating M5 and M7, and the
-634 link pins take about 80 um of the north edge the same way.
+The die is 314.93 x 633.96 um, about twice as tall as wide. Between bank
+outlines the plain channels are 10.15 um and the spine 60.26 um. The 1,230
+pins of the south edge take about 160 um at four tracks a pin, alternating M5
+and M7, and the 634 link pins take about 80 um of the north edge the same
+way.
 
 Link credits
 ~~~~~~~~~~~~
@@ -751,42 +870,48 @@ port registers, the register port and the clock root. The north band holds
 the link ports, the bypass table, and the link request and fill registers.
 Between them four rows of two banks stand on either side of the spine, banks
 0 to 3 in the west column from south to north and banks 4 to 7 in the east
-column likewise. Rows are separated by plain channels of 12 um at most.
+column likewise. Rows are separated by plain channels of 10.15 um. Standard
+cell rows stop 4.32 um beside a bank and 5.4 um above and below it, so the
+channels are left to wires. The core reset synchronizer sits at the middle of
+the spine, as far from the north ports as from the south ones, because it
+gates outputs on both edges.
 
 .. list-table:: Pin sides
    :header-rows: 1
-   :widths: 20 40 40
+   :widths: 20 50 30
 
    * - edge
      - ports
      - layers
    * - south
-     - ``sm_*``, ``clk`` at the center, ``rst_n``, ``scan_*``,
-       ``test_mode``
-     - M5 and M7
+     - ``sm_req0_*``, ``sm_rsp0_*`` west of the centre, ``clk`` and
+       ``rst_n`` at the centre, ``sm_rsp1_*``, ``sm_req1_*`` east of it
+     - M5 and M7 (``clk`` and ``rst_n`` on M5)
    * - north
-     - ``link_*``
+     - ``link_req_*`` west of the centre, ``link_fill_*`` east of it
      - M5 and M7
    * - west, within the south band
      - ``reg_*``, ``reg_clk``, ``reg_rst_n``
      - M4 and M6
+   * - east, within the south band
+     - ``scan_*``, ``test_mode``
+     - M4 and M6
 
 West banks are placed R0 and east banks MY, so every bank's pins face the
-spine. The bank's pins are on its east edge (in its own frame) on M4 and M6,
-alternating layers at four tracks a pin, the data buses level with the data
-SRAMs and the control ports level with the tag SRAMs. Its 728 signal pins
-take about 93 um of the 132 um edge on M6 and 70 um on M4.
+spine. The bank's 728 signal pins are on its east edge (in its own frame) on
+M4 and M6. The data buses (``fill_data`` and ``rsp_data``) sit beside the data
+SRAMs, the control ports below them beside the tag SRAMs, and ``clk`` at
+mid-height on M6.
 
-Inside the bank, the four data SRAMs stand in one row along the north edge.
-The two SRAMs of each pair face each other across a channel of 20 um of
-standard cells, the western one placed MY and the eastern one R0, so that each
-pin edge has 10 um of cells in front of it and the pair's read and write logic
-lies between them. The four tag SRAMs stand in the south part in two columns
-placed back to back, with their pin edges facing open rows. No SRAM pin edge
-faces a macro directly or the bank edge. The data SRAM row with its two
-channels needs about 123 um of width, so the bank's height is chosen such that
-the width that 54% utilization gives is no less than that. With the estimated
-area this is the 132 um above.
+Inside the bank, the four data SRAMs stand in one row along the north edge of
+the core. The two SRAMs of each pair face each other across a channel of
+20 um of standard cells, the western one placed MY and the eastern one R0, so
+that each pin edge has 10 um of cells in front of it and the pair's read and
+write logic lies between them. A strip of 16 um on the pin side completes the
+width. The four tag SRAMs stand in one row in the middle of the south band,
+in two back-to-back pairs with a channel of 20 um between the pairs, so that
+every pin edge faces open rows. No SRAM pin edge faces another macro or the
+bank edge.
 
 Clocking
 --------
@@ -831,6 +956,12 @@ Bank sinks arrive between 488 and 513 ps and top flops between 490 and 510 ps,
 so the late-basis skew is 25 ps. Below the trunk about 350 ps of a sink's path
 is not shared with another bank's, and 10% of that (5% late and 5% early)
 brings the skew to about 60 ps.
+
+As built, the bank's tree reaches its sinks at a mean of 220.6 ps after
+routing, between 215.9 and 226.7 ps, and sign-off of the bank reads a latency
+of 219.7 ps and a skew of 11.0 ps (runs/rmc_bank_route.rst). The top's tree
+and the arrivals over both levels are recorded with the top's layout runs in
+runs/.
 
 The port budgets count from the mean clock arrival at the port registers,
 500 ps at SS for the top. The partition's port budgets follow from the same
@@ -877,10 +1008,12 @@ Static IR drop is 3% a rail in total, shared as 1.0% inside a bank and 2.0% at
 the top, because the two drops add at a bank's cells. Macro power is taken as
 3.0 mW for each ``fakeram_256x128`` and 0.8 mW for each ``fakeregfile_32x46``,
 15.2 mW a bank. With the cells estimated at about 10 mW a bank and 30 mW for
-the top, the block draws about 230 mW, about 1.1 W/mm2 over its 0.22 mm2. The
-bank's share is carried by an M1 to M6 grid over 16,500 um2 and the top's by
-the M8 and M9 mesh between bumps 50 um apart. Power figures are estimates
-until the workload runs on the routed netlist.
+the top, the block draws about 230 mW, about 1.15 W/mm2 over its 0.20 mm2. The
+bank's share is carried by an M1 to M6 grid over its 15,970 um2 and the top's
+by the M8 and M9 mesh between bumps 50 um apart. In the drop analysis of the
+routed bank, whose SRAMs take their internal power from Liberty, the bank
+draws 52.3 mW and drops 0.80% on VDD and 0.81% on VSS. Power figures are
+estimates until the workload runs on the routed netlist.
 
 Test
 ----
