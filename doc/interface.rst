@@ -131,12 +131,16 @@ observed:
 
 - stores and atomics to one sector reach the link in acceptance order,
 - a load sends its link requests after the request of every older store or
-  atomic to its sector,
+  atomic to its sector, and its first request before the request of every
+  younger one,
 - a request accepted after an acquire is served under the acquire's new epoch,
 - a request is never passed to a bank ahead of an older store, atomic or
   acquire of the other channel that is still waiting in the block.
 
-Loads of the two channels can pass one another.
+Loads of the two channels can pass one another. A load that was a secondary
+target of another load's fill and misses again when it is replayed sends a new
+request, which can follow the request of a younger store to its sector. That
+load then returns the store's version or a later one.
 
 SM response channels
 --------------------
@@ -252,8 +256,8 @@ Link tag
      - Bank. The bank that sent the miss, or the bank of the store's or
        atomic's sector.
    * - [13:9]
-     - Fill tracking entry of that bank (load miss, 0 to ``MSHR_ENTRIES``-1),
-       or bypass table slot (store or atomic, 0 to 7).
+     - Fill tracking entry of that bank (load miss, 0 to ``MSHR_ENTRIES``-1,
+       which is 0 to 23), or bypass table slot (store or atomic, 0 to 7).
    * - [8]
      - Channel of the primary requester.
    * - [7:0]
@@ -497,8 +501,8 @@ checker must accept both.
    * - Store then load to one sector, same channel, back to back or later
      - The load returns the store's version or a newer one.
    * - Load then store to one sector, either channel
-     - The load returns the version before the store or the store's
-       version. A fill requested before the store's invalidation reached the
+     - The load returns the version before the store, the store's version
+       or a later one. A fill requested before the store's invalidation reached the
        bank installs nothing, so later loads never hit the older version.
    * - Store on channel 0 and load on channel 1 to one sector, same cycle
      - The store is older. The load returns the store's version or a newer
@@ -512,8 +516,10 @@ checker must accept both.
      - They reach the link in acceptance order. Their completions can
        return in any order.
    * - Two loads to one sector
-     - The later one joins the earlier one's fill as a secondary target or
-       hits. Each returns a version within its own window. The order of
+     - The later one hits, or joins the earlier one's fill as a secondary
+       target. When that fill has arrived or its three target slots are
+       taken, the later one takes an entry of its own and sends its own
+       request. Each returns a version within its own window. The order of
        their responses is free.
    * - Requests of both channels to one bank in one cycle
      - The bank takes channel 0's first and channel 1's one cycle later.
@@ -525,8 +531,10 @@ checker must accept both.
      - The install writes first and the pipeline waits one cycle. Only
        latency changes.
    * - Fill install and a load to the same sector
-     - The load either joins the fill and is replayed after it, or hits the
-       installed sector. It returns the fill's version or a newer one.
+     - A load that reaches the bank's lookup before the fill joins it and is
+       replayed after it. One that reaches it later waits for the install and
+       hits the installed sector. It returns the fill's version or a newer
+       one.
    * - Acquire with fills in flight for its peer
      - Every such fill answers its primary requester with the fill data and
        installs nothing. Secondary targets waiting on it are replayed, miss
@@ -540,25 +548,30 @@ checker must accept both.
        the block. Its window moves only once the acquire is acknowledged
        (rule above).
    * - Two acquires in one cycle
-     - Channel 0's is taken first. Each advances its peer's epoch by one,
-       also when both name one peer.
+     - Channel 0's is taken first, and channel 1's two cycles later at the
+       earliest. Each advances its peer's epoch by one, also when both name
+       one peer.
    * - Acquire while the peer's epoch is near wrapping
      - The acquire waits in its channel's buffer until the banks' scrubbers
        have cleared enough old lines, then proceeds. Requests behind it on
        its channel, and later requests of the other channel, wait too.
    * - Store or atomic while a fill for its sector is in flight
      - The fill answers its primary requester and installs nothing.
-       Secondary targets are replayed and answered by a new link request,
-       which reaches the link after the store.
+       Secondary targets are replayed. Unless a later fill has installed the
+       sector, each misses and is answered by a new link request, which
+       reaches the link after the store. A secondary target then returns the
+       store's version or a later one, also when it was accepted before the
+       store.
    * - Bypass table full (8 slots)
      - A store or atomic waits in its channel's request buffer until a slot
        is free. Its channel's ``ready`` falls once the buffer is full, and
        later requests of the other channel wait behind it. Nothing is lost.
    * - Fill tracking full
-     - A miss that can neither take an entry nor join one waits at the
-       bank's input with every later request of that bank. Once the bank's
-       request credits are spent, the channels that send to it stop at that
-       request. Nothing is lost.
+     - A load waits at the head of the bank's input queue, with every later
+       request of that bank, while the bank's free entries do not outnumber
+       the loads in its lookup pipeline. Replays and the scrubber continue,
+       so entries are freed. Once the bank's request credits are spent, the
+       channels that send to it stop at that request. Nothing is lost.
    * - Every way of the set held by fills in flight
      - The miss is sent without taking a way. Its fill answers the requester
        and installs nothing.
@@ -569,7 +582,9 @@ checker must accept both.
    * - Cache disabled (CONTROL bit 0 = 0)
      - Every load misses, takes an entry of its own and installs nothing.
        Stores still clear cached copies. Lines cached before remain and can
-       hit again once the cache is enabled.
+       hit again once the cache is enabled. A load routed before the CONTROL
+       write can join an uncached load's fill. It is replayed after the fill,
+       misses and sends a request of its own.
    * - ``rst_n`` reset in mid-traffic
      - See `Reset behaviour`_. Requests in flight are dropped without a
        response.
@@ -586,7 +601,8 @@ From the asserting edge of ``rst_n``, without waiting for a clock edge,
 ``sm_req0_ready``, ``sm_req1_ready``, ``sm_rsp0_valid``, ``sm_rsp1_valid`` and
 ``link_req_valid`` are low. They stay low while ``rst_n`` is low. After the
 deassertion, ``ready`` stays low until every bank has ended its initial tag
-sweep, and rises at most 40 cycles after ``rst_n`` rises. A request offered in
+sweep, and rises at most 40 cycles after ``rst_n`` rises (from the 37th rising
+edge of ``clk`` in the design). A request offered in
 the first cycle in which ``ready`` is high is accepted and served normally.
 
 Every request accepted before the reset is dropped without a response, and
@@ -601,7 +617,7 @@ The register port stays usable. ``reg_ack`` does not change at the assertion of
 ``reg_rdata`` unchanged, because the read data register is not reset. An access
 that has not been acknowledged when ``rst_n`` asserts is made after the core
 leaves reset, and ``reg_ack`` rises at most 10 ``reg_clk`` cycles after
-``rst_n`` rises (this lag replaces the normal bound). Such an access completes
+``rst_n`` rises (4 in simulation). This lag replaces the normal bound. Such an access completes
 exactly once. A read returns either the value before the reset or the value
 after it. A write either is lost or takes effect after the reset. The next
 access is made normally.
@@ -638,7 +654,7 @@ Latency is counted from the cycle of the transfer at a port to the cycle of
      - bound
      - testbench figure
    * - Load hit, request port to response port
-     - 8 cycles
+     - 9 cycles
      - 9
      - ``hit_latency_cycles``
    * - Load fill, ``link_fill_valid`` to response port
@@ -649,7 +665,7 @@ Latency is counted from the cycle of the transfer at a port to the cycle of
        channel and the epoch far from wrapping
      - 4 cycles
      - 8
-     - none
+     - checked in the ``directed_acquire`` run, case ``under_hits``
    * - Sector hits a cycle, both channels, bank-spread addresses
      - 2.0
      - 2.0
@@ -670,7 +686,7 @@ Bank partition ports
 
 Every port of ``rmc_bank`` is on ``clk``. ``rst_n`` is the top's synchronized
 core reset, and the bank resets synchronously from it. ``MSHR_ENTRIES`` is the
-bank's number of fill tracking entries (16). The top instantiates the bank
+bank's number of fill tracking entries (24). The top instantiates the bank
 without parameter overrides.
 
 .. list-table::
@@ -803,7 +819,7 @@ without parameter overrides.
      - in
      - 2
      - Bit c: the top takes a response for channel c in this cycle. Driven
-       from a top register.
+       from a top register. The top drives both bits alike.
    * - ``epoch_value``
      - in
      - 32
@@ -821,7 +837,8 @@ without parameter overrides.
      - out
      - 32
      - [4p+3:4p] advances of peer p not yet covered by a completed scrub
-       pass that started after them, saturating at 15. Registered.
+       pass that started after them, saturating at 15. Registered. An
+       advance shows within 7 cycles of its ``epoch_advance`` pulse.
    * - ``scan_en``
      - in
      - 1
@@ -841,9 +858,13 @@ Bank handshakes
 Requests use credits. After reset the top holds ``BANK_CREDITS`` (8) credits
 for each bank, sends at most one request a cycle to a bank and only while it
 holds one of its credits. The bank's input queue has exactly
-``BANK_CREDITS`` entries. A request leaves the queue when its lookup is
-committed (a hit, a miss that took or joined an entry, or a completed
-invalidation), and ``req_credit`` pulses once for it, at most once a cycle.
+``BANK_CREDITS`` entries. A request leaves the queue when it is issued into
+the lookup pipeline, and ``req_credit`` pulses once for it in the next cycle,
+at most once a cycle. An invalidation is issued whenever the read port takes
+it. A load is issued only while the bank's free fill tracking entries
+outnumber the loads already in the pipeline, so no lookup waits in the
+pipeline for an entry.
+
 Requests of one channel reach their banks in order. A request reaches its
 bank only after every older store or atomic of the other channel has been sent
 to its own bank and every older acquire has been taken. Apart from that, loads
@@ -854,9 +875,10 @@ of the two channels can reach a bank out of acceptance order.
 until the transfer. A miss transfers in a cycle with ``miss_valid`` and
 ``miss_ready`` high, a response in a cycle with ``rsp_valid`` and
 ``rsp_ready[rsp_channel]`` high. ``miss_ready`` is high only while the top has
-room for the offer, and the top raises each bit of ``rsp_ready`` for at most one
-bank a cycle. Fields other than ``miss_index`` are zero when ``miss_bypass`` is
-1. The top rebuilds ``addr[9:7]`` of a miss from the bank number, so that the
+room for the offer. The top raises both bits of ``rsp_ready`` for every bank
+whose hold register at the spine has room, so several banks can hand over a
+response in one cycle. When ``miss_bypass`` is 1 the other miss fields carry
+the invalidation's own request and are ignored by the top. The top rebuilds ``addr[9:7]`` of a miss from the bank number, so that the
 bank hash of the rebuilt address is the bank.
 
 A bank's miss stream keeps the bank's own order. A release leaves after every
@@ -870,11 +892,12 @@ outstanding.
 
 A request at the ``req`` port in the cycle of an ``epoch_advance`` pulse, or
 later, is served under the new epoch. The top sends no request accepted after
-an acquire before the cycle after that acquire's pulse. The top holds an
-acquire for peer p while the largest ``scrub_uncovered[p]`` over the banks, plus
-the acquires for p that it has taken but that no bank has counted yet, is 14 or
-more. The bank gives its scrubber priority over lookups while any peer's count
-is 8 or more.
+an acquire before the cycle after that acquire's pulse. The top takes at
+most one acquire in two cycles. It holds an acquire for peer p while the
+largest ``scrub_uncovered[p]`` over the banks, plus the acquires for p pulsed in
+the last eight cycles, is 14 or more, which is why a bank must show an advance
+within 7 cycles of its pulse. The bank shows it after 2 cycles. The bank gives
+its scrubber priority over lookups while any peer's count is 8 or more.
 
 From reset, every bank output is low or zero (``scrub_uncovered`` included)
 until the bank drives it.
