@@ -5,7 +5,8 @@ The plan was reviewed by reviewers who had no part in it, working concrete
 cases through it and recomputing its budgets. A second review of the revised
 plan found four more faults (R1 to R4). Every fault below is fixed in
 :doc:`plan` and :doc:`interface` unless its row says otherwise. Testbench runs
-are named by their plusargs, with the directed case that covers the row.
+are named as the bench prints them on its ``test`` line, and directed cases
+as on their ``case`` line.
 
 .. list-table::
    :header-rows: 1
@@ -26,27 +27,31 @@ are named by their plusargs, with the directed case that covers the row.
        bank releases the store's slot into its own miss stream after the
        invalidation. An invalidation marks stale every miss of its sector in
        flight.
-     - ``+test=directed_order``, case ``back_to_back`` (load then store and
-       store then load, one channel and both)
+     - run ``directed_order``, case ``back_to_back`` (load then store and
+       store then load, one channel and both, in every bank)
    * - 2
      - An invalidation reads a valid sector, a fill install takes the write
        port and the clear waits. A younger load to the set reads the array
        and hits pre-store data. A stale mark made at the install's edge is
        missed.
      - serious
-     - Installs have write port priority, a pipeline write that loses holds
-       the pipeline, every pending tag write is forwarded to younger reads,
-       and an install sees a mark made in its own cycle.
-     - ``+test=directed_order``, case ``install_collisions``, offsets 0 to 4
+     - Installs have write port priority, and a lookup that may write in an
+       install's cycle is held for that cycle. Every pending tag write is
+       forwarded to younger reads, and an install sees a mark made in its own
+       cycle.
+     - run ``directed_order``, case ``install_collisions``, three variants
+       with the fill at offsets -3 to 8 cycles from the store
    * - 3
      - Every fill tracking entry holds secondary targets, an acquire marks
        them stale, and every replay misses with no free entry. Or a 17th miss
        waits in the pipeline and blocks the replays. The bank stops.
      - serious
-     - A replay that misses re-arms its own entry. A blocked miss waits at
-       the input queue head, and replays have the read port first.
-     - ``+test=directed_acquire``, case ``full_tracking``, and the pipeline
-       model's deadlock check
+     - A replay that misses re-arms its own entry. A load enters the lookup
+       pipeline only while the bank's free entries outnumber the loads in
+       it, so no lookup waits in the pipeline, and replays have the read port
+       ahead of requests.
+     - run ``directed_acquire``, case ``full_tracking``, and the pipeline
+       model's deadlock check (``make model``)
    * - 4
      - ``sm_reqN_ready`` is registered and still high in the cycle in which
        ``rst_n`` asserts, so a request is accepted and lost.
@@ -54,7 +59,7 @@ are named by their plusargs, with the directed case that covers the row.
      - Every ``ready`` and ``valid`` of the ``clk`` domain, and ``reg_ack``,
        is forced low by its domain's reset from the asserting edge. Requests
        wait for the tag sweep.
-     - ``+test=reset_core`` (``rst_n`` in mid-traffic, a request waiting
+     - run ``reset_core`` (``rst_n`` in mid-traffic, a request waiting
        for the first ready cycle)
    * - 5
      - ``rst_n`` alone resets the register read data while ``reg_ack`` is
@@ -62,20 +67,20 @@ are named by their plusargs, with the directed case that covers the row.
      - serious
      - The read data registers are not reset, ``reg_ack`` is held in the
        ``reg_clk`` domain, and its lag after ``rst_n`` is stated.
-     - ``+test=reset_reg`` (``rst_n`` alone while a read is acknowledged,
+     - run ``reset_reg`` (``rst_n`` alone while a read is acknowledged,
        ``reg_rst_n`` alone during an access)
    * - 6
      - A wrapped acceptance timestamp lets a load reach the link before an
        older store to its sector.
      - serious
      - No timestamps. Order comes from each bank's own miss stream.
-     - ``+test=credits``, with link credits withheld for 300 cycles
+     - run ``credits``, with link credits withheld for 300 cycles
    * - 7
      - Acquire acknowledgements had the lowest merge priority and wait as
        long as a stream of hits lasts.
      - serious
      - Acknowledgements rank above bank responses and below link responses.
-     - ``+test=directed_acquire``, case ``under_hits``, with the bound of 8
+     - run ``directed_acquire``, case ``under_hits``, with the bound of 8
        cycles
    * - 8
      - A line allocated at an old epoch is reused for another sector's miss
@@ -85,8 +90,8 @@ are named by their plusargs, with the directed case that covers the row.
      - serious
      - A miss that finds its line at an old epoch rewrites it with the
        current epoch and clears its valids. Clears change only valid bits.
-     - ``+test=directed_acquire``, cases ``other_sector`` and
-       ``cleared_entry``
+     - run ``directed_acquire``, cases ``other_sector``,
+       ``refresh_in_flight`` and ``cleared_entry``
    * - 9
      - Every bank response runs to the south band. About 2,750 wires cross
        the middle of the die against about 2,570 vertical tracks in a 40 um
@@ -95,7 +100,8 @@ are named by their plusargs, with the directed case that covers the row.
      - Responses merge row by row down the spine and misses up it, the fill
        bus also carries link responses, and the spine is 60 um for about
        1,480 wires.
-     - overflow and congestion map of the top's first global route
+     - overflow of the top's global route and the routed top, recorded in
+       runs/
    * - 10
      - Port flops clocked at 500 ps were judged against outputs due at 470 ps
        after the ideal edge.
@@ -109,7 +115,8 @@ are named by their plusargs, with the directed case that covers the row.
      - minor
      - Every clock budget is stated at SS with the late derate, with the
        partition window at 15 ps and the top flops at 20 ps.
-     - insertion and skew script on the flat design
+     - insertion and skew of the flat timing check
+       (``make check-flat-timing``)
    * - R1
      - The bypass table is full and a store to S accepted on channel 0 waits
        in its buffer. Channel 1's later load of S is dispatched and hits the
@@ -118,8 +125,8 @@ are named by their plusargs, with the directed case that covers the row.
      - A channel's head is held while the other channel's buffer holds an
        older store, atomic or acquire. Order across channels is acceptance
        order, channel 0 first within a cycle.
-     - ``+test=directed_order``, case ``bypass_full``, and
-       ``+test=directed_acquire``, case ``wrap_guard``
+     - run ``directed_order``, case ``bypass_full``, and run
+       ``directed_acquire``, case ``wrap_guard``
    * - R2
      - A line is at the current epoch and a miss of an absent sector writes
        no tag. A stall delays its allocation and two acquires land, so the
@@ -129,8 +136,8 @@ are named by their plusargs, with the directed case that covers the row.
      - serious
      - An acquire marks stale every miss of its source between tag read and
        allocation, replays included.
-     - ``+test=directed_acquire``, case ``acquires_before_allocation``, and
-       the pipeline model
+     - run ``directed_acquire``, case ``acquires_before_allocation``, and
+       the pipeline model with its planted fault 3
    * - R3
      - The testbench's window starts at the load's own channel's acquire, so
        it accepts stale data after an acquire made and acknowledged on the
@@ -140,7 +147,7 @@ are named by their plusargs, with the directed case that covers the row.
        for the peer, any acquire for the peer acknowledged on either channel
        before the load was accepted, and the last store to the sector
        accepted before it.
-     - ``+test=directed_acquire``, case ``across_channels``
+     - run ``directed_acquire``, case ``across_channels``
    * - R4
      - Read A is acknowledged, the master holds ``reg_req`` high, ``rst_n``
        pulses and the core repeats A. Its acknowledge then completes the
@@ -149,5 +156,5 @@ are named by their plusargs, with the directed case that covers the row.
      - ``reg_ack`` is held in the ``reg_clk`` domain until ``reg_req`` falls,
        the internal request is withdrawn once acknowledged, and the next
        starts only after the core's acknowledge has been seen low.
-     - ``+test=reset_reg`` (read A acknowledged and held across ``rst_n``,
+     - run ``reset_reg`` (read A acknowledged and held across ``rst_n``,
        then read B)
