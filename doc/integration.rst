@@ -7,6 +7,9 @@ carries four copies of the block, one for each L2 quadrant. The ports and
 their rules are in :doc:`interface`, and the design and its budgets in
 :doc:`plan`.
 
+The block is 314.93 x 633.96 um, with the SM crossbar on its south edge and
+the link layer on its north edge. Each bank is 125.06 x 127.71 um.
+
 Views
 -----
 
@@ -78,7 +81,7 @@ so its release need not meet any clock edge. ``rst_n`` resets the core and the
 link interface together, so the link layer must reset its own side of the link
 channels with it and must not send a fill or a credit after the reset for a
 request made before it. From the deassertion of ``rst_n`` the SM ports stay
-not ready for about 37 cycles (at most 40), while each bank clears its tags.
+not ready for 37 cycles (at most 40), while each bank clears its tags.
 
 ``reg_rst_n`` resets the register port alone. The two resets can be applied and
 released in either order, and each alone leaves the other domain working, as
@@ -95,15 +98,17 @@ Pins
      - ports
      - layers
    * - south
-     - ``sm_req0_*``, ``sm_rsp0_*``, ``sm_req1_*``, ``sm_rsp1_*``, ``clk``
-       (center), ``rst_n``, ``scan_en``, ``test_mode``, ``scan_in``,
-       ``scan_out``
-     - M5 and M7
+     - ``sm_req0_*`` and ``sm_rsp0_*`` west of the center, ``clk`` and
+       ``rst_n`` at the center, ``sm_rsp1_*`` and ``sm_req1_*`` east of it
+     - M5 and M7 (``clk`` and ``rst_n`` on M5)
    * - north
-     - ``link_req_*``, ``link_fill_*``
+     - ``link_req_*`` west of the center, ``link_fill_*`` east of it
      - M5 and M7
    * - west, south band
      - ``reg_*``, ``reg_clk``, ``reg_rst_n``
+     - M4 and M6
+   * - east, south band
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
      - M4 and M6
 
 Every input is timed with a ``BUFx2_ASAP7_75t_R`` driver and every output
