@@ -212,7 +212,7 @@ acquire for peer p while the largest ``scrub_uncovered[p]`` over the banks,
 plus the acquires for p on their way, is 14 or more. The guard is a register,
 which is why no acquire is taken in the cycle after another. An acquire is on
 its way from its pulse for eight cycles. The banks' counts reach the guard
-through a register at the spine and one after the maximum, which is formed
+through two registers, one before and one after the maximum, which is formed
 over the eight banks in a tree of three levels. A count that a bank shows
 within 7 cycles of the pulse is therefore seen before the acquire stops being
 counted as on its way. The bank shows it after 2 cycles.
@@ -733,10 +733,11 @@ Sizes
 Bank area
 ~~~~~~~~~
 
-The bank outline is derived from the first synthesis of the full bank
-(runs/synthesis.rst). Fill tracking costs about 300 cells an entry, so the
-planned 22,000 cells would need about 40 entries. ``MSHR_ENTRIES`` = 24 is
-the nearest size in the allowed range of 8 to 24.
+The bank outline is derived from the first synthesis of the full bank, whose
+run record is "Bank synthesis and the size of fill tracking". Fill tracking
+costs about 300 cells an entry, so the planned 22,000 cells would need about
+40 entries. ``MSHR_ENTRIES`` = 24 is the nearest size in the allowed range of
+8 to 24.
 
 .. list-table::
    :header-rows: 1
@@ -752,6 +753,7 @@ the nearest size in the allowed range of 8 to 24.
      - 4
      - 409
    * - standard cells of the synthesized netlist, ``MSHR_ENTRIES`` = 24
+       (logic cells counted without buffers and ties)
      - 16,686
      - 2,296
    * - total
@@ -767,7 +769,8 @@ is 122.90 um on the site grid. The height is then 15,411 / 122.90 = 125.39 um,
 or 125.55 um on the row grid. With a margin of 1.08 um on every side the bank
 is 125.06 x 127.71 um. Placement and its repairs bring the utilization to
 57.4%, and the clock tree and hold buffers to 59.8% at sign-off, with 22,790
-cells (runs/rmc_bank_place.rst and runs/rmc_bank_route.rst).
+cells (run records "Bank placement at full size" and "Bank clock tree,
+routing and sign-off").
 
 Spine width
 ~~~~~~~~~~~
@@ -959,9 +962,9 @@ brings the skew to about 60 ps.
 
 As built, the bank's tree reaches its sinks at a mean of 220.6 ps after
 routing, between 215.9 and 226.7 ps, and sign-off of the bank reads a latency
-of 219.7 ps and a skew of 11.0 ps (runs/rmc_bank_route.rst). The top's tree
-and the arrivals over both levels are recorded with the top's layout runs in
-runs/.
+of 219.7 ps and a skew of 11.0 ps (run record "Bank clock tree, routing and
+sign-off"). The top's tree and the arrivals over both levels are recorded
+with the top's layout runs.
 
 The port budgets count from the mean clock arrival at the port registers,
 500 ps at SS for the top. The partition's port budgets follow from the same
