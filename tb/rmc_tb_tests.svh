@@ -620,7 +620,8 @@
     neighbour_installs();
   endtask
 
-  // fills install into one set while hits stream to a set one bit away that holds lines of the same tags
+  // fills install sectors 2 and 3 into one set while loads stream to those sectors of lines of the same tags,
+  // which hold only sectors 0 and 1, in a set one bit away
   task automatic neighbour_installs();
     $display("case neighbour_installs");
     for (int bank = 0; bank < 8; bank++) begin
@@ -629,22 +630,23 @@
         int tag = next_tag + 1;
         bit [47:0] near[$];
         rmc_tb_txn misses[$];
-        next_tag += 2;
-        for (int way = 0; way < 2; way++) near.push_back(rmc_tb_line(5, bank, base ^ (1 << bit_index), tag + way));
-        foreach (near[i]) for (int sector = 0; sector < 4; sector++) void'(load(i % 2, sector_addr(near[i], sector)));
+        next_tag += 4;
+        for (int way = 0; way < 4; way++) near.push_back(rmc_tb_line(5, bank, base ^ (1 << bit_index), tag + way));
+        foreach (near[i]) for (int sector = 0; sector < 2; sector++) void'(load(i % 2, sector_addr(near[i], sector)));
         drain(2000);
-        agent[0].stream.delete();
-        agent[1].stream.delete();
-        foreach (near[i]) for (int sector = 0; sector < 4; sector++) agent[(i + sector) % 2].stream.push_back(sector_addr(near[i], sector));
         link.hold = 1;
-        for (int way = 0; way < 2; way++) for (int sector = 0; sector < 4; sector++) misses.push_back(load(sector % 2, sector_addr(rmc_tb_line(5, bank, base, tag + way), sector)));
+        for (int way = 0; way < 4; way++) begin
+          for (int sector = 2; sector < 4; sector++) misses.push_back(load(sector % 2, sector_addr(rmc_tb_line(5, bank, base, tag + way), sector)));
+        end
         foreach (misses[i]) wait_named(misses[i]);
         link.hold = 0;
+        agent[0].stream.delete();
+        agent[1].stream.delete();
+        foreach (near[i]) for (int sector = 2; sector < 4; sector++) agent[(i + sector) % 2].stream.push_back(sector_addr(near[i], sector));
         agent[0].stream_on = 1;
         agent[1].stream_on = 1;
-        step(5);
-        foreach (misses[i]) link.release_at(misses[i], cycle + 2 + i);
-        step(20);
+        foreach (misses[i]) link.release_at(misses[i], cycle + 1 + i);
+        step(24);
         agent[0].stream_on = 0;
         agent[1].stream_on = 0;
         drain(2000);
