@@ -38,6 +38,7 @@ class rmc_tb_link;
   bit credit_driven = 0;
 
   longint requests = 0;
+  longint last_fill_cycle = 0;
   int sector_loads[bit [42:0]];
   longint last_request_cycle = -1;
 
@@ -121,6 +122,7 @@ class rmc_tb_link;
       driven.txn.fill_sent = 1;
       driven.txn.fill_data = driven.data;
       driven.txn.fill_cycle = when_cycle;
+      last_fill_cycle = when_cycle;
       if (!driven.tag[17]) begin
         miss_open.delete(driven.tag[16:9]);
         model.link_fills++;

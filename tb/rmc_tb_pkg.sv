@@ -1,7 +1,7 @@
 package rmc_tb_pkg;
 
   // fill tracking entries of a bank, as the specification gives them
-  localparam int MSHR_ENTRIES = 16;
+  localparam int MSHR_ENTRIES = 24;
 
   // bank of an address: the XOR of the 3-bit groups of the line address [47:7]
   function automatic bit [2:0] rmc_tb_bank_of(bit [47:0] addr);

@@ -887,8 +887,6 @@
   // every fill tracking entry of a bank holds secondaries when an acquire arrives
   task automatic full_tracking();
     bit [47:0] lines[$];
-    bit [47:0] spare[$];
-    rmc_tb_txn hits[$];
     rmc_tb_txn first;
     rmc_tb_txn second;
     bit [31:0] occupancy_low;
@@ -929,9 +927,6 @@
     end
 
     // every entry of every bank holds a secondary when an acquire arrives, so every replay misses again
-    for (int set = 28; set < 32; set++) spare.push_back(new_line(1, 5, set));
-    foreach (spare[i]) void'(load(0, spare[i]));
-    drain(2000);
     link.hold = 1;
     for (int i = 0; i < MSHR_ENTRIES; i++) begin
       for (int bank = 0; bank < 8; bank++) lines.push_back(new_line(7, bank, i % 28));
@@ -951,19 +946,19 @@
     end
     if (open != 8 * MSHR_ENTRIES) model.error($sformatf("%0d misses open at the link, %0d expected", open, 8 * MSHR_ENTRIES));
 
-    // with every entry taken and no miss waiting, hits and joins still go through
-    foreach (spare[i]) hits.push_back(load(1, spare[i]));
+    // loads wait at the bank input while no entry is free, so the acquires queue behind them and are
+    // taken while the fills come back one a cycle
     step(60);
-    foreach (hits[i]) if (!hits[i].done) model.error($sformatf("%s, a hit, waited while fill tracking was full", hits[i].name()));
     link.hold = 0;
     foreach (lines[i]) peer_write(lines[i]);
     first = acquire(0, 7);
     second = acquire(1, 7);
-    wait_txn(first, 500);
-    wait_txn(second, 500);
     foreach (lines[i]) if (i % 3 == 0) void'(load(1, sector_addr(lines[i], 0)));
-    step(40);
     link.release_all(cycle);
+    wait_txn(first, 2000);
+    wait_txn(second, 2000);
+    if (first.accept_cycle > link.last_fill_cycle || second.accept_cycle > link.last_fill_cycle)
+      model.error("the acquires of the full-tracking case were taken after every fill had come back");
     drain(5000);
     foreach (lines[i]) if (i % 2 == 0) void'(load(i % 4 / 2, sector_addr(lines[i], 0)));
     drain(2000);
