@@ -164,11 +164,14 @@ module rmc_link_tx
 
   // credits
   logic [6:0] credit_q;
+  logic [6:0] credit_kept;
 
+  // the pulse comes late from the port, so it only selects
   assign send = queue_count_q != 0 && credit_q != 0;
+  assign credit_kept = credit_q - {6'b0, send};
 
   always_ff @(posedge clk) begin
-    credit_q <= credit_q - {6'b0, send} + {6'b0, link_req_credit};
+    credit_q <= link_req_credit ? credit_kept + 7'd1 : credit_kept;
   end
 
   assign credits = credit_q;
