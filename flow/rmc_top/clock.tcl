@@ -19,6 +19,17 @@ proc clock_buffer {name master x y input_net} {
   return $net
 }
 
+# a branch of one or two inverters from a trunk net, so that its end is
+# upright whatever the count of inversions ahead of the net
+proc clock_branch {name net inversions x y} {
+  global branch_cells
+  set stage 0
+  foreach cell [lrange $branch_cells [expr {$inversions % 2 ? 1 : 0}] end] {
+    set net [clock_buffer ${name}_[incr stage] $cell $x $y $net]
+  }
+  return $net
+}
+
 # late rise arrival at a pin, in ps
 proc clock_arrival {pin} {
   get_property $pin arrival_max_rise
@@ -73,7 +84,7 @@ proc mean_arrival {iterms} {
   lindex [arrival_spread [lmap pin $iterms { sta::db_to_sta_pin $pin }]] 1
 }
 
-# a delay cell just ahead of a pin, at its instance
+# a delay cell just ahead of a pin, at the pin
 proc pad_ahead {pin master} {
   global pad_count
   set block [ord::get_db_block]
@@ -87,8 +98,7 @@ proc pad_ahead {pin master} {
   }
   set name clk_pad_$pad_count
   incr pad_count
-  set inst [$pin getInst]
-  set box [$inst getBBox]
+  set box [$pin getBBox]
   set net [$pin getNet]
   $pin disconnect
   set padded [clock_buffer $name $master [ord::dbu_to_microns [$box xCenter]] \
@@ -244,71 +254,22 @@ proc flop_groups {} {
     }
   }
   set root [$block findInst clk_flop_root_1]
-  dict set groups [$root findITerm A] [clock_sinks [[[$block findInst clk_flop_root_2] findITerm Y] getNet]]
+  dict set groups [$root findITerm A] [clock_sinks [[$root findITerm Y] getNet]]
   return $groups
 }
 
 # The bank pins are evened out by pads ahead of each, then brought to their
 # target by a pad ahead of the root, on the path that every sink shares. The
-# top's groups are then padded to the arrival of the bank registers.
+# top's groups are then padded to the arrival that the bank registers see
+# behind their budgeted insertion.
 proc balance_clocks {} {
   global bank_clock_target bank_insertion pad_tolerance
   set block [ord::get_db_block]
-  set bank_pins {}
-  foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-      lappend bank_pins [$inst findITerm clk]
-    }
-  }
-  pad_groups [dict create {*}[concat {*}[lmap pin $bank_pins { list $pin [list $pin] }]]] \
-    $bank_clock_target [expr {$pad_tolerance / 2}]
+  set bank_pins [bank_clock_pins]
+  pad_groups [bank_pin_groups $bank_pins] $bank_clock_target [expr {$pad_tolerance / 2}]
   set root_pin [[$block findInst clk_root] findITerm A]
   pad_groups [dict create $root_pin $bank_pins] $bank_clock_target $pad_tolerance
-  set slews [lmap pin $bank_pins { get_property [sta::db_to_sta_pin $pin] slew_max_rise }]
-  set latency [bank_register_latency [expr {[tcl::mathop::+ {*}$slews] / [llength $slews]}]]
-  puts [format "clock: bank registers %.1f ps behind the bank pin" $latency]
-  pad_groups [flop_groups] [expr {[mean_arrival $bank_pins] + $latency}] $pad_tolerance
-}
-
-# The arrival of the bank's registers behind its clock pin, midway between
-# the shortest and longest clock tree path of the bank's slow view at the
-# slew seen at the pin. The top's flops follow the bank's registers as
-# built, so that paths between the levels need no padding for a bank that
-# misses its budget. Without a view the budget stands.
-proc bank_register_latency {slew} {
-  global bank_insertion
-  set view $::env(BANK_VIEWS)/rmc_bank_slow.lib
-  if {![file exists $view]} {
-    return $bank_insertion
-  }
-  set file [open $view]
-  set text [read $file]
-  close $file
-  set latency 0.0
-  foreach type {min_clock_tree_path max_clock_tree_path} {
-    set at [string first "timing_type : $type;" $text]
-    if {$at < 0} {
-      error "clock: no $type in $view"
-    }
-    set template [liberty_field $text cell_rise( ) $at]
-    set values [liberty_field $text values(\" \" $at]
-    set index [liberty_field $text index_1(\" \" [string first "lu_table_template($template)" $text]]
-    set latency [expr {$latency + [interpolate [split $index ,] [split $values ,] $slew] / 2}]
-  }
-  return $latency
-}
-
-# the text between the first opening after a place and its closing
-proc liberty_field {text opening closing from} {
-  set start [expr {[string first $opening $text $from] + [string length $opening]}]
-  string range $text $start [expr {[string first $closing $text $start] - 1}]
-}
-
-proc interpolate {xs ys x} {
-  for {set k 1} {$k < [llength $xs] - 1 && [lindex $xs $k] < $x} {incr k} {}
-  lassign [lrange $xs [expr {$k - 1}] $k] x0 x1
-  lassign [lrange $ys [expr {$k - 1}] $k] y0 y1
-  expr {$y0 + ($y1 - $y0) * ($x - $x0) / ($x1 - $x0)}
+  pad_groups [flop_groups] [expr {[mean_arrival $bank_pins] + $bank_insertion}] $pad_tolerance
 }
 
 # a cell whose output is a clock net: tree buffers and gates
@@ -358,4 +319,90 @@ proc hold_clock_structure {held} {
       unset_dont_touch [$inst getName]
     }
   }
+}
+
+proc bank_clock_pins {} {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      lappend pins [$inst findITerm clk]
+    }
+  }
+  return $pins
+}
+
+# each bank pin a group of its own, padded ahead of itself
+proc bank_pin_groups {pins} {
+  set groups {}
+  foreach pin $pins {
+    dict set groups $pin [list $pin]
+  }
+  return $groups
+}
+
+# pads ahead of a pin, nearest first
+proc pad_chain {pin} {
+  set chain {}
+  for {set pad [pad_of $pin]} {$pad ne ""} {set pad [pad_of [$pad findITerm A]]} {
+    lappend chain $pad
+  }
+  return $chain
+}
+
+# Trimming on a routed layout changes only the threshold flavour of pads,
+# which keeps their footprint and pins, so no wire moves. Each round takes,
+# for every group off its target, the one flavour change in its pad chain
+# that brings it nearest.
+proc trim_groups {groups target tolerance} {
+  global kit_tags
+  set flavours [dict values $kit_tags]
+  set changed 0
+  for {set round 0} {$round < 4} {incr round} {
+    set changes 0
+    dict for {pin sinks} $groups {
+      set error [expr {[mean_arrival $sinks] - $target}]
+      if {abs($error) <= $tolerance} {
+        continue
+      }
+      set best {}
+      foreach pad [pad_chain $pin] {
+        set master [[$pad getMaster] getName]
+        regexp {^(.*_)([A-Z]+)$} $master -> stem tag
+        foreach other $flavours {
+          set variant [[ord::get_db] findMaster $stem$other]
+          if {$other eq $tag || $variant eq "NULL"} {
+            continue
+          }
+          $pad swapMaster $variant
+          set trial [expr {[mean_arrival $sinks] - $target}]
+          if {abs($trial) < abs($error)} {
+            set error $trial
+            set best [list $pad $variant]
+          }
+          $pad swapMaster [[ord::get_db] findMaster $master]
+        }
+      }
+      if {[llength $best]} {
+        [lindex $best 0] swapMaster [lindex $best 1]
+        incr changes
+      }
+    }
+    incr changed $changes
+    if {!$changes} {
+      break
+    }
+  }
+  return $changed
+}
+
+# the clock trimmed on extracted parasitics: the bank pins by the pads that
+# they share and their own, then the top's groups
+proc trim_clocks {} {
+  global bank_clock_target bank_insertion pad_tolerance
+  set bank_pins [bank_clock_pins]
+  set root_pin [[[ord::get_db_block] findInst clk_root] findITerm A]
+  set changed [trim_groups [dict create $root_pin $bank_pins] $bank_clock_target $pad_tolerance]
+  incr changed [trim_groups [bank_pin_groups $bank_pins] $bank_clock_target [expr {$pad_tolerance / 2}]]
+  incr changed [trim_groups [flop_groups] [expr {[mean_arrival $bank_pins] + $bank_insertion}] $pad_tolerance]
+  puts "clock: $changed pad flavours changed"
 }

@@ -52,9 +52,11 @@ set net [clock_buffer clk_root $root_cell $spine_x $root_y $clock_net]
 set net [clock_buffer clk_root_drive $tree_cell $spine_x $root_y $net]
 set step [expr {($centre_y - $root_y) / ($trunk_stages + 1)}]
 for {set k 1} {$k <= $trunk_stages} {incr k} {
+  set early_net $net
   set net [clock_buffer clk_trunk_$k $tree_cell $spine_x [expr {$root_y + $k * $step}] $net]
 }
 set trunk_net $net
+set early_y [expr {$root_y + $trunk_stages * $step}]
 
 # H-tree
 # Two drivers at the centre each feed one arm, which ends between a pair of
@@ -77,24 +79,24 @@ foreach pair_y $pair_ys side {south north} {
   }
 }
 
+# Each bank pin takes a pad of its own, so that the eight can be trimmed
+# apart later, in either direction.
+foreach pin $bank_pins {
+  pad_ahead $pin $bank_pin_pad
+}
+
 # top flops and gates
-# The top's flops and clock gates hang from the trunk at the array centre on
-# two branches. The gate branch reaches the gates early, so that each gated
-# group, behind its gate and its own tree, can be padded to the arrival of
-# the bank registers. The flop branch takes the free flops through a delay
-# chain to the same arrival. Each branch starts with one inverter where the
-# trunk net is inverted, else with two.
+# The top's flops hang from the trunk at the array centre, through a delay
+# chain that brings them to the arrival of the bank registers. The clock
+# gates hang from the trunk one stage earlier, at its last inverter, so that
+# every gated group, behind its gate and its own tree, arrives early enough
+# to be padded to that arrival. Each branch starts with one inverter where
+# its trunk net is inverted, else with two.
 if {($trunk_stages + $arm_repeater) % 2 == 0} {
   error "clock: the bank pins would see an inverted clock"
 }
-set branch_stages [expr {$trunk_stages % 2 ? 1 : 2}]
-set gate_root_net $trunk_net
-set flop_root_net $trunk_net
-for {set k 1} {$k <= $branch_stages} {incr k} {
-  set cell [lindex $branch_cells [expr {$k - 1}]]
-  set gate_root_net [clock_buffer clk_gate_root_$k $cell $spine_x [expr {$centre_y - 3.0}] $gate_root_net]
-  set flop_root_net [clock_buffer clk_flop_root_$k $cell $spine_x [expr {$centre_y + 3.0}] $flop_root_net]
-}
+set gate_root_net [clock_branch clk_gate_root $early_net [expr {$trunk_stages + 1}] $spine_x [expr {$early_y - 3.0}]]
+set flop_root_net [clock_branch clk_flop_root $trunk_net $trunk_stages $spine_x [expr {$centre_y + 3.0}]]
 
 # The gates are sized up from the RTL's, so that each drives its own tree
 # sooner.

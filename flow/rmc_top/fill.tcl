@@ -13,15 +13,13 @@ filler_placement $kit_fill_cells
 global_connect
 check_placement -verbose
 
-# final database
-# The files are written before extraction, which drops the router's patches.
-save_stage final
-write_verilog $flow_out/final.v
+# The database is written before extraction, which drops the router's
+# patches.
+save_stage fill
 
 # extracted timing
 extract_parasitics -ext_model_file $kit_rcx_rules
-write_spef $flow_out/final.spef
-read_spef $flow_out/final.spef
+write_spef $flow_out/fill.spef
+read_spef $flow_out/fill.spef
 report_clock_figures
-report_stage final
-report_floorplan
+report_stage fill

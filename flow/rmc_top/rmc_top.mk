@@ -54,7 +54,8 @@ rmc_top_SETUP := $(TOP_SETUP) flow/rmc_top/clock.tcl $(BANK_LIBS)
 $(eval $(call pnr_rules,rmc_top,cts,place.odb))
 $(eval $(call pnr_rules,rmc_top,groute,cts.odb))
 $(eval $(call pnr_rules,rmc_top,route,groute.odb))
-$(eval $(call pnr_rules,rmc_top,final,route.odb))
+$(eval $(call pnr_rules,rmc_top,fill,route.odb))
+$(eval $(call pnr_rules,rmc_top,final,fill.odb))
 
 # detailed routing takes 8 threads
 $(TOP)/route.odb: private THREADS := 8

@@ -79,6 +79,7 @@ set pad_ladder {
   HB4xp67_ASAP7_75t_R 92.7
 }
 set pad_tolerance 3.0
+set bank_pin_pad BUFx3_ASAP7_75t_L
 
 # repair
 set hold_margin 4.0
