@@ -256,11 +256,13 @@ port slot of the next cycle, in this priority:
 
 1. the link response, known a cycle early from the north fill register,
 2. the channel's pending acknowledgement,
-3. one held bank response of the channel, round robin over the banks.
+3. one bank response of the channel, round robin over the banks.
 
-Because the slot is given a cycle ahead, a granted bank response is never
-displaced. It runs down the spine through one AND-OR stage for each row into
-the port register.
+A bank response can be granted while it waits in its hold register, or in
+the cycle in which the bank's offer is taken into the hold register, which is
+the case on the 9-cycle hit path. Because the slot is given a cycle ahead, a
+granted bank response is never displaced. It runs down the spine through one
+AND-OR stage for each row into the port register.
 
 Registers
 ~~~~~~~~~
@@ -318,7 +320,8 @@ a request is at the ``req`` port, a hit runs as follows:
    * - R+2
      - tag read
      - The tag SRAM outputs, with the tag write of the issue cycle applied,
-       are registered. Fill tracking is matched against the line and set.
+       are registered, with the comparison of each fill tracking entry's
+       line, set and sector against the operation's.
    * - R+3
      - decide
      - The tag write of the tag read cycle is applied. Hit check, join or
@@ -419,6 +422,16 @@ A replay never joins. A load whose sector's entry has had its fill or has no
 free target slot is handled as a miss, so two entries can track one sector.
 Both then use the line's way.
 
+The decide stage acts on fill tracking as it stands in its own cycle. Only the
+address comparisons are made at tag read and registered. The live, waiting
+and no-install flags, the target count and the way of each entry are read in
+the decide cycle, so an entry that is filled, joined, re-armed or freed in
+between is seen as it now is. The one change that the registered comparisons
+cannot see is an allocation made by the decide stage in the tag read cycle.
+For the entry being allocated, the tag read stage takes the comparison from
+the allocating operation's line, set and sector instead of the entry's stored
+ones.
+
 The victim is the lowest-numbered way, not held by a live entry, whose sector
 valids are all clear. Failing that, it is the lowest-numbered such way that
 holds valid sectors at an old epoch of its source. Failing that, it is the
@@ -469,8 +482,9 @@ Fill tracking
    * - field
      - meaning
    * - live
-     - Set at allocation, cleared when the fill has arrived and no
-       secondary target is left to replay.
+     - Set at allocation. Cleared by a fill that finds no secondary target,
+       else when the last replay leaves the decide stage without re-arming
+       the entry.
    * - waiting
      - A link request is outstanding. Set at allocation and at a re-arm,
        cleared by the fill.
@@ -513,9 +527,16 @@ The secondary targets are then replayed through the lookup pipeline, one at a
 time for each entry, the next once the previous has left the decide stage.
 A replay is always a cached lookup, also for a target that joined an uncached
 entry. A replay that hits responds. A replay that misses re-arms its own
-entry. It becomes the new primary, its stale flag is set afresh as at an
-allocation, and a new miss is queued, while the targets still waiting stay
-with the entry. Replays therefore never need a free entry.
+entry. It becomes the new primary, its way and its stale and no-install flags
+are set afresh as at an allocation, and a new miss is queued, while the
+targets still waiting stay with the entry. Replays therefore never need a
+free entry. A re-arm clears the no-install flag of an uncached entry unless
+the line is absent and every way of the set is held by other entries, so the
+new fill can install.
+
+An entry whose targets are being replayed stays live, and keeps its way, until
+its last replay has left the decide stage without re-arming it. It is free
+from the next cycle.
 
 A target that joins an entry in the cycle of that entry's fill is kept and
 replayed. The pipeline does not produce that case, because a lookup that
@@ -574,7 +595,14 @@ margin below the wrap. Both also pass with a guard of 3, so with the stale
 mark at allocation the reserve is not needed, and it is kept.
 
 The priority threshold of 8 leaves six advances between priority and the
-guard. A count reaches 8 only when passes are not completing from idle slots.
+guard. A count reaches 8 when passes are not completing from idle slots, and
+also when they are, because the guard allows eight acquires of one peer within
+one pass of 32 cycles. When all eight land during one pass, scrub reads take
+the read port for the rest of that pass and the whole of the next, because
+the advances made during a pass become the uncovered count when it ends.
+Requests and replays of the bank then wait at issue for 32 to about 64 cycles,
+longer when installs hold clearing reads.
+
 At priority the current pass ends within about 60 cycles and the next one,
 which covers every advance so far, within another 60. A peer that makes no
 more than six acquires in 120 cycles is therefore never held, and a lower
@@ -710,8 +738,9 @@ The hit path, counted from the request's transfer at the SM port (cycle 0):
      - port register, ``sm_rspN_valid``
 
 The uncontended hit latency is 9 cycles in every bank, four in the top and
-five in the bank, which is the bound. No register can be added on the request
-or response paths.
+five in the bank, which is the bound. It assumes that no bank gives its
+scrubber priority (see `Epoch wrap invariant`_). No register can be added on
+the request or response paths.
 
 The fill path, counted from ``link_fill_valid`` (cycle 0): cycle 1 is the north
 fill register, cycle 2 the mid-height register, and cycle 3 the port register.
