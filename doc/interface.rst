@@ -384,8 +384,8 @@ addresses are ignored. The registers live in the ``clk`` domain and reset with
    * - 0x04
      - CONTROL
      - RW
-     - Bit 0 cache enable, reset 1. With it 0 every load misses and no fill
-       installs. Bits [31:1] read 0.
+     - Bit 0 cache enable, reset 1. A load routed while it is 0 misses and
+       its fill installs nothing. Bits [31:1] read 0.
    * - 0x08
      - STATUS
      - RO
@@ -421,7 +421,8 @@ The three counters are 32 bits wide, reset to 0 and wrap. A status or counter
 value is sampled in the ``clk`` cycle in which the read is made, so against
 traffic it is exact only when the block is idle. A CONTROL write applies to
 loads that reach the bank route after it. Loads already past the route keep the
-setting they were routed with.
+setting they were routed with, so fills of cached loads routed before a write
+that clears bit 0 still install.
 
 Test ports
 ----------
@@ -580,11 +581,13 @@ checker must accept both.
        miss streams in order, hits continue, and sending resumes with the
        next credit.
    * - Cache disabled (CONTROL bit 0 = 0)
-     - Every load misses, takes an entry of its own and installs nothing.
-       Stores still clear cached copies. Lines cached before remain and can
-       hit again once the cache is enabled. A load routed before the CONTROL
-       write can join an uncached load's fill. It is replayed after the fill,
-       misses and sends a request of its own.
+     - Every load routed while the cache is disabled misses, takes an entry
+       of its own and installs nothing. Stores still clear cached copies.
+       Lines cached before remain and can hit again once the cache is
+       enabled. A load routed after the write that enables the cache again
+       can join the fill of an uncached load routed before it. It is replayed
+       after that fill and, unless the sector has been installed since,
+       misses and sends a request of its own, whose fill can install.
    * - ``rst_n`` reset in mid-traffic
      - See `Reset behaviour`_. Requests in flight are dropped without a
        response.
@@ -653,7 +656,7 @@ Latency is counted from the cycle of the transfer at a port to the cycle of
      - design
      - bound
      - testbench figure
-   * - Load hit, request port to response port
+   * - Load hit, request port to response port, no bank in scrub priority
      - 9 cycles
      - 9
      - ``hit_latency_cycles``
@@ -676,7 +679,10 @@ Latency is counted from the cycle of the transfer at a port to the cycle of
      - ``fills_per_cycle``
 
 The testbench workload prints each figure as ``FIGURE name value``. The two
-latencies are the largest seen, uncontended. The hit rate is measured over a
+latencies are the largest seen, uncontended. A bank is in scrub priority while
+any peer's ``scrub_uncovered`` count in it is 8 or more. Eight acquires of one
+peer within one scrub pass put it there for up to two passes, during which its
+loads can wait 32 to about 64 cycles. The hit rate is measured over a
 steady window in which both channels issue hits to different banks every
 cycle. The fill rate is measured over a window in which the link returns a fill
 every cycle while the channels issue one miss and one hit a cycle.
