@@ -158,3 +158,94 @@ as on their ``case`` line.
        starts only after the core's acknowledge has been seen low.
      - run ``reset_reg`` (read A acknowledged and held across ``rst_n``,
        then read B)
+
+Review of the changed architecture
+----------------------------------
+
+Seven parts of the specification changed after these reviews: load admission
+by free fill tracking entries, the hit latency of 9 cycles, the wrap guard's
+window of eight cycles and its two registers, uncached loads that can be
+joined but never join, invalidations that write only valid ways and are
+checked by a coinciding install, allocation with the decide stage's epoch, and
+a bypass slot freed in the cycle after its link request. The changed parts
+were reviewed by working cases through the requirements and the specification
+alone. The changes to the wrap guard, invalidations, the allocation epoch and
+the bypass slot were found sound. The five findings are below (C1 to C5). C1
+and C2 were faults of the text only, because the RTL already behaved as the
+fix states.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 9 28 25
+
+   * - #
+     - failing case
+     - severity
+     - fix or reason for none
+     - test or run
+   * - C1
+     - Fill tracking is matched at tag read and used in the decide stage,
+       and the text did not say which cycle's entry state the decision uses.
+       Read as the state at tag read, two back-to-back misses of different
+       lines to one set take the same victim way, an invalidation a cycle
+       after a miss's allocation misses the new entry, a fourth target joins
+       on a stale free slot, and a load joins an entry that its stale fill
+       has just freed.
+     - serious in the text, none in the RTL
+     - The plan states that the decide stage acts on fill tracking as it
+       stands in its own cycle. Only address comparisons are registered at
+       tag read, and the comparison of an entry allocated by the decide stage
+       in the tag read cycle is forwarded.
+     - the assertions of ``rmc_mshr`` and the victim assertion of
+       ``rmc_bank_lookup``, runs ``directed_order``, ``directed_acquire`` and
+       ``storm``. A directed simulation of the four cases (101 runs) passed,
+       and failed on copies of the RTL without the forwarding or with the
+       join condition registered at tag read. It was a scratch run and is
+       not a committed test.
+   * - C2
+     - The text did not say when an entry whose targets are being replayed
+       becomes free, so it could be read as free, and reallocated, while its
+       last replay is still in the pipeline.
+     - serious in the text, none in the RTL
+     - The plan states that the entry stays live, and keeps its way, until
+       its last replay leaves the decide stage without re-arming it.
+     - the assertions of ``rmc_mshr``, runs ``directed_order``,
+       ``directed_acquire`` and ``storm``. The scratch run of C1 also failed
+       on a copy that frees the entry when its last target is issued.
+   * - C3
+     - The guard allows eight acquires of one peer within one scrub pass.
+       The bank's count then reaches 8 although passes complete from idle
+       slots, and scrub reads take the read port for the rest of that pass
+       and the next. A load waits 32 to about 64 cycles, so the hit bound of
+       9 cycles does not hold, and the plan's claim that a count reaches 8
+       only when passes stall is wrong.
+     - minor
+     - The hit bound is stated for banks not in scrub priority, and the
+       plan gives the burst as a second way to reach priority, with the wait
+       it causes.
+     - run ``storm`` (16 acquires of one peer a round, with the bank kept
+       busy so that its scrubber runs only at priority), and the
+       ``hit_latency_cycles`` figure of run ``workload``, which has no
+       acquires
+   * - C4
+     - The cache-disabled row said that a load routed before the CONTROL
+       write can join an uncached load's fill. The case that occurs is a
+       cached load routed after a write that enables the cache again,
+       joining an uncached load routed before it. CONTROL said that no fill
+       installs while bit 0 is 0, but fills of cached loads routed before
+       the clearing write do.
+     - minor
+     - Both texts are corrected. The plan also states that a re-arm sets the
+       no-install flag afresh, so the entry of an uncached load re-armed by a
+       cached target can install.
+     - run ``random`` with seed 2 modulo 3, which toggles CONTROL bit 0
+       every 40 to 160 ``reg_clk`` cycles under mixed traffic
+   * - C5
+     - The merge's third priority granted a held bank response, but the
+       9-cycle path grants the slot in the cycle in which the bank's offer is
+       taken into the hold register.
+     - minor
+     - The plan states that the grant covers a response waiting in its hold
+       register and an offer being taken into it in that cycle.
+     - the ``hit_latency_cycles`` figure of run ``workload`` (9), and the
+       assertions of ``rmc_rsp_merge`` and ``rmc_spine_hold``
