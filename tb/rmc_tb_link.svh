@@ -83,7 +83,7 @@ class rmc_tb_link;
 
     if (!tag[17]) begin
       if (opcode != 3'b000 || addr[4:0] != 0 || mask != 0 || wdata != 0)
-        model.error($sformatf("link load miss tag %h has opcode %b address %h mask %h, wdata %s", tag, opcode, addr, mask, rmc_tb_model::brief(wdata)));
+        model.error($sformatf("link load miss tag %h has opcode %b address %h mask %h, wdata %s", tag, opcode, addr, mask, rmc_tb_model::digest(wdata)));
       if (!txn.is_load() || txn.sector() != sector)
         model.error($sformatf("link load miss address %h tag %h names %s", addr, tag, txn.name()));
       if (tag[13:9] >= MSHR_ENTRIES)

@@ -51,7 +51,7 @@ class rmc_tb_model;
     $display("MISMATCH cycle %0d: %s", cycle, message);
   endfunction
 
-  static function string brief(bit [255:0] data);
+  static function string digest(bit [255:0] data);
     return $sformatf("%h..%h", data[255:224], data[31:0]);
   endfunction
 
@@ -113,7 +113,7 @@ class rmc_tb_model;
       if (entry.value[i] == data) older = i;
     end
     if (older >= 0) match = $sformatf("stale: equals version %0d", older);
-    error($sformatf("%s returned %s, allowed versions %0d to %0d, %s", txn.name(), brief(data), low, high, match));
+    error($sformatf("%s returned %s, allowed versions %0d to %0d, %s", txn.name(), digest(data), low, high, match));
   endfunction
 
   function void respond(int channel, logic [7:0] id_value, logic [255:0] data, longint when_cycle, longint stamp);
@@ -132,18 +132,18 @@ class rmc_tb_model;
     if (rmc_tb_unknown(data)) error($sformatf("%s answered with unknown data", txn.name()));
 
     if (txn.is_acquire()) begin
-      if (data != 0) error($sformatf("%s acknowledged with data %s", txn.name(), brief(data)));
+      if (data != 0) error($sformatf("%s acknowledged with data %s", txn.name(), digest(data)));
       if (txn.accept_stamp > acked_acquire[txn.peer()]) acked_acquire[txn.peer()] = txn.accept_stamp;
     end else if (txn.is_write()) begin
       if (!txn.fill_sent) error($sformatf("%s answered before its completion came from the link", txn.name()));
-      else if (data != txn.fill_data) error($sformatf("%s answered %s, the link completed it with %s", txn.name(), brief(data), brief(txn.fill_data)));
+      else if (data != txn.fill_data) error($sformatf("%s answered %s, the link completed it with %s", txn.name(), digest(data), digest(txn.fill_data)));
     end else begin
       load_responses++;
       if (txn.named) begin
         if (!txn.fill_sent) error($sformatf("%s answered before the fill that it requested", txn.name()));
         else begin
           fill_answers++;
-          if (data != txn.fill_data) error($sformatf("%s answered %s, its fill carried %s", txn.name(), brief(data), brief(txn.fill_data)));
+          if (data != txn.fill_data) error($sformatf("%s answered %s, its fill carried %s", txn.name(), digest(data), digest(txn.fill_data)));
         end
       end
       check_window(txn, data, stamp);

@@ -7,7 +7,7 @@ class rmc_tb_sm_agent;
   rmc_tb_txn current;
   int gap_percent = 0;
 
-  // background loads, issued whenever the queue is empty
+  // background loads, sent whenever the queue is empty
   bit [47:0] stream[$];
   int stream_next = 0;
   bit stream_on = 0;

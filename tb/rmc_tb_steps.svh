@@ -17,27 +17,27 @@
     repeat (count) @(cycle_done);
   endtask
 
-  function automatic rmc_tb_txn issue(int channel, bit [2:0] opcode, bit [47:0] addr, bit [255:0] wdata = '0, bit [31:0] mask = '0);
+  function automatic rmc_tb_txn enqueue(int channel, bit [2:0] opcode, bit [47:0] addr, bit [255:0] wdata = '0, bit [31:0] mask = '0);
     rmc_tb_txn txn = model.create(channel, opcode, addr, wdata, mask);
     agent[channel].queue.push_back(txn);
     return txn;
   endfunction
 
   function automatic rmc_tb_txn load(int channel, bit [47:0] addr);
-    return issue(channel, OP_LOAD, addr, random.data(), random.mask());
+    return enqueue(channel, OP_LOAD, addr, random.data(), random.mask());
   endfunction
 
   function automatic rmc_tb_txn store(int channel, bit [47:0] addr);
-    return issue(channel, OP_STORE, addr, random.data(), random.mask());
+    return enqueue(channel, OP_STORE, addr, random.data(), random.mask());
   endfunction
 
   function automatic rmc_tb_txn atomic(int channel, bit [47:0] addr);
-    return issue(channel, 3'b100 | 3'(random.below(4)), addr, random.data(), random.mask());
+    return enqueue(channel, 3'b100 | 3'(random.below(4)), addr, random.data(), random.mask());
   endfunction
 
   // the peer sits in [47:45]; the other bits carry noise that the block must ignore
   function automatic rmc_tb_txn acquire(int channel, int peer);
-    return issue(channel, OP_ACQUIRE, {3'(peer), 45'(random.next())}, random.data(), random.mask());
+    return enqueue(channel, OP_ACQUIRE, {3'(peer), 45'(random.next())}, random.data(), random.mask());
   endfunction
 
   function automatic bit [47:0] new_line(int peer, int bank, int set);

@@ -1105,7 +1105,7 @@
         if (txn == null && acquires[i].accepted && !acquires[i].done && cycle - acquires[i].accept_cycle > 12) begin
           txn = load(1, sector_addr(line, 0));
           txn.strict = 1;
-          $display("wrap guard: %s held, load on channel 1 issued at cycle %0d", acquires[i].name(), cycle);
+          $display("wrap guard: %s held, load on channel 1 sent at cycle %0d", acquires[i].name(), cycle);
         end
       end
     end
