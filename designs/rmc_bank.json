@@ -51,7 +51,17 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=random +seed=3",
+      "+test=storm",
+      "+test=reset_core +seed=4",
+      "+test=reset_reg +seed=5",
+      "+test=registers",
+      "+test=credits",
+      "+test=directed_order",
+      "+test=directed_acquire"
     ],
     "instance": "dut.g_bank[0].u_bank"
   },

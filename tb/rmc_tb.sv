@@ -19,7 +19,7 @@ module rmc_tb;
 
   // clocks and resets
   real period_ns = 1.0;
-  real reg_period_ns = 4.97;
+  real reg_period_ns = 5.03;
   logic clk = 1'b0;
   logic reg_clk = 1'b0;
   logic rst_n = 1'b1;
@@ -109,7 +109,7 @@ module rmc_tb;
     forever #(period_ns / 2.0) clk = ~clk;
   end
 
-  // register clock at 201 MHz, so that its edges walk across those of clk
+  // register clock at 199 MHz, slower than its limit, so that its edges walk across those of clk
   initial begin
     #0.37;
     forever #(reg_period_ns / 2.0) reg_clk = ~reg_clk;
