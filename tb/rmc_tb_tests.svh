@@ -618,6 +618,89 @@
     joins();
     aliases();
     neighbour_installs();
+    rotation();
+  endtask
+
+  // eight lines installed one at a time into a set, after fill tracking entry 5 last served it: the victim
+  // pointer takes the last four into every way and ends on the first of them
+  task automatic install_eight(ref bit [47:0] lines[8][8], input int near[8]);
+    for (int i = 0; i < 8; i++) begin
+      for (int bank = 0; bank < 8; bank++) begin
+        lines[bank][i] = new_line(2, bank, near[bank]);
+        void'(load(bank % 2, sector_addr(lines[bank][i], 0)));
+      end
+      drain(2000);
+    end
+  endtask
+
+  // the listed sectors must not reach the link again
+  function automatic void expect_no_loads(int loads_before[bit [42:0]], string what);
+    foreach (loads_before[sector]) begin
+      if (link.sector_loads[sector] != loads_before[sector])
+        model.error($sformatf("sector %h, %s, missed %0d times", sector, what, link.sector_loads[sector] - loads_before[sector]));
+    end
+  endfunction
+
+  task automatic rotation();
+    $display("case rotation");
+    for (int bit_index = 0; bit_index < 5; bit_index++) begin
+      bit [47:0] lines[8][8];
+      int near[8];
+      int far[8];
+      int loads_before[bit [42:0]];
+
+      // entries 0 to 4 wait in other sets while entry 5 takes the near set
+      link.hold = 1;
+      for (int bank = 0; bank < 8; bank++) begin
+        far[bank] = random.below(32);
+        near[bank] = far[bank] ^ (1 << bit_index);
+        for (int i = 0; i < 5; i++) void'(load(bank % 2, sector_addr(new_line(2, bank, (near[bank] + 1 + i) % 32), 0)));
+        void'(load(bank % 2, sector_addr(new_line(2, bank, near[bank]), 0)));
+      end
+      for (int waited = 0; waited < 2000 && link.pending.size() < 48; waited++) step();
+      if (link.pending.size() != 48) model.error($sformatf("%0d of 48 misses reached the link", link.pending.size()));
+      link.release_all(cycle);
+      drain(2000);
+      install_eight(lines, near);
+
+      // each new line of the far set is followed by hits to the near set, one to three lookups behind it
+      for (int bank = 0; bank < 8; bank++) begin
+        for (int i = 4; i < 8; i++) loads_before[lines[bank][i][47:5]] = link.sector_loads[lines[bank][i][47:5]];
+        for (int i = 0; i < 6; i++) begin
+          void'(load(0, sector_addr(new_line(2, bank, far[bank]), 0)));
+          for (int k = 0; k < 3; k++) void'(load(0, sector_addr(lines[bank][4 + (i + k) % 4], 0)));
+        end
+      end
+      drain(2000);
+      expect_no_loads(loads_before, "among the last four installed in its set");
+
+      // with the ways from the pointer on held by misses of their own lines, a new line takes the next way
+      for (int held = 0; held < 4; held++) begin
+        bit [47:0] fresh[8];
+        loads_before.delete();
+        install_eight(lines, near);
+        link.hold = 1;
+        for (int bank = 0; bank < 8; bank++) begin
+          for (int i = 0; i < held; i++) void'(load(bank % 2, sector_addr(lines[bank][4 + i], 1)));
+          fresh[bank] = new_line(2, bank, near[bank]);
+          void'(load(bank % 2, sector_addr(fresh[bank], 0)));
+        end
+        for (int waited = 0; waited < 2000 && link.pending.size() < 8 * (held + 1); waited++) step();
+        link.release_all(cycle);
+        drain(2000);
+        for (int bank = 0; bank < 8; bank++) begin
+          loads_before[fresh[bank][47:5]] = link.sector_loads[fresh[bank][47:5]];
+          void'(load(0, sector_addr(fresh[bank], 0)));
+          for (int i = 4; i < 8; i++) begin
+            if (i == 4 + held) continue;
+            loads_before[lines[bank][i][47:5]] = link.sector_loads[lines[bank][i][47:5]];
+            void'(load(1, sector_addr(lines[bank][i], 0)));
+          end
+        end
+        drain(2000);
+        expect_no_loads(loads_before, $sformatf("which the victim pointer should have kept with %0d ways held", held));
+      end
+    end
   endtask
 
   // fills install sectors 2 and 3 into one set while loads stream to those sectors of lines of the same tags,
@@ -855,7 +938,7 @@
     loads_after_acquire();
     refresh_in_flight();
     acquires_before_allocation();
-    wrap_guard();
+    for (int bank = 0; bank < 8; bank++) wrap_guard(bank, bank == 4 || bank == 5 ? 0 : (bank + 4) % 8);
     across_channels();
   endtask
 
@@ -1086,19 +1169,19 @@
   endtask
 
   // an acquire held by the wrap guard; a later load on the other channel must not hit an older line
-  task automatic wrap_guard();
-    bit [47:0] line = new_line(4, 3, 2);
+  task automatic wrap_guard(int bank, int peer);
+    bit [47:0] line = new_line(peer, bank, 2);
     rmc_tb_txn acquires[$];
     rmc_tb_txn txn;
     int longest = 0;
-    $display("case wrap_guard");
+    $display("case wrap_guard, bank %0d, peer %0d", bank, peer);
     for (int sector = 0; sector < 4; sector++) void'(load(0, sector_addr(line, sector)));
     drain(2000);
-    for (int i = 0; i < hit_lines[3].size(); i++) agent[1].stream.push_back(hit_addr(3, i));
+    for (int i = 0; i < hit_lines[bank].size(); i++) agent[1].stream.push_back(hit_addr(bank, i));
     agent[1].stream_on = 1;
     step(50);
     for (int sector = 0; sector < 4; sector++) peer_write(line | (48'(sector) << 5));
-    for (int i = 0; i < 24; i++) acquires.push_back(acquire(0, 4));
+    for (int i = 0; i < 24; i++) acquires.push_back(acquire(0, peer));
     for (int waited = 0; waited < 3000 && txn == null && !acquires[23].done; waited++) begin
       step();
       foreach (acquires[i]) begin
