@@ -760,6 +760,27 @@
       if (link.sector_loads[target[47:5]] != 1)
         model.error($sformatf("%0d link loads for five loads of sector %h, one expected", link.sector_loads[target[47:5]], target[47:5]));
     end
+
+    // a second load joins each of all but one fill tracking entry of every bank
+    begin
+      bit [47:0] targets[$];
+      link.hold = 1;
+      for (int i = 0; i < MSHR_ENTRIES - 1; i++) begin
+        for (int bank = 0; bank < 8; bank++) begin
+          targets.push_back(sector_addr(new_line(4, bank, i % 32), 0));
+          void'(load(bank % 2, targets[$]));
+        end
+      end
+      for (int waited = 0; waited < 2000 && link.pending.size() < targets.size(); waited++) step();
+      foreach (targets[i]) void'(load(1 - i % 8 % 2, targets[i]));
+      step(300);
+      link.release_all(cycle);
+      drain(4000);
+      foreach (targets[i]) begin
+        if (link.sector_loads[targets[i][47:5]] != 1)
+          model.error($sformatf("%0d link loads for two loads of sector %h, the second joining entry %0d", link.sector_loads[targets[i][47:5]], targets[i][47:5], i / 8));
+      end
+    end
   endtask
 
   // lines that differ only in one set bit, with the same tags, fill every way of each set in every bank
