@@ -260,16 +260,19 @@ proc flop_groups {} {
 
 # The bank pins are evened out by pads ahead of each, then brought to their
 # target by a pad ahead of the root, on the path that every sink shares. The
-# top's groups are then padded to the arrival that the bank registers see
-# behind their budgeted insertion.
+# top's groups are then padded to their own target. Both aim early by the
+# amount that the routes' estimate ran ahead of the extraction, and the last
+# trim on the extracted layout, which can only slow most groups, takes up
+# the rest.
 proc balance_clocks {} {
-  global bank_clock_target bank_insertion pad_tolerance
+  global bank_clock_target flop_clock_target pad_tolerance route_offset
   set block [ord::get_db_block]
   set bank_pins [bank_clock_pins]
-  pad_groups [bank_pin_groups $bank_pins] $bank_clock_target [expr {$pad_tolerance / 2}]
+  set bank_target [expr {$bank_clock_target - $route_offset}]
+  pad_groups [bank_pin_groups $bank_pins] $bank_target [expr {$pad_tolerance / 2}]
   set root_pin [[$block findInst clk_root] findITerm A]
-  pad_groups [dict create $root_pin $bank_pins] $bank_clock_target $pad_tolerance
-  pad_groups [flop_groups] [expr {[mean_arrival $bank_pins] + $bank_insertion}] $pad_tolerance
+  pad_groups [dict create $root_pin $bank_pins] $bank_target $pad_tolerance
+  pad_groups [flop_groups] [expr {$flop_clock_target - $route_offset}] $pad_tolerance
 }
 
 # a cell whose output is a clock net: tree buffers and gates
@@ -349,37 +352,39 @@ proc pad_chain {pin} {
   return $chain
 }
 
-# Trimming on a routed layout changes only the threshold flavour of pads,
-# which keeps their footprint and pins, so no wire moves. Each round takes,
-# for every group off its target, the one flavour change in its pad chain
-# that brings it nearest.
+# Trimming on a routed layout changes only the threshold flavour of clock
+# cells, which keeps their footprint and pins, so no wire moves. A group is
+# a list of sinks and the cells that may change for it. Each round takes, for
+# every group off its target, the one change among its cells that brings it
+# nearest.
 proc trim_groups {groups target tolerance} {
   global kit_tags
   set flavours [dict values $kit_tags]
   set changed 0
   for {set round 0} {$round < 4} {incr round} {
     set changes 0
-    dict for {pin sinks} $groups {
+    dict for {key group} $groups {
+      lassign $group sinks cells
       set error [expr {[mean_arrival $sinks] - $target}]
       if {abs($error) <= $tolerance} {
         continue
       }
       set best {}
-      foreach pad [pad_chain $pin] {
-        set master [[$pad getMaster] getName]
+      foreach cell $cells {
+        set master [[$cell getMaster] getName]
         regexp {^(.*_)([A-Z]+)$} $master -> stem tag
         foreach other $flavours {
           set variant [[ord::get_db] findMaster $stem$other]
           if {$other eq $tag || $variant eq "NULL"} {
             continue
           }
-          $pad swapMaster $variant
+          $cell swapMaster $variant
           set trial [expr {[mean_arrival $sinks] - $target}]
           if {abs($trial) < abs($error)} {
             set error $trial
-            set best [list $pad $variant]
+            set best [list $cell $variant]
           }
-          $pad swapMaster [[ord::get_db] findMaster $master]
+          $cell swapMaster [[ord::get_db] findMaster $master]
         }
       }
       if {[llength $best]} {
@@ -395,14 +400,44 @@ proc trim_groups {groups target tolerance} {
   return $changed
 }
 
-# the clock trimmed on extracted parasitics: the bank pins by the pads that
-# they share and their own, then the top's groups
+# the clock trimmed on extracted parasitics: the two halves of the H-tree by
+# their arms, the rows by their inverters and each bank pin by its pads, then
+# all of them by the pads that they share, and last the top's groups
 proc trim_clocks {} {
-  global bank_clock_target bank_insertion pad_tolerance
+  global bank_clock_target flop_clock_target pad_tolerance
+  set block [ord::get_db_block]
   set bank_pins [bank_clock_pins]
-  set root_pin [[[ord::get_db_block] findInst clk_root] findITerm A]
-  set changed [trim_groups [dict create $root_pin $bank_pins] $bank_clock_target $pad_tolerance]
-  incr changed [trim_groups [bank_pin_groups $bank_pins] $bank_clock_target [expr {$pad_tolerance / 2}]]
-  incr changed [trim_groups [flop_groups] [expr {[mean_arrival $bank_pins] + $bank_insertion}] $pad_tolerance]
-  puts "clock: $changed pad flavours changed"
+  set halves {}
+  set rows {}
+  set banks {}
+  foreach pin $bank_pins {
+    set chain [pad_chain $pin]
+    set head [expr {[llength $chain] ? [[lindex $chain end] findITerm A] : $pin}]
+    set row [regsub {_out$} [[$head getNet] getName] {}]
+    dict lappend rows $row $pin
+    set side [expr {[string match {clk_h_row[01]} $row] ? "south" : "north"}]
+    dict lappend halves $side $pin
+    dict set banks $pin [list [list $pin] $chain]
+  }
+  set half_groups {}
+  dict for {side pins} $halves {
+    set cells [lmap stage {arm repeater pair} { $block findInst clk_h_${side}_$stage }]
+    dict set half_groups $side [list $pins [lmap cell $cells { expr {$cell eq "NULL" ? [continue] : $cell} }]]
+  }
+  set row_groups {}
+  dict for {row pins} $rows {
+    dict set row_groups $row [list $pins [list [$block findInst $row]]]
+  }
+  set root_pin [[$block findInst clk_root] findITerm A]
+
+  set changed [trim_groups $half_groups $bank_clock_target [expr {$pad_tolerance / 2}]]
+  incr changed [trim_groups $row_groups $bank_clock_target [expr {$pad_tolerance / 2}]]
+  incr changed [trim_groups $banks $bank_clock_target [expr {$pad_tolerance / 2}]]
+  incr changed [trim_groups [dict create root [list $bank_pins [pad_chain $root_pin]]] $bank_clock_target $pad_tolerance]
+  set flops {}
+  dict for {pin sinks} [flop_groups] {
+    dict set flops $pin [list $sinks [pad_chain $pin]]
+  }
+  incr changed [trim_groups $flops $flop_clock_target $pad_tolerance]
+  puts "clock: $changed cell flavours changed"
 }

@@ -62,27 +62,23 @@ set early_y [expr {$root_y + $trunk_stages * $step}]
 # Two drivers at the centre each feed one arm, which ends between a pair of
 # rows, with a repeater half way where the settings ask for one, and feeds
 # the two rows of that pair. The row inverter on the spine's axis drives the
-# west and east bank pins, each half the spine's width away.
+# west and east bank pins, each half the spine's width away. These stages
+# are of the middle flavour, so that the last trim can move each half and
+# each row either way.
 set row_index 0
 foreach pair_y $pair_ys side {south north} {
-  set arm_net [clock_buffer clk_h_${side}_arm $tree_cell $spine_x $centre_y $trunk_net]
+  set arm_net [clock_buffer clk_h_${side}_arm $arm_cell $spine_x $centre_y $trunk_net]
   if {$arm_repeater} {
-    set arm_net [clock_buffer clk_h_${side}_repeater $tree_cell $spine_x [expr {($centre_y + $pair_y) / 2}] $arm_net]
+    set arm_net [clock_buffer clk_h_${side}_repeater $arm_cell $spine_x [expr {($centre_y + $pair_y) / 2}] $arm_net]
   }
-  set pair_net [clock_buffer clk_h_${side}_pair $tree_cell $spine_x $pair_y $arm_net]
+  set pair_net [clock_buffer clk_h_${side}_pair $arm_cell $spine_x $pair_y $arm_net]
   foreach row_y [lrange $row_heights $row_index [expr {$row_index + 1}]] {
-    set row_net [clock_buffer clk_h_row$row_index $tree_cell $spine_x $row_y $pair_net]
+    set row_net [clock_buffer clk_h_row$row_index $arm_cell $spine_x $row_y $pair_net]
     foreach pin [dict get $rows [expr {round($row_y)}]] {
       $pin connect $row_net
     }
     incr row_index
   }
-}
-
-# Each bank pin takes a pad of its own, so that the eight can be trimmed
-# apart later, in either direction.
-foreach pin $bank_pins {
-  pad_ahead $pin $bank_pin_pad
 }
 
 # top flops and gates

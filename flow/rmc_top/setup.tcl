@@ -60,6 +60,7 @@ proc top_layers {} {
 # clock tree
 set root_cell INVx5_ASAP7_75t_SL
 set tree_cell INVx13_ASAP7_75t_SL
+set arm_cell INVx13_ASAP7_75t_L
 set branch_cells {INVx3_ASAP7_75t_SL INVx8_ASAP7_75t_SL}
 set gate_cell ICGx4_ASAP7_75t_SL
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
@@ -67,8 +68,9 @@ set root_offset 3.0
 set trunk_stages 2
 set arm_repeater 1
 set bank_clock_target 280.0
-set bank_insertion 220.0
 set flop_clock_target 500.0
+# global routes gave clock arrivals some 7 ps earlier than the extraction
+set route_offset 7.0
 # pad cells with their delay in ps ahead of a gate and another pad at SS
 set pad_ladder {
   BUFx3_ASAP7_75t_SL 13.0 BUFx2_ASAP7_75t_SL 15.0 BUFx3_ASAP7_75t_L 16.2 BUFx2_ASAP7_75t_L 18.7
@@ -79,7 +81,6 @@ set pad_ladder {
   HB4xp67_ASAP7_75t_R 92.7
 }
 set pad_tolerance 3.0
-set bank_pin_pad BUFx3_ASAP7_75t_L
 
 # repair
 set hold_margin 4.0
