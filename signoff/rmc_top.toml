@@ -33,8 +33,15 @@ sdc = ["constraints/rmc_top.sdc"]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
+to = ["u_core_reset.*", "u_register_reset.*"]
 modes = ["func"]
 reason = "asynchronous resets, each asserted at once and released through its own synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n", "reg_rst_n"]
+modes = ["func"]
+reason = "every other register resets synchronously: the assertion reaches it through the synchronizer's asynchronous clear and is held for many cycles, and the release is synchronized"
 
 # register port
 [[crossing]]
@@ -46,6 +53,12 @@ reason = "four-phase request and acknowledge between reg_clk and clk"
 scheme = "qualified"
 from = ["u_regs.hold_write_q", "u_regs.hold_addr_q", "u_regs.hold_enable_q", "u_regs.core_rdata_q"]
 reason = "held by the handshake while the other domain reads them"
+
+# register port
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata"]
+reason = "CONTROL bit 0 is the only writable register bit, so the other 31 write data bits are not read"
 
 # scan
 [[inserted]]
