@@ -1,0 +1,18 @@
+name,figure,value
+rmc_bank,bench_cycles,3541
+rmc_bank,bench_fill_latency_cycles,3
+rmc_bank,bench_fills_per_cycle,1
+rmc_bank,bench_hit_latency_cycles,9
+rmc_bank,bench_hits_per_cycle,2
+rmc_bank,cell_area_um2,3139.09
+rmc_bank,core_area_um2,15430.6
+rmc_bank,die_area_um2,15971.9
+rmc_bank,excepted_endpoints,0
+rmc_bank,exceptions,2
+rmc_bank,hold_slack_ns,0.013225
+rmc_bank,period_ns,1
+rmc_bank,power_mw,52.3474
+rmc_bank,setup_slack_ns,0.04715
+rmc_bank,synth_cells,16680
+rmc_bank,timed_endpoints,20650
+rmc_bank,wire_length_um,212979
