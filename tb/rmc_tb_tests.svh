@@ -960,6 +960,8 @@
     refresh_in_flight();
     acquires_before_allocation();
     for (int bank = 0; bank < 8; bank++) wrap_guard(bank, bank == 4 || bank == 5 ? 0 : (bank + 4) % 8);
+    reload_hit_lines();
+    for (int bank = 0; bank < 8; bank++) guard_count(bank, bank == 4 || bank == 5 ? 0 : (bank + 4) % 8);
     across_channels();
   endtask
 
@@ -1220,6 +1222,83 @@
     drain(2000);
     foreach (acquires[i]) if (acquires[i].rsp_cycle - acquires[i].accept_cycle > longest) longest = int'(acquires[i].rsp_cycle - acquires[i].accept_cycle);
     $display("wrap guard: longest acknowledgement %0d cycles", longest);
+  endtask
+
+  // loads to one bank queued on both channels, so that its read port has no idle slot for the scrubber
+  task automatic hits_for(int bank, int cycles, ref rmc_tb_txn hits[$]);
+    repeat (cycles) begin
+      for (int channel = 0; channel < 2; channel++)
+        if (agent[channel].queue.size() == 0) hits.push_back(load(channel, hit_addr(bank, hits.size())));
+      step();
+    end
+  endtask
+
+  function automatic int longest_response_gap(ref rmc_tb_txn hits[$], input longint after);
+    longint cycles[$];
+    int longest = 0;
+    foreach (hits[i]) if (hits[i].done && hits[i].rsp_cycle >= after) cycles.push_back(hits[i].rsp_cycle);
+    cycles.sort();
+    for (int i = 1; i < cycles.size(); i++) if (cycles[i] - cycles[i - 1] > longest) longest = int'(cycles[i] - cycles[i - 1]);
+    return longest;
+  endfunction
+
+  // one bank's own uncovered count, with every other bank idle so that their passes cover each advance
+  // within two passes: the bank must take scrub priority at 8 and close the guard at 14 by itself
+  task automatic guard_count(int bank, int peer);
+    $display("case guard_count, bank %0d, peer %0d", bank, peer);
+    for (int round = 0; round < 2; round++) begin
+      rmc_tb_txn hits[$];
+      rmc_tb_txn acquires[$];
+      rmc_tb_txn burst[$];
+      longint priority_from;
+      longint held_until = 0;
+      int slowest = 0;
+      int gap;
+      step(150);
+
+      // eight acquires, each covered in the idle banks before the next
+      hits_for(bank, 50, hits);
+      for (int i = 0; i < 8; i++) begin
+        acquires.push_back(acquire(i % 2, peer));
+        hits_for(bank, 70, hits);
+      end
+      priority_from = acquires[7].accept_cycle;
+      hits_for(bank, 80, hits);
+
+      // A pass that covers the first acquire starts only once the bank is in priority and then takes
+      // every read slot for 32 sets. The bank's response queue can close part of that gap, so 24 is asked.
+      gap = longest_response_gap(hits, priority_from);
+      $display("guard count: bank %0d round %0d longest gap in its hit responses %0d cycles", bank, round, gap);
+      if (gap < 24) model.error($sformatf("bank %0d gave its scrubber no priority at a count of 8 (longest response gap %0d cycles)", bank, gap));
+
+      // The pass under way when the hits resume must have started before the next advances, so the bank
+      // stays busy through its end. Two idle lengths put the scrubber at two places in that pass.
+      foreach (hits[i]) wait_txn(hits[i], 500);
+      step(4 + 8 * round);
+
+      // seven more under the hit stream, then a burst on both channels
+      hits_for(bank, 50, hits);
+      for (int i = 0; i < 7; i++) begin
+        acquires.push_back(acquire(i % 2, peer));
+        hits_for(bank, 70, hits);
+      end
+      for (int i = 0; i < 16; i++) burst.push_back(acquire(i % 2, peer));
+      foreach (burst[i]) wait_txn(burst[i], 200);
+      foreach (acquires[i]) if (acquires[i].rsp_cycle - acquires[i].accept_cycle > slowest) slowest = int'(acquires[i].rsp_cycle - acquires[i].accept_cycle);
+      if (slowest > acquire_latency_limit) model.error($sformatf("bank %0d: an acquire at a count below 14 took %0d cycles", bank, slowest));
+
+      // The first burst acquire brings the count to 8, the seventh to 14. None of those advances is covered
+      // before a pass that starts with the priority has read all 32 sets, so the eighth waits at least that long.
+      for (int i = 0; i < 8; i++) if (burst[i].rsp_cycle > held_until) held_until = burst[i].rsp_cycle;
+      $display("guard count: bank %0d round %0d first eight of the burst answered %0d cycles after the first", bank, round, held_until - burst[0].rsp_cycle);
+      if (held_until - burst[0].rsp_cycle < 30)
+        model.error($sformatf("bank %0d: the guard let the first eight of a burst through in %0d cycles after seven advances under hits",
+                              bank, held_until - burst[0].rsp_cycle));
+      slowest = 0;
+      foreach (burst[i]) if (burst[i].rsp_cycle - burst[i].accept_cycle > slowest) slowest = int'(burst[i].rsp_cycle - burst[i].accept_cycle);
+      $display("guard count: bank %0d round %0d longest acknowledgement in the burst %0d cycles", bank, round, slowest);
+      drain(2000);
+    end
   endtask
 
   // channel 1 has a fill of old data in flight, channel 0's acquire is acknowledged, channel 1 loads again
