@@ -18,7 +18,8 @@ help:
 
 # checks that run on every landing
 SIGNOFF := signoff
-CI_FUNCTION := lock,design,bench
+CI_FUNCTION := lock,design,bench,coverage,mutants
+CI_CORES := 7
 
 CI_STEPS := ci-top-function ci-bank-function ci-bank-flow ci-bank-early top-synth ci-top-early \
   check-floorplan xcheck xcheck-bad
@@ -28,10 +29,10 @@ test:
 	scripts/test.sh $(CI_STEPS)
 
 ci-top-function:
-	$(SIGNOFF) run signoff/rmc_top.toml --only $(CI_FUNCTION) --out build/ci/top_function
+	$(SIGNOFF) run signoff/rmc_top.toml --only $(CI_FUNCTION) -j $(CI_CORES) --out build/ci/top_function
 
 ci-bank-function:
-	$(SIGNOFF) run signoff/rmc_bank.toml --only $(CI_FUNCTION) --out build/ci/bank_function
+	$(SIGNOFF) run signoff/rmc_bank.toml --only $(CI_FUNCTION) -j $(CI_CORES) --out build/ci/bank_function
 
 ci-bank-early: build/flow/rmc_bank/place.odb
 	$(SIGNOFF) run signoff/rmc_bank.toml --early build/flow/rmc_bank/place.def --out build/ci/bank_early
