@@ -70,5 +70,5 @@ reason = "the chains are stitched by location after the first global placement"
 # supply bumps on M9, each rail's 50 um apart, fed at five points along the
 # 16 um that each pad covers of its strap (build/flow/rmc_top/bumps.toml)
 [power]
-sources.VDD = [["M9", 39.660, 17.000], ["M9", 39.660, 21.000], ["M9", 39.660, 25.000], ["M9", 39.660, 29.000], ["M9", 39.660, 33.000], ["M9", 89.660, 17.000], ["M9", 89.660, 21.000], ["M9", 89.660, 25.000], ["M9", 89.660, 29.000], ["M9", 89.660, 33.000], ["M9", 139.660, 17.000], ["M9", 139.660, 21.000], ["M9", 139.660, 25.000], ["M9", 139.660, 29.000], ["M9", 139.660, 33.000], ["M9", 189.660, 17.000], ["M9", 189.660, 21.000], ["M9", 189.660, 25.000], ["M9", 189.660, 29.000], ["M9", 189.660, 33.000], ["M9", 239.660, 17.000], ["M9", 239.660, 21.000], ["M9", 239.660, 25.000], ["M9", 239.660, 29.000], ["M9", 239.660, 33.000], ["M9", 289.660, 17.000], ["M9", 289.660, 21.000], ["M9", 289.660, 25.000], ["M9", 289.660, 29.000], ["M9", 289.660, 33.000], ["M9", 39.660, 67.000], ["M9", 39.660, 71.000], ["M9", 39.660, 75.000], ["M9", 39.660, 79.000], ["M9", 39.660, 83.000], ["M9", 89.660, 67.000], ["M9", 89.660, 71.000], ["M9", 89.660, 75.000], ["M9", 89.660, 79.000], ["M9", 89.660, 83.000], ["M9", 139.660, 67.000], ["M9", 139.660, 71.000], ["M9", 139.660, 75.000], ["M9", 139.660, 79.000], ["M9", 139.660, 83.000], ["M9", 189.660, 67.000], ["M9", 189.660, 71.000], ["M9", 189.660, 75.000], ["M9", 189.660, 79.000], ["M9", 189.660, 83.000], ["M9", 239.660, 67.000], ["M9", 239.660, 71.000], ["M9", 239.660, 75.000], ["M9", 239.660, 79.000], ["M9", 239.660, 83.000], ["M9", 289.660, 67.000], ["M9", 289.660, 71.000], ["M9", 289.660, 75.000], ["M9", 289.660, 79.000], ["M9", 289.660, 83.000], ["M9", 39.660, 117.000], ["M9", 39.660, 121.000], ["M9", 39.660, 125.000], ["M9", 39.660, 129.000], ["M9", 39.660, 133.000], ["M9", 89.660, 117.000], ["M9", 89.660, 121.000], ["M9", 89.660, 125.000], ["M9", 89.660, 129.000], ["M9", 89.660, 133.000], ["M9", 139.660, 117.000], ["M9", 139.660, 121.000], ["M9", 139.660, 125.000], ["M9", 139.660, 129.000], ["M9", 139.660, 133.000], ["M9", 189.660, 117.000], ["M9", 189.660, 121.000], ["M9", 189.660, 125.000], ["M9", 189.660, 129.000], ["M9", 189.660, 133.000], ["M9", 239.660, 117.000], ["M9", 239.660, 121.000], ["M9", 239.660, 125.000], ["M9", 239.660, 129.000], ["M9", 239.660, 133.000], ["M9", 289.660, 117.000], ["M9", 289.660, 121.000], ["M9", 289.660, 125.000], ["M9", 289.660, 129.000], ["M9", 289.660, 133.000], ["M9", 39.660, 167.000], ["M9", 39.660, 171.000], ["M9", 39.660, 175.000], ["M9", 39.660, 179.000], ["M9", 39.660, 183.000], ["M9", 89.660, 167.000], ["M9", 89.660, 171.000], ["M9", 89.660, 175.000], ["M9", 89.660, 179.000], ["M9", 89.660, 183.000], ["M9", 139.660, 167.000], ["M9", 139.660, 171.000], ["M9", 139.660, 175.000], ["M9", 139.660, 179.000], ["M9", 139.660, 183.000], ["M9", 189.660, 167.000], ["M9", 189.660, 171.000], ["M9", 189.660, 175.000], ["M9", 189.660, 179.000], ["M9", 189.660, 183.000], ["M9", 239.660, 167.000], ["M9", 239.660, 171.000], ["M9", 239.660, 175.000], ["M9", 239.660, 179.000], ["M9", 239.660, 183.000], ["M9", 289.660, 167.000], ["M9", 289.660, 171.000], ["M9", 289.660, 175.000], ["M9", 289.660, 179.000], ["M9", 289.660, 183.000], ["M9", 39.660, 217.000], ["M9", 39.660, 221.000], ["M9", 39.660, 225.000], ["M9", 39.660, 229.000], ["M9", 39.660, 233.000], ["M9", 89.660, 217.000], ["M9", 89.660, 221.000], ["M9", 89.660, 225.000], ["M9", 89.660, 229.000], ["M9", 89.660, 233.000], ["M9", 139.660, 217.000], ["M9", 139.660, 221.000], ["M9", 139.660, 225.000], ["M9", 139.660, 229.000], ["M9", 139.660, 233.000], ["M9", 189.660, 217.000], ["M9", 189.660, 221.000], ["M9", 189.660, 225.000], ["M9", 189.660, 229.000], ["M9", 189.660, 233.000], ["M9", 239.660, 217.000], ["M9", 239.660, 221.000], ["M9", 239.660, 225.000], ["M9", 239.660, 229.000], ["M9", 239.660, 233.000], ["M9", 289.660, 217.000], ["M9", 289.660, 221.000], ["M9", 289.660, 225.000], ["M9", 289.660, 229.000], ["M9", 289.660, 233.000], ["M9", 39.660, 267.000], ["M9", 39.660, 271.000], ["M9", 39.660, 275.000], ["M9", 39.660, 279.000], ["M9", 39.660, 283.000], ["M9", 89.660, 267.000], ["M9", 89.660, 271.000], ["M9", 89.660, 275.000], ["M9", 89.660, 279.000], ["M9", 89.660, 283.000], ["M9", 139.660, 267.000], ["M9", 139.660, 271.000], ["M9", 139.660, 275.000], ["M9", 139.660, 279.000], ["M9", 139.660, 283.000], ["M9", 189.660, 267.000], ["M9", 189.660, 271.000], ["M9", 189.660, 275.000], ["M9", 189.660, 279.000], ["M9", 189.660, 283.000], ["M9", 239.660, 267.000], ["M9", 239.660, 271.000], ["M9", 239.660, 275.000], ["M9", 239.660, 279.000], ["M9", 239.660, 283.000], ["M9", 289.660, 267.000], ["M9", 289.660, 271.000], ["M9", 289.660, 275.000], ["M9", 289.660, 279.000], ["M9", 289.660, 283.000], ["M9", 39.660, 317.000], ["M9", 39.660, 321.000], ["M9", 39.660, 325.000], ["M9", 39.660, 329.000], ["M9", 39.660, 333.000], ["M9", 89.660, 317.000], ["M9", 89.660, 321.000], ["M9", 89.660, 325.000], ["M9", 89.660, 329.000], ["M9", 89.660, 333.000], ["M9", 139.660, 317.000], ["M9", 139.660, 321.000], ["M9", 139.660, 325.000], ["M9", 139.660, 329.000], ["M9", 139.660, 333.000], ["M9", 189.660, 317.000], ["M9", 189.660, 321.000], ["M9", 189.660, 325.000], ["M9", 189.660, 329.000], ["M9", 189.660, 333.000], ["M9", 239.660, 317.000], ["M9", 239.660, 321.000], ["M9", 239.660, 325.000], ["M9", 239.660, 329.000], ["M9", 239.660, 333.000], ["M9", 289.660, 317.000], ["M9", 289.660, 321.000], ["M9", 289.660, 325.000], ["M9", 289.660, 329.000], ["M9", 289.660, 333.000], ["M9", 39.660, 367.000], ["M9", 39.660, 371.000], ["M9", 39.660, 375.000], ["M9", 39.660, 379.000], ["M9", 39.660, 383.000], ["M9", 89.660, 367.000], ["M9", 89.660, 371.000], ["M9", 89.660, 375.000], ["M9", 89.660, 379.000], ["M9", 89.660, 383.000], ["M9", 139.660, 367.000], ["M9", 139.660, 371.000], ["M9", 139.660, 375.000], ["M9", 139.660, 379.000], ["M9", 139.660, 383.000], ["M9", 189.660, 367.000], ["M9", 189.660, 371.000], ["M9", 189.660, 375.000], ["M9", 189.660, 379.000], ["M9", 189.660, 383.000], ["M9", 239.660, 367.000], ["M9", 239.660, 371.000], ["M9", 239.660, 375.000], ["M9", 239.660, 379.000], ["M9", 239.660, 383.000], ["M9", 289.660, 367.000], ["M9", 289.660, 371.000], ["M9", 289.660, 375.000], ["M9", 289.660, 379.000], ["M9", 289.660, 383.000], ["M9", 39.660, 417.000], ["M9", 39.660, 421.000], ["M9", 39.660, 425.000], ["M9", 39.660, 429.000], ["M9", 39.660, 433.000], ["M9", 89.660, 417.000], ["M9", 89.660, 421.000], ["M9", 89.660, 425.000], ["M9", 89.660, 429.000], ["M9", 89.660, 433.000], ["M9", 139.660, 417.000], ["M9", 139.660, 421.000], ["M9", 139.660, 425.000], ["M9", 139.660, 429.000], ["M9", 139.660, 433.000], ["M9", 189.660, 417.000], ["M9", 189.660, 421.000], ["M9", 189.660, 425.000], ["M9", 189.660, 429.000], ["M9", 189.660, 433.000], ["M9", 239.660, 417.000], ["M9", 239.660, 421.000], ["M9", 239.660, 425.000], ["M9", 239.660, 429.000], ["M9", 239.660, 433.000], ["M9", 289.660, 417.000], ["M9", 289.660, 421.000], ["M9", 289.660, 425.000], ["M9", 289.660, 429.000], ["M9", 289.660, 433.000], ["M9", 39.660, 467.000], ["M9", 39.660, 471.000], ["M9", 39.660, 475.000], ["M9", 39.660, 479.000], ["M9", 39.660, 483.000], ["M9", 89.660, 467.000], ["M9", 89.660, 471.000], ["M9", 89.660, 475.000], ["M9", 89.660, 479.000], ["M9", 89.660, 483.000], ["M9", 139.660, 467.000], ["M9", 139.660, 471.000], ["M9", 139.660, 475.000], ["M9", 139.660, 479.000], ["M9", 139.660, 483.000], ["M9", 189.660, 467.000], ["M9", 189.660, 471.000], ["M9", 189.660, 475.000], ["M9", 189.660, 479.000], ["M9", 189.660, 483.000], ["M9", 239.660, 467.000], ["M9", 239.660, 471.000], ["M9", 239.660, 475.000], ["M9", 239.660, 479.000], ["M9", 239.660, 483.000], ["M9", 289.660, 467.000], ["M9", 289.660, 471.000], ["M9", 289.660, 475.000], ["M9", 289.660, 479.000], ["M9", 289.660, 483.000], ["M9", 39.660, 517.000], ["M9", 39.660, 521.000], ["M9", 39.660, 525.000], ["M9", 39.660, 529.000], ["M9", 39.660, 533.000], ["M9", 89.660, 517.000], ["M9", 89.660, 521.000], ["M9", 89.660, 525.000], ["M9", 89.660, 529.000], ["M9", 89.660, 533.000], ["M9", 139.660, 517.000], ["M9", 139.660, 521.000], ["M9", 139.660, 525.000], ["M9", 139.660, 529.000], ["M9", 139.660, 533.000], ["M9", 189.660, 517.000], ["M9", 189.660, 521.000], ["M9", 189.660, 525.000], ["M9", 189.660, 529.000], ["M9", 189.660, 533.000], ["M9", 239.660, 517.000], ["M9", 239.660, 521.000], ["M9", 239.660, 525.000], ["M9", 239.660, 529.000], ["M9", 239.660, 533.000], ["M9", 289.660, 517.000], ["M9", 289.660, 521.000], ["M9", 289.660, 525.000], ["M9", 289.660, 529.000], ["M9", 289.660, 533.000], ["M9", 39.660, 567.000], ["M9", 39.660, 571.000], ["M9", 39.660, 575.000], ["M9", 39.660, 579.000], ["M9", 39.660, 583.000], ["M9", 89.660, 567.000], ["M9", 89.660, 571.000], ["M9", 89.660, 575.000], ["M9", 89.660, 579.000], ["M9", 89.660, 583.000], ["M9", 139.660, 567.000], ["M9", 139.660, 571.000], ["M9", 139.660, 575.000], ["M9", 139.660, 579.000], ["M9", 139.660, 583.000], ["M9", 189.660, 567.000], ["M9", 189.660, 571.000], ["M9", 189.660, 575.000], ["M9", 189.660, 579.000], ["M9", 189.660, 583.000], ["M9", 239.660, 567.000], ["M9", 239.660, 571.000], ["M9", 239.660, 575.000], ["M9", 239.660, 579.000], ["M9", 239.660, 583.000], ["M9", 289.660, 567.000], ["M9", 289.660, 571.000], ["M9", 289.660, 575.000], ["M9", 289.660, 579.000], ["M9", 289.660, 583.000]]
-sources.VSS = [["M9", 14.660, 42.000], ["M9", 14.660, 46.000], ["M9", 14.660, 50.000], ["M9", 14.660, 54.000], ["M9", 14.660, 58.000], ["M9", 64.660, 42.000], ["M9", 64.660, 46.000], ["M9", 64.660, 50.000], ["M9", 64.660, 54.000], ["M9", 64.660, 58.000], ["M9", 114.660, 42.000], ["M9", 114.660, 46.000], ["M9", 114.660, 50.000], ["M9", 114.660, 54.000], ["M9", 114.660, 58.000], ["M9", 164.660, 42.000], ["M9", 164.660, 46.000], ["M9", 164.660, 50.000], ["M9", 164.660, 54.000], ["M9", 164.660, 58.000], ["M9", 214.660, 42.000], ["M9", 214.660, 46.000], ["M9", 214.660, 50.000], ["M9", 214.660, 54.000], ["M9", 214.660, 58.000], ["M9", 264.660, 42.000], ["M9", 264.660, 46.000], ["M9", 264.660, 50.000], ["M9", 264.660, 54.000], ["M9", 264.660, 58.000], ["M9", 14.660, 92.000], ["M9", 14.660, 96.000], ["M9", 14.660, 100.000], ["M9", 14.660, 104.000], ["M9", 14.660, 108.000], ["M9", 64.660, 92.000], ["M9", 64.660, 96.000], ["M9", 64.660, 100.000], ["M9", 64.660, 104.000], ["M9", 64.660, 108.000], ["M9", 114.660, 92.000], ["M9", 114.660, 96.000], ["M9", 114.660, 100.000], ["M9", 114.660, 104.000], ["M9", 114.660, 108.000], ["M9", 164.660, 92.000], ["M9", 164.660, 96.000], ["M9", 164.660, 100.000], ["M9", 164.660, 104.000], ["M9", 164.660, 108.000], ["M9", 214.660, 92.000], ["M9", 214.660, 96.000], ["M9", 214.660, 100.000], ["M9", 214.660, 104.000], ["M9", 214.660, 108.000], ["M9", 264.660, 92.000], ["M9", 264.660, 96.000], ["M9", 264.660, 100.000], ["M9", 264.660, 104.000], ["M9", 264.660, 108.000], ["M9", 14.660, 142.000], ["M9", 14.660, 146.000], ["M9", 14.660, 150.000], ["M9", 14.660, 154.000], ["M9", 14.660, 158.000], ["M9", 64.660, 142.000], ["M9", 64.660, 146.000], ["M9", 64.660, 150.000], ["M9", 64.660, 154.000], ["M9", 64.660, 158.000], ["M9", 114.660, 142.000], ["M9", 114.660, 146.000], ["M9", 114.660, 150.000], ["M9", 114.660, 154.000], ["M9", 114.660, 158.000], ["M9", 164.660, 142.000], ["M9", 164.660, 146.000], ["M9", 164.660, 150.000], ["M9", 164.660, 154.000], ["M9", 164.660, 158.000], ["M9", 214.660, 142.000], ["M9", 214.660, 146.000], ["M9", 214.660, 150.000], ["M9", 214.660, 154.000], ["M9", 214.660, 158.000], ["M9", 264.660, 142.000], ["M9", 264.660, 146.000], ["M9", 264.660, 150.000], ["M9", 264.660, 154.000], ["M9", 264.660, 158.000], ["M9", 14.660, 192.000], ["M9", 14.660, 196.000], ["M9", 14.660, 200.000], ["M9", 14.660, 204.000], ["M9", 14.660, 208.000], ["M9", 64.660, 192.000], ["M9", 64.660, 196.000], ["M9", 64.660, 200.000], ["M9", 64.660, 204.000], ["M9", 64.660, 208.000], ["M9", 114.660, 192.000], ["M9", 114.660, 196.000], ["M9", 114.660, 200.000], ["M9", 114.660, 204.000], ["M9", 114.660, 208.000], ["M9", 164.660, 192.000], ["M9", 164.660, 196.000], ["M9", 164.660, 200.000], ["M9", 164.660, 204.000], ["M9", 164.660, 208.000], ["M9", 214.660, 192.000], ["M9", 214.660, 196.000], ["M9", 214.660, 200.000], ["M9", 214.660, 204.000], ["M9", 214.660, 208.000], ["M9", 264.660, 192.000], ["M9", 264.660, 196.000], ["M9", 264.660, 200.000], ["M9", 264.660, 204.000], ["M9", 264.660, 208.000], ["M9", 14.660, 242.000], ["M9", 14.660, 246.000], ["M9", 14.660, 250.000], ["M9", 14.660, 254.000], ["M9", 14.660, 258.000], ["M9", 64.660, 242.000], ["M9", 64.660, 246.000], ["M9", 64.660, 250.000], ["M9", 64.660, 254.000], ["M9", 64.660, 258.000], ["M9", 114.660, 242.000], ["M9", 114.660, 246.000], ["M9", 114.660, 250.000], ["M9", 114.660, 254.000], ["M9", 114.660, 258.000], ["M9", 164.660, 242.000], ["M9", 164.660, 246.000], ["M9", 164.660, 250.000], ["M9", 164.660, 254.000], ["M9", 164.660, 258.000], ["M9", 214.660, 242.000], ["M9", 214.660, 246.000], ["M9", 214.660, 250.000], ["M9", 214.660, 254.000], ["M9", 214.660, 258.000], ["M9", 264.660, 242.000], ["M9", 264.660, 246.000], ["M9", 264.660, 250.000], ["M9", 264.660, 254.000], ["M9", 264.660, 258.000], ["M9", 14.660, 292.000], ["M9", 14.660, 296.000], ["M9", 14.660, 300.000], ["M9", 14.660, 304.000], ["M9", 14.660, 308.000], ["M9", 64.660, 292.000], ["M9", 64.660, 296.000], ["M9", 64.660, 300.000], ["M9", 64.660, 304.000], ["M9", 64.660, 308.000], ["M9", 114.660, 292.000], ["M9", 114.660, 296.000], ["M9", 114.660, 300.000], ["M9", 114.660, 304.000], ["M9", 114.660, 308.000], ["M9", 164.660, 292.000], ["M9", 164.660, 296.000], ["M9", 164.660, 300.000], ["M9", 164.660, 304.000], ["M9", 164.660, 308.000], ["M9", 214.660, 292.000], ["M9", 214.660, 296.000], ["M9", 214.660, 300.000], ["M9", 214.660, 304.000], ["M9", 214.660, 308.000], ["M9", 264.660, 292.000], ["M9", 264.660, 296.000], ["M9", 264.660, 300.000], ["M9", 264.660, 304.000], ["M9", 264.660, 308.000], ["M9", 14.660, 342.000], ["M9", 14.660, 346.000], ["M9", 14.660, 350.000], ["M9", 14.660, 354.000], ["M9", 14.660, 358.000], ["M9", 64.660, 342.000], ["M9", 64.660, 346.000], ["M9", 64.660, 350.000], ["M9", 64.660, 354.000], ["M9", 64.660, 358.000], ["M9", 114.660, 342.000], ["M9", 114.660, 346.000], ["M9", 114.660, 350.000], ["M9", 114.660, 354.000], ["M9", 114.660, 358.000], ["M9", 164.660, 342.000], ["M9", 164.660, 346.000], ["M9", 164.660, 350.000], ["M9", 164.660, 354.000], ["M9", 164.660, 358.000], ["M9", 214.660, 342.000], ["M9", 214.660, 346.000], ["M9", 214.660, 350.000], ["M9", 214.660, 354.000], ["M9", 214.660, 358.000], ["M9", 264.660, 342.000], ["M9", 264.660, 346.000], ["M9", 264.660, 350.000], ["M9", 264.660, 354.000], ["M9", 264.660, 358.000], ["M9", 14.660, 392.000], ["M9", 14.660, 396.000], ["M9", 14.660, 400.000], ["M9", 14.660, 404.000], ["M9", 14.660, 408.000], ["M9", 64.660, 392.000], ["M9", 64.660, 396.000], ["M9", 64.660, 400.000], ["M9", 64.660, 404.000], ["M9", 64.660, 408.000], ["M9", 114.660, 392.000], ["M9", 114.660, 396.000], ["M9", 114.660, 400.000], ["M9", 114.660, 404.000], ["M9", 114.660, 408.000], ["M9", 164.660, 392.000], ["M9", 164.660, 396.000], ["M9", 164.660, 400.000], ["M9", 164.660, 404.000], ["M9", 164.660, 408.000], ["M9", 214.660, 392.000], ["M9", 214.660, 396.000], ["M9", 214.660, 400.000], ["M9", 214.660, 404.000], ["M9", 214.660, 408.000], ["M9", 264.660, 392.000], ["M9", 264.660, 396.000], ["M9", 264.660, 400.000], ["M9", 264.660, 404.000], ["M9", 264.660, 408.000], ["M9", 14.660, 442.000], ["M9", 14.660, 446.000], ["M9", 14.660, 450.000], ["M9", 14.660, 454.000], ["M9", 14.660, 458.000], ["M9", 64.660, 442.000], ["M9", 64.660, 446.000], ["M9", 64.660, 450.000], ["M9", 64.660, 454.000], ["M9", 64.660, 458.000], ["M9", 114.660, 442.000], ["M9", 114.660, 446.000], ["M9", 114.660, 450.000], ["M9", 114.660, 454.000], ["M9", 114.660, 458.000], ["M9", 164.660, 442.000], ["M9", 164.660, 446.000], ["M9", 164.660, 450.000], ["M9", 164.660, 454.000], ["M9", 164.660, 458.000], ["M9", 214.660, 442.000], ["M9", 214.660, 446.000], ["M9", 214.660, 450.000], ["M9", 214.660, 454.000], ["M9", 214.660, 458.000], ["M9", 264.660, 442.000], ["M9", 264.660, 446.000], ["M9", 264.660, 450.000], ["M9", 264.660, 454.000], ["M9", 264.660, 458.000], ["M9", 14.660, 492.000], ["M9", 14.660, 496.000], ["M9", 14.660, 500.000], ["M9", 14.660, 504.000], ["M9", 14.660, 508.000], ["M9", 64.660, 492.000], ["M9", 64.660, 496.000], ["M9", 64.660, 500.000], ["M9", 64.660, 504.000], ["M9", 64.660, 508.000], ["M9", 114.660, 492.000], ["M9", 114.660, 496.000], ["M9", 114.660, 500.000], ["M9", 114.660, 504.000], ["M9", 114.660, 508.000], ["M9", 164.660, 492.000], ["M9", 164.660, 496.000], ["M9", 164.660, 500.000], ["M9", 164.660, 504.000], ["M9", 164.660, 508.000], ["M9", 214.660, 492.000], ["M9", 214.660, 496.000], ["M9", 214.660, 500.000], ["M9", 214.660, 504.000], ["M9", 214.660, 508.000], ["M9", 264.660, 492.000], ["M9", 264.660, 496.000], ["M9", 264.660, 500.000], ["M9", 264.660, 504.000], ["M9", 264.660, 508.000], ["M9", 14.660, 542.000], ["M9", 14.660, 546.000], ["M9", 14.660, 550.000], ["M9", 14.660, 554.000], ["M9", 14.660, 558.000], ["M9", 64.660, 542.000], ["M9", 64.660, 546.000], ["M9", 64.660, 550.000], ["M9", 64.660, 554.000], ["M9", 64.660, 558.000], ["M9", 114.660, 542.000], ["M9", 114.660, 546.000], ["M9", 114.660, 550.000], ["M9", 114.660, 554.000], ["M9", 114.660, 558.000], ["M9", 164.660, 542.000], ["M9", 164.660, 546.000], ["M9", 164.660, 550.000], ["M9", 164.660, 554.000], ["M9", 164.660, 558.000], ["M9", 214.660, 542.000], ["M9", 214.660, 546.000], ["M9", 214.660, 550.000], ["M9", 214.660, 554.000], ["M9", 214.660, 558.000], ["M9", 264.660, 542.000], ["M9", 264.660, 546.000], ["M9", 264.660, 550.000], ["M9", 264.660, 554.000], ["M9", 264.660, 558.000], ["M9", 14.660, 592.000], ["M9", 14.660, 596.000], ["M9", 14.660, 600.000], ["M9", 14.660, 604.000], ["M9", 14.660, 608.000], ["M9", 64.660, 592.000], ["M9", 64.660, 596.000], ["M9", 64.660, 600.000], ["M9", 64.660, 604.000], ["M9", 64.660, 608.000], ["M9", 114.660, 592.000], ["M9", 114.660, 596.000], ["M9", 114.660, 600.000], ["M9", 114.660, 604.000], ["M9", 114.660, 608.000], ["M9", 164.660, 592.000], ["M9", 164.660, 596.000], ["M9", 164.660, 600.000], ["M9", 164.660, 604.000], ["M9", 164.660, 608.000], ["M9", 214.660, 592.000], ["M9", 214.660, 596.000], ["M9", 214.660, 600.000], ["M9", 214.660, 604.000], ["M9", 214.660, 608.000], ["M9", 264.660, 592.000], ["M9", 264.660, 596.000], ["M9", 264.660, 600.000], ["M9", 264.660, 604.000], ["M9", 264.660, 608.000]]
+sources.VDD = [["M9", 36.460, 17.000], ["M9", 36.460, 21.000], ["M9", 36.460, 25.000], ["M9", 36.460, 29.000], ["M9", 36.460, 33.000], ["M9", 86.460, 17.000], ["M9", 86.460, 21.000], ["M9", 86.460, 25.000], ["M9", 86.460, 29.000], ["M9", 86.460, 33.000], ["M9", 136.460, 17.000], ["M9", 136.460, 21.000], ["M9", 136.460, 25.000], ["M9", 136.460, 29.000], ["M9", 136.460, 33.000], ["M9", 186.460, 17.000], ["M9", 186.460, 21.000], ["M9", 186.460, 25.000], ["M9", 186.460, 29.000], ["M9", 186.460, 33.000], ["M9", 236.460, 17.000], ["M9", 236.460, 21.000], ["M9", 236.460, 25.000], ["M9", 236.460, 29.000], ["M9", 236.460, 33.000], ["M9", 286.460, 17.000], ["M9", 286.460, 21.000], ["M9", 286.460, 25.000], ["M9", 286.460, 29.000], ["M9", 286.460, 33.000], ["M9", 36.460, 67.000], ["M9", 36.460, 71.000], ["M9", 36.460, 75.000], ["M9", 36.460, 79.000], ["M9", 36.460, 83.000], ["M9", 86.460, 67.000], ["M9", 86.460, 71.000], ["M9", 86.460, 75.000], ["M9", 86.460, 79.000], ["M9", 86.460, 83.000], ["M9", 136.460, 67.000], ["M9", 136.460, 71.000], ["M9", 136.460, 75.000], ["M9", 136.460, 79.000], ["M9", 136.460, 83.000], ["M9", 186.460, 67.000], ["M9", 186.460, 71.000], ["M9", 186.460, 75.000], ["M9", 186.460, 79.000], ["M9", 186.460, 83.000], ["M9", 236.460, 67.000], ["M9", 236.460, 71.000], ["M9", 236.460, 75.000], ["M9", 236.460, 79.000], ["M9", 236.460, 83.000], ["M9", 286.460, 67.000], ["M9", 286.460, 71.000], ["M9", 286.460, 75.000], ["M9", 286.460, 79.000], ["M9", 286.460, 83.000], ["M9", 36.460, 117.000], ["M9", 36.460, 121.000], ["M9", 36.460, 125.000], ["M9", 36.460, 129.000], ["M9", 36.460, 133.000], ["M9", 86.460, 117.000], ["M9", 86.460, 121.000], ["M9", 86.460, 125.000], ["M9", 86.460, 129.000], ["M9", 86.460, 133.000], ["M9", 136.460, 117.000], ["M9", 136.460, 121.000], ["M9", 136.460, 125.000], ["M9", 136.460, 129.000], ["M9", 136.460, 133.000], ["M9", 186.460, 117.000], ["M9", 186.460, 121.000], ["M9", 186.460, 125.000], ["M9", 186.460, 129.000], ["M9", 186.460, 133.000], ["M9", 236.460, 117.000], ["M9", 236.460, 121.000], ["M9", 236.460, 125.000], ["M9", 236.460, 129.000], ["M9", 236.460, 133.000], ["M9", 286.460, 117.000], ["M9", 286.460, 121.000], ["M9", 286.460, 125.000], ["M9", 286.460, 129.000], ["M9", 286.460, 133.000], ["M9", 36.460, 167.000], ["M9", 36.460, 171.000], ["M9", 36.460, 175.000], ["M9", 36.460, 179.000], ["M9", 36.460, 183.000], ["M9", 86.460, 167.000], ["M9", 86.460, 171.000], ["M9", 86.460, 175.000], ["M9", 86.460, 179.000], ["M9", 86.460, 183.000], ["M9", 136.460, 167.000], ["M9", 136.460, 171.000], ["M9", 136.460, 175.000], ["M9", 136.460, 179.000], ["M9", 136.460, 183.000], ["M9", 186.460, 167.000], ["M9", 186.460, 171.000], ["M9", 186.460, 175.000], ["M9", 186.460, 179.000], ["M9", 186.460, 183.000], ["M9", 236.460, 167.000], ["M9", 236.460, 171.000], ["M9", 236.460, 175.000], ["M9", 236.460, 179.000], ["M9", 236.460, 183.000], ["M9", 286.460, 167.000], ["M9", 286.460, 171.000], ["M9", 286.460, 175.000], ["M9", 286.460, 179.000], ["M9", 286.460, 183.000], ["M9", 36.460, 217.000], ["M9", 36.460, 221.000], ["M9", 36.460, 225.000], ["M9", 36.460, 229.000], ["M9", 36.460, 233.000], ["M9", 86.460, 217.000], ["M9", 86.460, 221.000], ["M9", 86.460, 225.000], ["M9", 86.460, 229.000], ["M9", 86.460, 233.000], ["M9", 136.460, 217.000], ["M9", 136.460, 221.000], ["M9", 136.460, 225.000], ["M9", 136.460, 229.000], ["M9", 136.460, 233.000], ["M9", 186.460, 217.000], ["M9", 186.460, 221.000], ["M9", 186.460, 225.000], ["M9", 186.460, 229.000], ["M9", 186.460, 233.000], ["M9", 236.460, 217.000], ["M9", 236.460, 221.000], ["M9", 236.460, 225.000], ["M9", 236.460, 229.000], ["M9", 236.460, 233.000], ["M9", 286.460, 217.000], ["M9", 286.460, 221.000], ["M9", 286.460, 225.000], ["M9", 286.460, 229.000], ["M9", 286.460, 233.000], ["M9", 36.460, 267.000], ["M9", 36.460, 271.000], ["M9", 36.460, 275.000], ["M9", 36.460, 279.000], ["M9", 36.460, 283.000], ["M9", 86.460, 267.000], ["M9", 86.460, 271.000], ["M9", 86.460, 275.000], ["M9", 86.460, 279.000], ["M9", 86.460, 283.000], ["M9", 136.460, 267.000], ["M9", 136.460, 271.000], ["M9", 136.460, 275.000], ["M9", 136.460, 279.000], ["M9", 136.460, 283.000], ["M9", 186.460, 267.000], ["M9", 186.460, 271.000], ["M9", 186.460, 275.000], ["M9", 186.460, 279.000], ["M9", 186.460, 283.000], ["M9", 236.460, 267.000], ["M9", 236.460, 271.000], ["M9", 236.460, 275.000], ["M9", 236.460, 279.000], ["M9", 236.460, 283.000], ["M9", 286.460, 267.000], ["M9", 286.460, 271.000], ["M9", 286.460, 275.000], ["M9", 286.460, 279.000], ["M9", 286.460, 283.000], ["M9", 36.460, 317.000], ["M9", 36.460, 321.000], ["M9", 36.460, 325.000], ["M9", 36.460, 329.000], ["M9", 36.460, 333.000], ["M9", 86.460, 317.000], ["M9", 86.460, 321.000], ["M9", 86.460, 325.000], ["M9", 86.460, 329.000], ["M9", 86.460, 333.000], ["M9", 136.460, 317.000], ["M9", 136.460, 321.000], ["M9", 136.460, 325.000], ["M9", 136.460, 329.000], ["M9", 136.460, 333.000], ["M9", 186.460, 317.000], ["M9", 186.460, 321.000], ["M9", 186.460, 325.000], ["M9", 186.460, 329.000], ["M9", 186.460, 333.000], ["M9", 236.460, 317.000], ["M9", 236.460, 321.000], ["M9", 236.460, 325.000], ["M9", 236.460, 329.000], ["M9", 236.460, 333.000], ["M9", 286.460, 317.000], ["M9", 286.460, 321.000], ["M9", 286.460, 325.000], ["M9", 286.460, 329.000], ["M9", 286.460, 333.000], ["M9", 36.460, 367.000], ["M9", 36.460, 371.000], ["M9", 36.460, 375.000], ["M9", 36.460, 379.000], ["M9", 36.460, 383.000], ["M9", 86.460, 367.000], ["M9", 86.460, 371.000], ["M9", 86.460, 375.000], ["M9", 86.460, 379.000], ["M9", 86.460, 383.000], ["M9", 136.460, 367.000], ["M9", 136.460, 371.000], ["M9", 136.460, 375.000], ["M9", 136.460, 379.000], ["M9", 136.460, 383.000], ["M9", 186.460, 367.000], ["M9", 186.460, 371.000], ["M9", 186.460, 375.000], ["M9", 186.460, 379.000], ["M9", 186.460, 383.000], ["M9", 236.460, 367.000], ["M9", 236.460, 371.000], ["M9", 236.460, 375.000], ["M9", 236.460, 379.000], ["M9", 236.460, 383.000], ["M9", 286.460, 367.000], ["M9", 286.460, 371.000], ["M9", 286.460, 375.000], ["M9", 286.460, 379.000], ["M9", 286.460, 383.000], ["M9", 36.460, 417.000], ["M9", 36.460, 421.000], ["M9", 36.460, 425.000], ["M9", 36.460, 429.000], ["M9", 36.460, 433.000], ["M9", 86.460, 417.000], ["M9", 86.460, 421.000], ["M9", 86.460, 425.000], ["M9", 86.460, 429.000], ["M9", 86.460, 433.000], ["M9", 136.460, 417.000], ["M9", 136.460, 421.000], ["M9", 136.460, 425.000], ["M9", 136.460, 429.000], ["M9", 136.460, 433.000], ["M9", 186.460, 417.000], ["M9", 186.460, 421.000], ["M9", 186.460, 425.000], ["M9", 186.460, 429.000], ["M9", 186.460, 433.000], ["M9", 236.460, 417.000], ["M9", 236.460, 421.000], ["M9", 236.460, 425.000], ["M9", 236.460, 429.000], ["M9", 236.460, 433.000], ["M9", 286.460, 417.000], ["M9", 286.460, 421.000], ["M9", 286.460, 425.000], ["M9", 286.460, 429.000], ["M9", 286.460, 433.000], ["M9", 36.460, 467.000], ["M9", 36.460, 471.000], ["M9", 36.460, 475.000], ["M9", 36.460, 479.000], ["M9", 36.460, 483.000], ["M9", 86.460, 467.000], ["M9", 86.460, 471.000], ["M9", 86.460, 475.000], ["M9", 86.460, 479.000], ["M9", 86.460, 483.000], ["M9", 136.460, 467.000], ["M9", 136.460, 471.000], ["M9", 136.460, 475.000], ["M9", 136.460, 479.000], ["M9", 136.460, 483.000], ["M9", 186.460, 467.000], ["M9", 186.460, 471.000], ["M9", 186.460, 475.000], ["M9", 186.460, 479.000], ["M9", 186.460, 483.000], ["M9", 236.460, 467.000], ["M9", 236.460, 471.000], ["M9", 236.460, 475.000], ["M9", 236.460, 479.000], ["M9", 236.460, 483.000], ["M9", 286.460, 467.000], ["M9", 286.460, 471.000], ["M9", 286.460, 475.000], ["M9", 286.460, 479.000], ["M9", 286.460, 483.000], ["M9", 36.460, 517.000], ["M9", 36.460, 521.000], ["M9", 36.460, 525.000], ["M9", 36.460, 529.000], ["M9", 36.460, 533.000], ["M9", 86.460, 517.000], ["M9", 86.460, 521.000], ["M9", 86.460, 525.000], ["M9", 86.460, 529.000], ["M9", 86.460, 533.000], ["M9", 136.460, 517.000], ["M9", 136.460, 521.000], ["M9", 136.460, 525.000], ["M9", 136.460, 529.000], ["M9", 136.460, 533.000], ["M9", 186.460, 517.000], ["M9", 186.460, 521.000], ["M9", 186.460, 525.000], ["M9", 186.460, 529.000], ["M9", 186.460, 533.000], ["M9", 236.460, 517.000], ["M9", 236.460, 521.000], ["M9", 236.460, 525.000], ["M9", 236.460, 529.000], ["M9", 236.460, 533.000], ["M9", 286.460, 517.000], ["M9", 286.460, 521.000], ["M9", 286.460, 525.000], ["M9", 286.460, 529.000], ["M9", 286.460, 533.000], ["M9", 36.460, 567.000], ["M9", 36.460, 571.000], ["M9", 36.460, 575.000], ["M9", 36.460, 579.000], ["M9", 36.460, 583.000], ["M9", 86.460, 567.000], ["M9", 86.460, 571.000], ["M9", 86.460, 575.000], ["M9", 86.460, 579.000], ["M9", 86.460, 583.000], ["M9", 136.460, 567.000], ["M9", 136.460, 571.000], ["M9", 136.460, 575.000], ["M9", 136.460, 579.000], ["M9", 136.460, 583.000], ["M9", 186.460, 567.000], ["M9", 186.460, 571.000], ["M9", 186.460, 575.000], ["M9", 186.460, 579.000], ["M9", 186.460, 583.000], ["M9", 236.460, 567.000], ["M9", 236.460, 571.000], ["M9", 236.460, 575.000], ["M9", 236.460, 579.000], ["M9", 236.460, 583.000], ["M9", 286.460, 567.000], ["M9", 286.460, 571.000], ["M9", 286.460, 575.000], ["M9", 286.460, 579.000], ["M9", 286.460, 583.000]]
+sources.VSS = [["M9", 11.460, 42.000], ["M9", 11.460, 46.000], ["M9", 11.460, 50.000], ["M9", 11.460, 54.000], ["M9", 11.460, 58.000], ["M9", 61.460, 42.000], ["M9", 61.460, 46.000], ["M9", 61.460, 50.000], ["M9", 61.460, 54.000], ["M9", 61.460, 58.000], ["M9", 111.460, 42.000], ["M9", 111.460, 46.000], ["M9", 111.460, 50.000], ["M9", 111.460, 54.000], ["M9", 111.460, 58.000], ["M9", 161.460, 42.000], ["M9", 161.460, 46.000], ["M9", 161.460, 50.000], ["M9", 161.460, 54.000], ["M9", 161.460, 58.000], ["M9", 211.460, 42.000], ["M9", 211.460, 46.000], ["M9", 211.460, 50.000], ["M9", 211.460, 54.000], ["M9", 211.460, 58.000], ["M9", 261.460, 42.000], ["M9", 261.460, 46.000], ["M9", 261.460, 50.000], ["M9", 261.460, 54.000], ["M9", 261.460, 58.000], ["M9", 11.460, 92.000], ["M9", 11.460, 96.000], ["M9", 11.460, 100.000], ["M9", 11.460, 104.000], ["M9", 11.460, 108.000], ["M9", 61.460, 92.000], ["M9", 61.460, 96.000], ["M9", 61.460, 100.000], ["M9", 61.460, 104.000], ["M9", 61.460, 108.000], ["M9", 111.460, 92.000], ["M9", 111.460, 96.000], ["M9", 111.460, 100.000], ["M9", 111.460, 104.000], ["M9", 111.460, 108.000], ["M9", 161.460, 92.000], ["M9", 161.460, 96.000], ["M9", 161.460, 100.000], ["M9", 161.460, 104.000], ["M9", 161.460, 108.000], ["M9", 211.460, 92.000], ["M9", 211.460, 96.000], ["M9", 211.460, 100.000], ["M9", 211.460, 104.000], ["M9", 211.460, 108.000], ["M9", 261.460, 92.000], ["M9", 261.460, 96.000], ["M9", 261.460, 100.000], ["M9", 261.460, 104.000], ["M9", 261.460, 108.000], ["M9", 11.460, 142.000], ["M9", 11.460, 146.000], ["M9", 11.460, 150.000], ["M9", 11.460, 154.000], ["M9", 11.460, 158.000], ["M9", 61.460, 142.000], ["M9", 61.460, 146.000], ["M9", 61.460, 150.000], ["M9", 61.460, 154.000], ["M9", 61.460, 158.000], ["M9", 111.460, 142.000], ["M9", 111.460, 146.000], ["M9", 111.460, 150.000], ["M9", 111.460, 154.000], ["M9", 111.460, 158.000], ["M9", 161.460, 142.000], ["M9", 161.460, 146.000], ["M9", 161.460, 150.000], ["M9", 161.460, 154.000], ["M9", 161.460, 158.000], ["M9", 211.460, 142.000], ["M9", 211.460, 146.000], ["M9", 211.460, 150.000], ["M9", 211.460, 154.000], ["M9", 211.460, 158.000], ["M9", 261.460, 142.000], ["M9", 261.460, 146.000], ["M9", 261.460, 150.000], ["M9", 261.460, 154.000], ["M9", 261.460, 158.000], ["M9", 11.460, 192.000], ["M9", 11.460, 196.000], ["M9", 11.460, 200.000], ["M9", 11.460, 204.000], ["M9", 11.460, 208.000], ["M9", 61.460, 192.000], ["M9", 61.460, 196.000], ["M9", 61.460, 200.000], ["M9", 61.460, 204.000], ["M9", 61.460, 208.000], ["M9", 111.460, 192.000], ["M9", 111.460, 196.000], ["M9", 111.460, 200.000], ["M9", 111.460, 204.000], ["M9", 111.460, 208.000], ["M9", 161.460, 192.000], ["M9", 161.460, 196.000], ["M9", 161.460, 200.000], ["M9", 161.460, 204.000], ["M9", 161.460, 208.000], ["M9", 211.460, 192.000], ["M9", 211.460, 196.000], ["M9", 211.460, 200.000], ["M9", 211.460, 204.000], ["M9", 211.460, 208.000], ["M9", 261.460, 192.000], ["M9", 261.460, 196.000], ["M9", 261.460, 200.000], ["M9", 261.460, 204.000], ["M9", 261.460, 208.000], ["M9", 11.460, 242.000], ["M9", 11.460, 246.000], ["M9", 11.460, 250.000], ["M9", 11.460, 254.000], ["M9", 11.460, 258.000], ["M9", 61.460, 242.000], ["M9", 61.460, 246.000], ["M9", 61.460, 250.000], ["M9", 61.460, 254.000], ["M9", 61.460, 258.000], ["M9", 111.460, 242.000], ["M9", 111.460, 246.000], ["M9", 111.460, 250.000], ["M9", 111.460, 254.000], ["M9", 111.460, 258.000], ["M9", 161.460, 242.000], ["M9", 161.460, 246.000], ["M9", 161.460, 250.000], ["M9", 161.460, 254.000], ["M9", 161.460, 258.000], ["M9", 211.460, 242.000], ["M9", 211.460, 246.000], ["M9", 211.460, 250.000], ["M9", 211.460, 254.000], ["M9", 211.460, 258.000], ["M9", 261.460, 242.000], ["M9", 261.460, 246.000], ["M9", 261.460, 250.000], ["M9", 261.460, 254.000], ["M9", 261.460, 258.000], ["M9", 11.460, 292.000], ["M9", 11.460, 296.000], ["M9", 11.460, 300.000], ["M9", 11.460, 304.000], ["M9", 11.460, 308.000], ["M9", 61.460, 292.000], ["M9", 61.460, 296.000], ["M9", 61.460, 300.000], ["M9", 61.460, 304.000], ["M9", 61.460, 308.000], ["M9", 111.460, 292.000], ["M9", 111.460, 296.000], ["M9", 111.460, 300.000], ["M9", 111.460, 304.000], ["M9", 111.460, 308.000], ["M9", 161.460, 292.000], ["M9", 161.460, 296.000], ["M9", 161.460, 300.000], ["M9", 161.460, 304.000], ["M9", 161.460, 308.000], ["M9", 211.460, 292.000], ["M9", 211.460, 296.000], ["M9", 211.460, 300.000], ["M9", 211.460, 304.000], ["M9", 211.460, 308.000], ["M9", 261.460, 292.000], ["M9", 261.460, 296.000], ["M9", 261.460, 300.000], ["M9", 261.460, 304.000], ["M9", 261.460, 308.000], ["M9", 11.460, 342.000], ["M9", 11.460, 346.000], ["M9", 11.460, 350.000], ["M9", 11.460, 354.000], ["M9", 11.460, 358.000], ["M9", 61.460, 342.000], ["M9", 61.460, 346.000], ["M9", 61.460, 350.000], ["M9", 61.460, 354.000], ["M9", 61.460, 358.000], ["M9", 111.460, 342.000], ["M9", 111.460, 346.000], ["M9", 111.460, 350.000], ["M9", 111.460, 354.000], ["M9", 111.460, 358.000], ["M9", 161.460, 342.000], ["M9", 161.460, 346.000], ["M9", 161.460, 350.000], ["M9", 161.460, 354.000], ["M9", 161.460, 358.000], ["M9", 211.460, 342.000], ["M9", 211.460, 346.000], ["M9", 211.460, 350.000], ["M9", 211.460, 354.000], ["M9", 211.460, 358.000], ["M9", 261.460, 342.000], ["M9", 261.460, 346.000], ["M9", 261.460, 350.000], ["M9", 261.460, 354.000], ["M9", 261.460, 358.000], ["M9", 11.460, 392.000], ["M9", 11.460, 396.000], ["M9", 11.460, 400.000], ["M9", 11.460, 404.000], ["M9", 11.460, 408.000], ["M9", 61.460, 392.000], ["M9", 61.460, 396.000], ["M9", 61.460, 400.000], ["M9", 61.460, 404.000], ["M9", 61.460, 408.000], ["M9", 111.460, 392.000], ["M9", 111.460, 396.000], ["M9", 111.460, 400.000], ["M9", 111.460, 404.000], ["M9", 111.460, 408.000], ["M9", 161.460, 392.000], ["M9", 161.460, 396.000], ["M9", 161.460, 400.000], ["M9", 161.460, 404.000], ["M9", 161.460, 408.000], ["M9", 211.460, 392.000], ["M9", 211.460, 396.000], ["M9", 211.460, 400.000], ["M9", 211.460, 404.000], ["M9", 211.460, 408.000], ["M9", 261.460, 392.000], ["M9", 261.460, 396.000], ["M9", 261.460, 400.000], ["M9", 261.460, 404.000], ["M9", 261.460, 408.000], ["M9", 11.460, 442.000], ["M9", 11.460, 446.000], ["M9", 11.460, 450.000], ["M9", 11.460, 454.000], ["M9", 11.460, 458.000], ["M9", 61.460, 442.000], ["M9", 61.460, 446.000], ["M9", 61.460, 450.000], ["M9", 61.460, 454.000], ["M9", 61.460, 458.000], ["M9", 111.460, 442.000], ["M9", 111.460, 446.000], ["M9", 111.460, 450.000], ["M9", 111.460, 454.000], ["M9", 111.460, 458.000], ["M9", 161.460, 442.000], ["M9", 161.460, 446.000], ["M9", 161.460, 450.000], ["M9", 161.460, 454.000], ["M9", 161.460, 458.000], ["M9", 211.460, 442.000], ["M9", 211.460, 446.000], ["M9", 211.460, 450.000], ["M9", 211.460, 454.000], ["M9", 211.460, 458.000], ["M9", 261.460, 442.000], ["M9", 261.460, 446.000], ["M9", 261.460, 450.000], ["M9", 261.460, 454.000], ["M9", 261.460, 458.000], ["M9", 11.460, 492.000], ["M9", 11.460, 496.000], ["M9", 11.460, 500.000], ["M9", 11.460, 504.000], ["M9", 11.460, 508.000], ["M9", 61.460, 492.000], ["M9", 61.460, 496.000], ["M9", 61.460, 500.000], ["M9", 61.460, 504.000], ["M9", 61.460, 508.000], ["M9", 111.460, 492.000], ["M9", 111.460, 496.000], ["M9", 111.460, 500.000], ["M9", 111.460, 504.000], ["M9", 111.460, 508.000], ["M9", 161.460, 492.000], ["M9", 161.460, 496.000], ["M9", 161.460, 500.000], ["M9", 161.460, 504.000], ["M9", 161.460, 508.000], ["M9", 211.460, 492.000], ["M9", 211.460, 496.000], ["M9", 211.460, 500.000], ["M9", 211.460, 504.000], ["M9", 211.460, 508.000], ["M9", 261.460, 492.000], ["M9", 261.460, 496.000], ["M9", 261.460, 500.000], ["M9", 261.460, 504.000], ["M9", 261.460, 508.000], ["M9", 11.460, 542.000], ["M9", 11.460, 546.000], ["M9", 11.460, 550.000], ["M9", 11.460, 554.000], ["M9", 11.460, 558.000], ["M9", 61.460, 542.000], ["M9", 61.460, 546.000], ["M9", 61.460, 550.000], ["M9", 61.460, 554.000], ["M9", 61.460, 558.000], ["M9", 111.460, 542.000], ["M9", 111.460, 546.000], ["M9", 111.460, 550.000], ["M9", 111.460, 554.000], ["M9", 111.460, 558.000], ["M9", 161.460, 542.000], ["M9", 161.460, 546.000], ["M9", 161.460, 550.000], ["M9", 161.460, 554.000], ["M9", 161.460, 558.000], ["M9", 211.460, 542.000], ["M9", 211.460, 546.000], ["M9", 211.460, 550.000], ["M9", 211.460, 554.000], ["M9", 211.460, 558.000], ["M9", 261.460, 542.000], ["M9", 261.460, 546.000], ["M9", 261.460, 550.000], ["M9", 261.460, 554.000], ["M9", 261.460, 558.000], ["M9", 11.460, 592.000], ["M9", 11.460, 596.000], ["M9", 11.460, 600.000], ["M9", 11.460, 604.000], ["M9", 11.460, 608.000], ["M9", 61.460, 592.000], ["M9", 61.460, 596.000], ["M9", 61.460, 600.000], ["M9", 61.460, 604.000], ["M9", 61.460, 608.000], ["M9", 111.460, 592.000], ["M9", 111.460, 596.000], ["M9", 111.460, 600.000], ["M9", 111.460, 604.000], ["M9", 111.460, 608.000], ["M9", 161.460, 592.000], ["M9", 161.460, 596.000], ["M9", 161.460, 600.000], ["M9", 161.460, 604.000], ["M9", 161.460, 608.000], ["M9", 211.460, 592.000], ["M9", 211.460, 596.000], ["M9", 211.460, 600.000], ["M9", 211.460, 604.000], ["M9", 211.460, 608.000], ["M9", 261.460, 592.000], ["M9", 261.460, 596.000], ["M9", 261.460, 600.000], ["M9", 261.460, 604.000], ["M9", 261.460, 608.000]]
