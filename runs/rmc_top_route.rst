@@ -35,7 +35,7 @@ the end on the extracted layout by changing only the threshold flavour of
 the H-tree's inverters and of the pads, which moves no wire. ``reg_clk`` gets
 a tree of its own from the tree builder.
 
-.. list-table:: Clock figures at SS with the late derate
+.. list-table:: Clock figures at SS with the late derate, last run
    :header-rows: 1
 
    * - Figure
@@ -45,19 +45,19 @@ a tree of its own from the tree builder.
      - Final (extracted)
    * - bank clock pins
      - 280, within 10
-     - 263.7 to 273.6
-     - 269.1 to 290.1
-     - 277.4 to 283.0
+     - 279.0 to 289.0
+     - 284.1 to 300.8
+     - 280.0 to 281.9
    * - top flops and gates
      - 500, within 20
-     - 485.5 to 500.0
-     - 488.5 to 506.9
-     - 492.2 to 505.4
+     - 487.0 to 502.7
+     - 490.7 to 507.4
+     - 494.4 to 506.1
    * - ``reg_clk`` flops
      - 150, within 20
      - 
      - 
-     - 160.5 to 163.6
+     - 191.0 to 191.8
 
 The bank registers themselves lie about 200 ps behind the bank pin in the
 bank's slow view, against its budget of 220 ps, so flat they arrive near
@@ -198,14 +198,96 @@ Results
      - none
      - 0
      - 7,908
+   * - M7 straps 5.4 um apart over the whole die
+     - final
+     - -81.4
+     - -7,345
+     - +12.6
+     - none
+     - 0
+     - 8,021
+   * - dense M7 over the banks alone (commit 7dc9ef1)
+     - final, GDS, sign-off
+     - -5.4
+     - -5.4
+     - +5.9
+     - none
+     - 0
+     - 7,791
 
-In the last run SLVT cells are 16.5% of the 62,417 placed cells and hold
-buffers 8,335 cells or 551.7 um2, 7.0% of the cell area. ``scan_en`` leaves
+In the last run SLVT cells are 16.5% of the 61,150 placed cells and hold
+buffers 7,703 cells or 501.9 um2, 6.4% of the cell area. ``scan_en`` leaves
 its port through one buffer into a tree.
+
+Sign-off
+--------
+
+The whole sign-off of the layout of commit 579f720 (with the configuration
+of commit 7a9774d) took 81 minutes and ended ``SIGNOFF FAIL`` with 27 checks
+passed and three failed::
+
+   PASS  slack        42 of 42 items passed, 2973 s
+   PASS  clocks       16 of 16 items passed, 4482 s
+   FAIL  mutants      1 of 2 items passed, 648 s
+           fail all: 83.333 % (at least 85), 25 of 30 caught
+   FAIL  ir           0 of 2 items passed, 3836 s
+           fail drop/VDD: 5.0237 % (at most 2), 35.2 mV at g_bank[2].u_bank (64.692, 389.898)
+           fail drop/VSS: 4.9826 % (at most 2), 34.9 mV at g_bank[6].u_bank (250.02, 389.514)
+   ERROR record       0 of 1 items passed, 0 s
+           error run: runs/signoff.csv has no row for rmc_top
+
+It measured setup slack of +15.3 ps and hold slack of +12.3 ps over both
+modes and corners, 437 mW on the workload, and passed DRC, LVS, routing,
+crossings and levels. The earlier whole run, on a layout that was rebuilt
+under it, had also failed DRC and LVS on a bank cell that differed from the
+bank's GDS, because the bank had been streamed again after the top's cell
+library was merged. The merged library now follows the bank's GDS.
+
+**Static drop.** The check draws each bank's 52.3 mW along the middle of its
+M6 supply pins, so the M7 strap nearest that line carries most of a bank's
+current to the next M8 strap. The mesh was tried on the placed layout with
+the check's own script and the run's power:
+
+.. list-table::
+   :header-rows: 1
+
+   * - M7 pitch (um)
+     - M8 width and pitch (um)
+     - M9 width (um)
+     - Drop at the banks
+   * - 10.8
+     - 1.6, 25
+     - 1.6
+     - 5.02%
+   * - 10.8
+     - 2.0, 12.5
+     - 4.0
+     - 3.02%
+   * - 5.4
+     - 2.0, 12.5
+     - 4.0
+     - 2.85%
+   * - 10.8
+     - 2.0, 12.5
+     - 8.0
+     - 2.81%
+   * - 10.8
+     - 2.0, 6.25
+     - 8.0
+     - 2.26%
+   * - 5.4
+     - 2.0, 6.25
+     - 8.0
+     - 1.86%
+
+Denser M7 straps over the whole die took tracks from the spine's vertical
+buses and setup missed by 81 ps, so the banks now take M7 straps of their
+own between the die's, which read 1.69% on the same check, with setup back
+to -5.4 ps on the flow's extraction. The cells themselves drop at most 0.5%.
 
 Open points
 -----------
 
-``reg_clk`` reaches its flops at 161 ps, 11 ps past its plan of 150 ps, from
-the tree builder alone. The flow's own extraction reads 0.3 ps of setup
-miss at the last run, which sign-off's extraction reads as met (below).
+``reg_clk`` reaches its flops at 191 ps, 41 ps past its plan of 150 ps, from
+the tree builder alone. The flow's own extraction reads 5.4 ps of setup miss
+and 5.9 ps of hold slack at the last run.
