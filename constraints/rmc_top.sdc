@@ -103,9 +103,10 @@ if {$mode eq "func"} {
 # bank chains in functional operation
 # With scan_en at 0 every bank's shift mux takes its functional input, so
 # nothing that reaches a bank's scan_in is captured. The bank's timing view
-# cannot carry that case, so these paths are cut here.
+# cannot carry that case, so these paths are cut here, through the pin so
+# that the cut holds where both levels are timed flat too.
 if {$mode eq "func"} {
-  set_false_path -to [get_pins {g_bank*.u_bank/scan_in}]
+  set_false_path -through [get_pins {g_bank*.u_bank/scan_in}]
 }
 
 # asynchronous resets
