@@ -44,6 +44,8 @@ set pin_group_span 72.0
 # power grid
 set tap_distance 25
 set rail_width 0.018
+# M9 straps closer than this belong to one bump
+set m9_group_span 8.0
 
 # placement
 set place_density 0.50
