@@ -26,3 +26,9 @@ name = ["*"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.030]
+
+# outline at RTL freeze: the core at 54% utilization of the synthesized
+# netlist and its eight arrays (15,411 um2), with its margins and grid
+[[goal]]
+figure = "die_area_um2"
+max = 16000

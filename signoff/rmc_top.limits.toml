@@ -84,3 +84,9 @@ max = 9
 [[goal]]
 figure = "bench_fill_latency_cycles"
 max = 7
+
+# outline at RTL freeze: two columns of four banks at their 54% outline,
+# the spine, channels of at most 12 um and the south and north bands
+[[goal]]
+figure = "die_area_um2"
+max = 200000
