@@ -124,3 +124,8 @@ top-route: $(TOP)/route.odb
 top-final: $(TOP)/final.odb
 top-gds: $(TOP)/final.gds
 top-picture: runs/rmc_top_place.png runs/rmc_top_route.png
+
+# the supply bumps that sign-off feeds, committed beside its configuration
+.PHONY: top-bumps
+top-bumps: $(TOP)/grid.odb
+	cp $(TOP)/bumps.toml signoff/rmc_top.bumps.toml
