@@ -4,6 +4,62 @@ source flow/common/setup.tcl
 source flow/rmc_top/setup.tcl
 source flow/rmc_top/clock.tcl
 
+# setup misses on extracted wires
+# The cells of a path that misses setup after the trim move to a faster
+# flavour, which keeps every footprint and wire. A swap that takes hold under
+# the margin anywhere is undone.
+proc faster_flavour {master} {
+  foreach {from to} {R L L SL} {
+    if {[regexp "^(.*_)$from\$" $master -> stem]} {
+      return $stem$to
+    }
+  }
+  return ""
+}
+
+proc speed_up_misses {setup_margin hold_margin} {
+  set block [ord::get_db_block]
+  set swapped 0
+  set hold_floor [expr {min($hold_margin, [worst_slack -min])}]
+  for {set round 0} {$round < 10} {incr round} {
+    set changes 0
+    foreach path [find_timing_paths -path_delay max -sort_by_slack -group_path_count 500 -slack_max $setup_margin] {
+      set cells {}
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        if {[get_property $pin direction] ne "output"} {
+          continue
+        }
+        set inst [$block findInst [get_full_name [get_cells -of_objects $pin]]]
+        if {$inst eq "NULL" || [[$inst getMaster] isSequential]} {
+          continue
+        }
+        lappend cells $inst
+      }
+      foreach inst $cells {
+        set master [[$inst getMaster] getName]
+        set faster [faster_flavour $master]
+        if {$faster eq "" || [[ord::get_db] findMaster $faster] eq "NULL"} {
+          continue
+        }
+        $inst swapMaster [[ord::get_db] findMaster $faster]
+        if {[worst_slack -min] < $hold_floor} {
+          $inst swapMaster [[ord::get_db] findMaster $master]
+          continue
+        }
+        incr changes
+        break
+      }
+    }
+    incr swapped $changes
+    if {!$changes || [worst_slack -max] >= $setup_margin} {
+      break
+    }
+  }
+  puts "eco: $swapped cells to a faster flavour, setup wns [format %.1f [worst_slack -max]] ps,\
+    hold wns [format %.1f [worst_slack -min]] ps"
+}
+
 open_stage fill
 top_layers
 set_propagated_clock [all_clocks]
@@ -15,6 +71,7 @@ read_spef $flow_out/fill.spef
 report_clock_figures
 hold_clock_structure 0
 trim_clocks
+speed_up_misses 10.0 $hold_margin
 
 # final database
 save_stage final
