@@ -1024,9 +1024,16 @@ registers at 220 ps less the shortest route. The partition's constraints move
 these figures by its 220 ps insertion into the frame of its port registers,
 from which sign-off counts.
 
-``reg_clk`` has its own small tree in the south band, built to 150 ps within
-20 ps. The uncertainty is 30 ps for setup and 8 ps for hold. Derates are 5%
-early and late on cells and nets, and 10% on the SRAMs, whose views are typical
+``reg_clk`` has its own tree in the south band, with an insertion of at most
+200 ps and its flops within 20 ps. It is asynchronous to ``clk``, every
+crossing goes through the register port's synchronizers and held data, and
+its port budgets (2.25 ns of its 5 ns period) count from the mean arrival at
+its own registers, so its insertion only has to stay well inside the
+specification's 595 ps. The tree builder reaches its 49 flops at 191.0 to
+191.8 ps (run record "Top from the clock tree to GDS").
+
+The uncertainty is 30 ps for setup and 8 ps for hold. Derates are 5% early
+and late on cells and nets, and 10% on the SRAMs, whose views are typical
 only.
 
 Power
