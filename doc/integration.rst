@@ -1,142 +1,513 @@
 Integration notes
 =================
 
-Cordelia-RMC is delivered as one hardened top level (``rmc_top``) that contains
-eight placed copies of one hardened bank partition (``rmc_bank``). The die
-carries four copies of the block, one for each L2 quadrant. The ports and
-their rules are in :doc:`interface`, and the design and its budgets in
-:doc:`plan`.
+Cordelia-RMC is delivered as one hardened block (``rmc_top``) that contains
+eight placed copies of one hardened bank partition (``rmc_bank``) with their
+64 SRAMs. The die carries four copies of the block, one in each L2 quadrant.
+Each copy meets the quadrant's SM crossbar on its south edge, the link layer
+on its north edge and the master of its register port on its west edge. The
+ports and their rules are specified in :doc:`interface`, and the design and
+its budgets in :doc:`plan`.
 
-The block is 314.93 x 633.96 um, with the SM crossbar on its south edge and
-the link layer on its north edge. Each bank is 125.06 x 127.71 um.
+The block is not signed off yet. ``signoff/pending`` lists every open item
+with its figure.
 
-Views
------
+Outline and orientation
+-----------------------
 
-``make`` builds the hand-off views of both levels from the repository:
+The outline is 314.928 x 633.960 um. The core lies 2.16 um inside it, and the
+banks (125.064 x 127.710 um) stand in two columns of four on either side of a
+spine of 60 um. Over its whole outline the block uses M1 to M7 for its wiring
+and M8 and M9 for its power mesh, so the chip routes no signal across it.
 
-.. list-table::
+.. list-table:: Orientations
    :header-rows: 1
-   :widths: 20 80
+   :widths: 24 10 66
 
-   * - view
-     - contents
-   * - GDS
-     - Merged layout of the top with its eight banks and 64 SRAMs.
-   * - LEF
-     - Abstract of the top with its signal pins on the die edges and its
-       supply pins on M9.
-   * - Liberty
-     - Timing model of the top at SS and FF, one file a corner.
-   * - netlist
-     - Routed Verilog netlist of each level, with scan stitched.
-   * - SPEF
-     - Extracted parasitics of each level at each corner.
-   * - SDC
-     - Constraints of each level by mode (``func`` and ``shift``).
+   * - orientation
+     - allowed
+     - reason
+   * - R0
+     - yes
+     - The block as built.
+   * - MY (mirrored about the vertical axis)
+     - yes
+     - The north and south edges keep their interfaces, and the register port
+       and the test pins move to the east edge. Mirroring changes no wire, so
+       timing, clock insertion and IR drop stay as in R0. Inside the block the
+       banks already stand in both R0 and MY.
+   * - MX, R180
+     - no
+     - The link ports would face south and the SM ports north, while the
+       quadrant has its link layer to the north and its SM crossbar to the
+       south.
+   * - R90, R270 and their mirrors
+     - no
+     - ASAP7 fixes the direction of the gates and of each metal layer over
+       the whole die. A turned block would run its gates and its M5 and M9
+       wires across those of the chip.
 
-SRAM timing rests on typical-only views of ``fakeram_256x128`` and
-``fakeregfile_32x46``, with a 10% derate, so figures that depend on them are
-estimates.
-
-Clock
------
-
-``clk`` enters at the center of the south edge and ``reg_clk`` on the west edge
-within the south band. The block's port registers see ``clk`` at a mean
-arrival of 500 ps after the pin, within 20 ps, at SS with the late derate.
-Every port budget counts from that arrival, so the chip's tree must balance
-the quadrant's SM crossbar and link layer registers against a sink 500 ps
-deep at this pin. The FF figure is taken from the final timing report of the
-top.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 40 30 30
-
-   * - interface
-     - input delay, max
-     - output delay, max
-   * - ``sm_*``
-     - 400 ps
-     - 400 ps
-   * - ``link_*``
-     - 500 ps
-     - 500 ps
-   * - ``reg_*`` (on ``reg_clk``)
-     - 2.25 ns
-     - 2.25 ns
-
-The ``reg_clk`` port registers sit behind a small tree of about 150 ps.
-``reg_clk`` is asynchronous to ``clk``, and the register port crosses by
-synchronizers, so the two clocks need no phase relation. In scan shift both
-clocks run at 100 MHz.
-
-Reset
------
-
-Both resets are active low and may be asserted asynchronously in any cycle.
-Each is deasserted inside the block through its own two-stage synchronizer,
-so its release need not meet any clock edge. ``rst_n`` resets the core and the
-link interface together, so the link layer must reset its own side of the link
-channels with it and must not send a fill or a credit after the reset for a
-request made before it. From the deassertion of ``rst_n`` the SM ports stay
-not ready for 37 cycles (at most 40), while each bank clears its tags.
-
-``reg_rst_n`` resets the register port alone. The two resets can be applied and
-released in either order, and each alone leaves the other domain working, as
-:doc:`interface` states. ``test_mode`` bypasses both synchronizers.
+The pins lie on the kit's tracks counted from the block's origin: north and
+south pins on M5 tracks at 0.012 um plus multiples of 0.048 um in x, west and
+east pins on M4 tracks at 0.012 um plus multiples of 0.048 um in y. With the
+chip's tracks counted the same way from the chip's origin, an R0 copy must be
+placed with x and y at multiples of 0.048 um. An MY copy must be placed with y
+at a multiple of 0.048 um and x at an odd multiple of 0.024 um, because the M5
+tracks start 0.012 um from the west edge but end 0.036 um before the east
+edge. Pins and bumps of an MY copy mirror about x = 157.464 um.
 
 Pins
 ----
 
+Signal pins sit on the edge of the outline, and within a group each pin is
+0.096 um (two tracks) from its neighbour. The pins of a group follow the order
+of their names, with the bits of a bus from 0 upwards, west to east on the
+north and south edges and south to north on the west and east edges. The
+floorplan gives each group a region of its edge, and a rebuild can move the
+group within that region. The LEF of the hand-off is the reference for the
+position of each pin. Positions below are pin centres in the R0 frame, from
+the final layout.
+
+.. list-table:: South edge (y = 0), west to east
+   :header-rows: 1
+   :widths: 14 8 38 8 16 16
+
+   * - group
+     - pins
+     - order
+     - layer
+     - span, x (um)
+     - region, x (um)
+   * - ``sm_req0_*``
+     - 349
+     - ``addr``, ``id``, ``mask``, ``opcode``, ``ready``, ``valid``,
+       ``wdata``
+     - M5
+     - 46.044 to 79.452
+     - 7.464 to 79.464
+   * - ``sm_rsp0_*``
+     - 265
+     - ``data``, ``id``, ``valid``
+     - M5
+     - 128.028 to 153.372
+     - 81.464 to 153.464
+   * - ``rst_n``
+     - 1
+     -
+     - M5
+     - 156.444
+     -
+   * - ``clk``
+     - 1
+     -
+     - M5
+     - 157.452
+     -
+   * - ``sm_rsp1_*``
+     - 265
+     - ``data``, ``id``, ``valid``
+     - M5
+     - 161.532 to 186.876
+     - 161.464 to 233.464
+   * - ``sm_req1_*``
+     - 349
+     - ``addr``, ``id``, ``mask``, ``opcode``, ``ready``, ``valid``,
+       ``wdata``
+     - M5
+     - 235.548 to 268.956
+     - 235.464 to 307.464
+
+``clk`` and ``rst_n`` are 0.024 x 0.5 um and lie wholly inside the outline,
+from the edge to 0.5 um in.
+
+.. list-table:: North edge (y = 633.960), west to east
+   :header-rows: 1
+   :widths: 14 8 38 8 16 16
+
+   * - group
+     - pins
+     - order
+     - layer
+     - span, x (um)
+     - region, x (um)
+   * - ``link_req_*``
+     - 359
+     - ``addr``, ``credit``, ``mask``, ``opcode``, ``tag``, ``valid``,
+       ``wdata``
+     - M5
+     - 119.004 to 153.372
+     - 7.464 to 153.464
+   * - ``link_fill_*``
+     - 275
+     - ``data``, ``tag``, ``valid``
+     - M5
+     - 161.532 to 187.836
+     - 161.464 to 307.464
+
+.. list-table:: West edge (x = 0), south to north
+   :header-rows: 1
+   :widths: 14 8 38 8 16 16
+
+   * - group
+     - pins
+     - order
+     - layer
+     - span, y (um)
+     - region, y (um)
+   * - ``reg_*``
+     - 77
+     - ``reg_ack``, ``reg_addr``, ``reg_clk`` (at 38.268), ``reg_rdata``,
+       ``reg_req``, ``reg_rst_n`` (at 41.532), ``reg_wdata``, ``reg_write``
+     - M4
+     - 37.404 to 44.700
+     - 2.160 to 44.760
+
+.. list-table:: East edge (x = 314.928), south to north
+   :header-rows: 1
+   :widths: 14 8 38 8 16 16
+
+   * - group
+     - pins
+     - order
+     - layer
+     - span, y (um)
+     - region, y (um)
+   * - ``scan_*``, ``test_mode``
+     - 22
+     - ``scan_en``, ``scan_in``, ``scan_out``, ``test_mode``
+     - M4
+     - 42.684 to 44.700
+     - 2.160 to 44.760
+
+The pin placer may also use M7 on the north and south edges and M6 on the west
+and east edges if a rebuild needs the room.
+
+Every input is timed with a ``BUFx2_ASAP7_75t_R`` driving it and every output
+against a load of 4 fF. A stronger driver or a lighter load only adds margin.
+
+Clocks
+------
+
+``clk`` enters at the centre of the south edge. The block's registers see it
+at a mean arrival of about 500 ps after the pin (SS with the late derate), and
+every ``clk`` port budget counts from that arrival. The chip's tree must
+therefore take the pin as a sink with 500 ps of insertion behind it, and
+balance against it the registers of the quadrant's SM crossbar and link layer
+that face the block.
+
+.. list-table:: ``clk`` arrivals at SS with the late derate
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - figure
+     - target
+     - as built
+     - source
+   * - top flops and clock gates
+     - 500 ps within 20 ps
+     - 494.4 to 506.1 ps
+     - final layout
+   * - bank clock pins
+     - 280 ps within 10 ps
+     - 278.6 to 284.1 ps
+     - flat timing
+   * - insertion, clock pin to any flop or SRAM clock pin
+     - at most 595 ps
+     - 511.2 ps
+     - flat timing
+   * - skew over both levels
+     - at most 100 ps
+     - 91.1 ps
+     - flat timing
+
+The final layout figures come from the flow's extraction in the last run of
+the run record "Top from the clock tree to GDS". Flat timing is
+``make check-flat-timing`` over both levels with extracted parasitics, on the
+final layouts of commit 98986fb.
+
+``reg_clk`` enters on the west edge within the south band. It is
+asynchronous to ``clk``, and the register port crosses between the two
+through synchronizers and held data, so the clocks need no phase relation.
+Its own tree reaches the 49 ``reg_clk`` flops at 191.0 to 191.8 ps in the
+same run, within the plan's 200 ps, and its port budgets count from that
+arrival.
+
+In scan shift both clocks run at 100 MHz.
+
+Port budgets
+------------
+
+The budgets are the specification's. Each counts from the mean arrival of
+the port's clock at the block's registers, not from the clock pin, and every
+minimum is 0.
+
 .. list-table::
    :header-rows: 1
-   :widths: 20 50 30
+   :widths: 36 12 14 14 24
 
-   * - edge
-     - ports
-     - layers
-   * - south
-     - ``sm_req0_*`` and ``sm_rsp0_*`` west of the center, ``clk`` and
-       ``rst_n`` at the center, ``sm_rsp1_*`` and ``sm_req1_*`` east of it
-     - M5 and M7 (``clk`` and ``rst_n`` on M5)
-   * - north
-     - ``link_req_*`` west of the center, ``link_fill_*`` east of it
-     - M5 and M7
-   * - west, south band
-     - ``reg_*``, ``reg_clk``, ``reg_rst_n``
-     - M4 and M6
-   * - east, south band
-     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-     - M4 and M6
+   * - ports
+     - clock
+     - input delay, max
+     - output delay, max
+     - reference
+   * - ``sm_*``
+     - ``clk``
+     - 400 ps
+     - 400 ps
+     - mean ``clk`` arrival, about 500 ps
+   * - ``link_*``
+     - ``clk``
+     - 500 ps
+     - 500 ps
+     - mean ``clk`` arrival, about 500 ps
+   * - ``reg_*``
+     - ``reg_clk``
+     - 2.25 ns
+     - 2.25 ns
+     - mean ``reg_clk`` arrival, 191 ps
+   * - ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
+     - ``clk``
+     - 400 ps
+     - 400 ps
+     - mean ``clk`` arrival
+   * - ``scan_in[9]``, ``scan_out[9]``
+     - ``reg_clk``
+     - 2.0 ns
+     - 2.0 ns
+     - mean ``reg_clk`` arrival
+   * - every port, scan shift
+     - ``clk`` or ``reg_clk``, 10 ns
+     - 4.0 ns
+     - 4.0 ns
+     - mean arrival of its clock
 
-Every input is timed with a ``BUFx2_ASAP7_75t_R`` driver and every output
-against a 4 fF load. A stronger driver or a lighter load only adds margin.
+A chip register whose clock is balanced to the block's registers therefore
+has 400 ps (SM) or 500 ps (link) of the cycle for its path to or from a block
+pin.
+
+``rst_n`` and ``reg_rst_n`` are asynchronous. Neither needs a timing relation
+to any clock at the pin.
+
+Resets
+------
+
+Both resets are active low. Each may be asserted in any cycle, without a
+clock edge, and is released inside the block through its own two-stage
+synchronizer, so its release need not meet a clock edge either.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 26 32 30
+
+   * - reset
+     - synchronizer
+     - resets
+     - keeps
+   * - ``rst_n``
+     - ``u_core_reset``, on ``clk``, at the middle of the spine
+     - The core and the link interface, in the top and the banks,
+       synchronously from the synchronizer's output. The register map takes
+       its reset values.
+       ``sm_req0_ready``, ``sm_req1_ready``, ``sm_rsp0_valid``,
+       ``sm_rsp1_valid`` and ``link_req_valid`` are low from the asserting
+       edge.
+     - The ``reg_clk`` side of the register port, and the ``clk`` read data
+       register, so an acknowledged read keeps its data.
+   * - ``reg_rst_n``
+     - ``u_register_reset``, on ``reg_clk``
+     - The ``reg_clk`` side of the register port (pending access, request,
+       acknowledge and the acknowledge's synchronizer). ``reg_ack`` is low
+       from the asserting edge.
+     - The registers, all ``clk`` logic and SM and link traffic, and
+       ``reg_rdata``.
+
+Apart from the four synchronizer stages, every flop that is reset resets
+synchronously, so each clock must run while its reset is low. The chip must
+hold each reset low for at least 4 cycles of its clock. The testbench's reset
+runs (``reset_core`` and ``reset_reg``) apply both resets at that length, and
+``rst_n`` also at random lengths of 3 to 12 cycles in mid-traffic.
+
+After ``rst_n`` rises, the SM ports stay not ready while each bank clears its
+tags, and ``ready`` rises from the 37th rising edge of ``clk`` (at most 40).
+``rst_n`` resets the link interface with the core, so the link layer must
+reset its own side of the link channels with it, and must not send a fill or
+a credit after the reset for a request made before it. The two resets can be
+applied and released in either order, and each alone leaves the other domain
+working, as :doc:`interface` states. ``test_mode`` bypasses both
+synchronizers, so in scan the resets follow their pins.
 
 Power
 -----
 
-The block has one supply and one ground. The top's mesh is on M8 and M9, and
-it is fed from bumps at a 50 um pitch for each rail on M9. Static IR drop is
-limited to 2.0% of the supply within the top and 1.0% within a bank, 3% in
-all, measured from the bumps, so the chip's bumps and package must hold the
-supply at the bump positions. The block draws about 230 mW at 1.0 GHz in the
-throughput workload, which is an estimate until that workload runs on the
-routed netlist.
+The block has one supply (``VDD``, nominally 0.70 V) and one ground (``VSS``).
+The top's mesh runs on M8 and M9. M9 straps run north to south in pairs of 2
+um straps whose centres are 7 um apart, and the pairs of each rail are 50 um
+apart. Each pair takes a bump every 50 um, and the bumps of the two rails are
+offset by 25 um in x and in y.
 
-Test
+.. list-table:: Bumps in the R0 frame
+   :header-rows: 1
+   :widths: 12 44 32 12
+
+   * - rail
+     - x, pair centre (um)
+     - y (um)
+     - bumps
+   * - ``VDD``
+     - 39.96 + 50k, k = 0 to 5
+     - 25 + 50j, j = 0 to 11
+     - 72
+   * - ``VSS``
+     - 14.96 + 50k, k = 0 to 5, and 311.46 (one strap at the east edge)
+     - 50 + 50j, j = 0 to 11
+     - 84
+
+Each bump's pad, or its landing on M9, must contact both straps of its pair
+over at least 16 um of their length, centred on the bump (at least 9 x 16 um
+over a pair). The drop figures below assume that pad, since sign-off feeds
+each strap at five points from 8 um south to 8 um north of the bump. The grid
+step of the flow (``make top-grid``) writes the list as
+``build/flow/rmc_top/bumps.csv``.
+
+The static IR drop limit is 3% per rail (21 mV), shared as 1.0% inside a bank
+and 2.0% in the top, because the two drops add at a bank's cells. Drops are
+measured from the bumps, so the chip's bumps and package must hold the supply
+at the bump positions.
+
+.. list-table:: Power and drop on the workload, per rail
+   :header-rows: 1
+   :widths: 34 22 44
+
+   * - figure
+     - value
+     - source
+   * - block power
+     - 437 mW
+     - whole sign-off of the top on the layout of commit 579f720 (run
+       record "Top from the clock tree to GDS")
+   * - current in each rail
+     - 624 mA
+     - the block power at 0.70 V
+   * - mean current a bump
+     - ``VDD`` 8.7 mA, ``VSS`` 7.4 mA
+     - the same, over the bumps above
+   * - bank power
+     - 52.3 mW, 48.6 mW of it in the SRAMs
+     - bank sign-off (run record "Bank clock tree, routing and sign-off",
+       run 7)
+   * - bank drop, limit 1.0%
+     - ``VDD`` 0.80%, ``VSS`` 0.81%
+     - the same bank run
+   * - top drop at the banks, limit 2.0%
+     - 1.69%
+     - sign-off's drop script on the placed layout of commit 7dc9ef1, with
+       the power of the 579f720 run (run record "Top from the clock tree to
+       GDS")
+   * - both levels, limit 3%
+     - 2.50%
+     - the sum of the two
+
+Power is taken at the typical corner, and the SRAM share rests on the
+specification's 3.0 mW a ``fakeram_256x128`` and 0.8 mW a
+``fakeregfile_32x46`` and on typical-only SRAM views, so the figures are
+estimates. The top's drop was measured with M9 straps of
+8 um, which have since become the pairs of 2 um above, the widest that the
+kit's rules allow. The closing whole sign-off of the top will give the drop of
+each rail on that mesh, and its figures will replace the top's here.
+
+Scan
 ----
 
-The block has ten scan chains. Chain k (0 to 7) runs through bank k, chain 8
-through the top's ``clk`` flops and chain 9 through its ``reg_clk`` flops.
-In scan shift ``scan_en`` and ``test_mode`` are 1. In functional operation
-both are 0. Clock gates take ``scan_en`` as their test enable.
+The block has ten scan chains and 45,956 scan flops. Only the four
+synchronizer stages, two in each reset synchronizer, are outside the chains.
+Each chain runs within one clock domain.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 10 14 56 20
+
+   * - chain
+     - clock
+     - contents, from ``scan_in`` to ``scan_out``
+     - flops
+   * - 0 to 7
+     - ``clk``
+     - 622 top flops, then the 4,479 flops of bank k (chain k)
+     - 5,101 each
+   * - 8
+     - ``clk``
+     - the other top ``clk`` flops
+     - 5,101
+   * - 9
+     - ``reg_clk``
+     - the top's ``reg_clk`` flops
+     - 47
+
+In scan shift ``scan_en`` and ``test_mode`` are 1, and in functional operation
+both are 0. ``scan_en`` is also the test enable of every clock gate.
+
+Register port
+-------------
+
+The register port is a four-phase request and acknowledge handshake. Its
+phases, timing bounds and register map are specified in the "Register port"
+section of :doc:`interface`, and its behaviour across each reset in "Reset
+behaviour". The master must run on ``reg_clk`` at 200 MHz, because
+``reg_req``, ``reg_write``, ``reg_addr`` and ``reg_wdata`` are sampled by
+``reg_clk`` registers within the port budgets above. The crossing into
+``clk`` is made inside the block.
 
 Parameters
 ----------
 
 ``LINK_CREDITS`` (32) is the link request credit count after reset. At that
 count the link layer must return each credit within 30 cycles of its request
-for one request a cycle. The block is built with its default parameters, and
-a change of ``LINK_CREDITS`` needs a new netlist.
+to sustain one request a cycle. The banks are built with ``MSHR_ENTRIES`` of
+24, so a link tag names fill tracking entries 0 to 23. The block is built
+with its default parameters, and a change to either needs a new netlist.
+
+Hand-off
+--------
+
+.. list-table:: Make targets
+   :header-rows: 1
+   :widths: 22 78
+
+   * - target
+     - result
+   * - ``make handoff``
+     - The views and databases of each level in ``build/handoff/rmc_top/``
+       and ``build/handoff/rmc_bank/``.
+   * - ``make budgets``
+     - The bank's budget set: the clock latency that it is built to and its
+       port budgets in both modes, as derived in :doc:`budgets`.
+   * - ``make signoff``
+     - Every level built from an empty ``build/`` to GDS, then sign-off of
+       each level and the project's own checks.
+
+.. list-table:: Hand-off views of each level
+   :header-rows: 1
+   :widths: 20 80
+
+   * - view
+     - contents
+   * - GDS
+     - Layout. The top's GDS is merged with its eight banks and 64 SRAMs.
+   * - LEF
+     - Abstract with the outline, the signal pins on the edges and the
+       supply pins (M9 for the top, M6 for the bank).
+   * - Liberty
+     - Timing model at the slow, typical and fast corners, one file a
+       corner.
+   * - netlist
+     - Final Verilog netlist, with the scan chains stitched.
+   * - SPEF
+     - Parasitics at SS and FF, from sign-off's extraction.
+   * - SDC
+     - Constraints of both modes (``func`` and ``shift``).
+   * - database
+     - Final database of the layout.
+
+SRAM timing rests on typical-only views of ``fakeram_256x128`` and
+``fakeregfile_32x46``, with a 10% derate, so every figure that depends on
+them is an estimate.
