@@ -6,15 +6,21 @@ all: help
 include tools/tools.mk
 -include model/model.mk
 -include tb/tb.mk
--include flow/flow.mk
 -include signoff/signoff.mk
+-include flow/flow.mk
+-include flow/handoff/handoff.mk
 -include scripts/checks.mk
 
 .PHONY: help
 help:
-	@echo "make test      the CI checks (see README.md)"
-	@echo "make model     the protocol models (outside CI)"
-	@echo "make signoff   every level to GDS, then sign-off"
+	@echo "make test           the CI checks (see README.md)"
+	@echo "make model          the protocol models (outside CI)"
+	@echo "make signoff        both levels to GDS, their whole sign-off runs, then the checks"
+	@echo "make signoff-bank   the bank to GDS and its whole sign-off run"
+	@echo "make signoff-top    the top to GDS with the bank's views, and its whole sign-off run"
+	@echo "make checks         the project's own checks on the sign-off runs"
+	@echo "make handoff        the hand-off views of both levels in build/handoff"
+	@echo "make budgets        the bank's budget set in build/handoff/budgets"
 
 # checks that run on every landing
 SIGNOFF := signoff

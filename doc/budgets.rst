@@ -141,3 +141,42 @@ be placed at the pin edge. The two ``ready`` inputs pop the response queue
 and the miss queue within the cycle, and the larger inbound share is for them.
 Every input is driven by a ``BUFx2_ASAP7_75t_R`` and every output carries
 4 fF. ``constraints/rmc_bank.sdc`` holds these figures for both modes.
+
+Budget set
+----------
+
+``make budgets`` collects the partition's budgets in ``build/handoff/budgets/``
+for chip integration and for any later implementation of the bank. The set
+holds the bank's constraints of both modes (``rmc_bank_func.sdc`` and
+``rmc_bank_shift.sdc``) and ``budgets.toml`` with the figures of this
+document. The constraints are written by the timer on the final bank at SS,
+so each port delay counts from the register whose clock arrival lies nearest
+the mean. A new implementation of the bank takes the delays from
+``budgets.toml`` and counts them from its own mean arrival, as
+``constraints/rmc_bank.sdc`` does.
+
+No figure is typed into the target. Each is read where the project states it,
+and the target stops when the flow settings and this document disagree.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Key in ``budgets.toml``
+     - Read from
+   * - ``clock.latency_ps``
+     - ``clock_latency`` in ``flow/rmc_bank/setup.tcl``, which must match the
+       bank flop row of the table under Clock latency
+   * - ``clock.latency_window_ps``
+     - the window of that row
+   * - ``clock.pin_arrival_ps``
+     - ``bank_clock_target`` in ``flow/rmc_top/setup.tcl``, which must match
+       the bank clock pin row of the same table
+   * - ``clock.pin_window_ps``
+     - the window of that row
+   * - ``ports.driver``, ``ports.load_ff``
+     - the port entry for every port in ``signoff/rmc_bank.toml``
+   * - ``ports.mode``: input and output delays of each mode
+     - the port budgets in ``signoff/rmc_bank.toml``, which sign-off holds the
+       SDC to
+   * - ``ports.mode``: period and uncertainty of each mode
+     - the clock limits in ``signoff/rmc_bank.limits.toml``

@@ -121,3 +121,21 @@ check-ir-split-case:
 	  --top tests/cases/ir_split/rmc_top.json > $(CHECKS)/cases/ir_split.txt
 	grep "^FAIL ir_drop_VSS_pct" $(CHECKS)/cases/ir_split.txt
 	test `grep -c "^FAIL" $(CHECKS)/cases/ir_split.txt` -eq 1
+
+# the top's port arcs in its slow view against the specification's budgets,
+# counted from the insertion measured in the same session
+CHECK_PORT_BUDGETS = python3 scripts/check_port_budgets.py --insertion $(HANDOFF)/rmc_top/rmc_top_slow_insertion.tsv \
+  --limits signoff/rmc_top.limits.toml --design designs/rmc_top.json --groups 'sm_*' 'link_*' 'reg_*'
+
+.PHONY: check-port-budgets check-port-budgets-case
+check-port-budgets:
+	$(CHECK_PORT_BUDGETS) --liberty $(HANDOFF)/rmc_top/rmc_top_slow.lib
+
+# a link input whose setup arc is 900 ps must fail the link inputs alone
+check-port-budgets-case:
+	@mkdir -p $(CHECKS)/cases
+	sed -f tests/cases/port_budgets_late_link.sed $(HANDOFF)/rmc_top/rmc_top_slow.lib > $(CHECKS)/cases/late_link.lib
+	! $(CHECK_PORT_BUDGETS) --liberty $(CHECKS)/cases/late_link.lib > $(CHECKS)/cases/late_link.txt
+	cat $(CHECKS)/cases/late_link.txt
+	grep -q "^FAIL port_budget_link_inputs: .* worst link_fill_valid," $(CHECKS)/cases/late_link.txt
+	test `grep -c "^FAIL" $(CHECKS)/cases/late_link.txt` -eq 1

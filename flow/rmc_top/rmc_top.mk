@@ -61,8 +61,13 @@ $(eval $(call pnr_rules,rmc_top,final,fill.odb))
 $(TOP)/route.odb: private THREADS := 8
 
 # GDS, with the bank's own layout placed eight times from its one file
-$(TOP)/cells.gds: $(BANK)/final.gds flow/rmc_top/merge_gds.py flow/common/kit.tcl
-	$(PYTHON_EXE) flow/rmc_top/merge_gds.py $@ $(call kit_query,$$kit_cell_gds) $<
+# The merge follows the bank's GDS by content, so that a bank streamed again
+# while an older merge ran, or copied in with an older date, is still merged.
+$(TOP)/cells.sum: $(BANK)/final.gds FORCE
+	$(call content_sum,$< $(call kit_query,$$kit_cell_gds) flow/rmc_top/merge_gds.py flow/common/kit.tcl)
+
+$(TOP)/cells.gds: $(TOP)/cells.sum
+	$(PYTHON_EXE) flow/rmc_top/merge_gds.py $@ $(call kit_query,$$kit_cell_gds) $(BANK)/final.gds
 
 $(TOP)/final.def: $(TOP)/final.odb ;
 $(TOP)/final.gds: $(TOP)/final.def $(TOP)/cells.gds flow/common/stream.py flow/common/kit.tcl
