@@ -302,6 +302,54 @@
       expect_counters();
     end
     link.peer_write_percent = 0;
+    counts_after_reset();
+  endtask
+
+  // A core reset leaves no advance counted in any bank. Channel 0 keeps one bank busy with hits from the first
+  // ready cycle, so that its scrubber cannot finish its first pass, while channel 1 makes seven acquires of every
+  // peer but the one that owns the lines, each once the last is acknowledged. No count reaches 8, so the bank must
+  // take no scrub priority and its hits keep coming. Each bank is reset twice, with lines of two peers.
+  task automatic counts_after_reset();
+    int longest = 0;
+    $display("case counts_after_reset");
+    link.latency_min = 4;
+    link.latency_max = 8;
+    link.reorder = 0;
+    for (int bank = 0; bank < 8; bank++) begin
+      for (int half = 0; half < 2; half++) begin
+        int owner = (bank + 4 * half) % 8;
+        bit [47:0] sectors[$];
+        rmc_tb_txn loads[$];
+        longint first;
+        int gap;
+        for (int i = 0; i < 2; i++) begin
+          bit [47:0] line = new_line(owner, bank, 16 + i);
+          for (int sector = 0; sector < 4; sector++) sectors.push_back(sector_addr(line, sector));
+        end
+        drain(2000);
+
+        // a load waits across the reset, so that the bank is busy from the first ready cycle
+        loads_to(sectors, 1, loads, 1);
+        pulse_core_reset(4);
+        loads_to(sectors, 70, loads, 1);
+        first = cycle;
+        for (int round = 0; round < 7; round++) begin
+          for (int peer = 0; peer < 8; peer++) begin
+            rmc_tb_txn txn;
+            if (peer == owner) continue;
+            txn = acquire(1, peer);
+            for (int waited = 0; waited < 200 && !txn.done; waited++) loads_to(sectors, 1, loads, 1);
+          end
+        end
+        loads_to(sectors, 40, loads, 1);
+        gap = longest_response_gap(loads, first);
+        if (gap > longest) longest = gap;
+        if (gap >= 16)
+          model.error($sformatf("bank %0d paused its hits for %0d cycles with at most seven advances of any peer since the core reset", bank, gap));
+        drain(2000);
+      end
+    end
+    $display("counts after reset: longest gap in the hit responses of a bank %0d cycles", longest);
   endtask
 
   // register port resets: reg_rst_n alone, and rst_n alone during accesses
@@ -615,10 +663,37 @@
     install_collisions();
     bypass_full();
     set_held();
+    held_entries();
     joins();
     aliases();
     neighbour_installs();
     rotation();
+    clear_behind();
+  endtask
+
+  // a store clears a cached sector while the load of it follows one to four lookups behind in the bank, with the
+  // line in each way of every bank; the load must not hit the cleared copy
+  task automatic clear_behind();
+    bit [47:0] lines[8][8];
+    int near[8];
+    $display("case clear_behind");
+    for (int bank = 0; bank < 8; bank++) near[bank] = random.below(32);
+    install_eight(lines, near);
+    for (int way = 4; way < 8; way++) begin
+      for (int behind = 1; behind <= 4; behind++) begin
+        int channel = (way + behind) % 2;
+        for (int bank = 0; bank < 8; bank++) begin
+          void'(store(channel, sector_addr(lines[bank][way], 0)));
+          for (int k = 1; k < behind; k++) void'(load(channel, sector_addr(lines[bank][4 + (way + k) % 4], 0)));
+          void'(load(channel, sector_addr(lines[bank][way], 0)));
+        end
+        drain(2000);
+
+        // a load one behind the clear was marked stale and installed nothing, so the sector is cached again
+        for (int bank = 0; bank < 8; bank++) void'(load(1 - channel, sector_addr(lines[bank][way], 0)));
+        drain(2000);
+      end
+    end
   endtask
 
   // eight lines installed one at a time into a set, after fill tracking entry 5 last served it: the victim
@@ -737,6 +812,44 @@
     end
     agent[0].stream.delete();
     agent[1].stream.delete();
+  endtask
+
+  // Four lines of a set wait for their fills, each in its own fill tracking entry, when a fifth line of the set
+  // misses: it must take no way and install nothing. Every bank fills its entries in order, on one channel, so
+  // the holders take entries 0 to 23 over the two rounds, the second shifted by four entries of another set.
+  task automatic held_entries();
+    $display("case held_entries");
+    for (int round = 0; round < 2; round++) begin
+      rmc_tb_txn early[$];
+      rmc_tb_txn fifths[$];
+      link.hold = 1;
+      for (int bank = 0; bank < 8; bank++) begin
+        int channel = bank % 2;
+        int base = random.below(32);
+        int groups = round == 0 ? 5 : 4;
+        if (round == 1) for (int i = 0; i < 4; i++) early.push_back(load(channel, sector_addr(new_line(5, bank, (base + 20) % 32), 0)));
+        for (int group = 0; group < groups; group++) begin
+          bit [47:0] lines[5];
+          foreach (lines[i]) lines[i] = new_line(5, bank, (base + 5 * group) % 32);
+          for (int i = 0; i < 4; i++) begin
+            rmc_tb_txn holder = load(channel, sector_addr(lines[i], 0));
+            if (group < 4) early.push_back(holder);
+          end
+          fifths.push_back(load(channel, sector_addr(lines[4], 0)));
+          if (group < 4) early.push_back(fifths[$]);
+        end
+      end
+
+      // in the first round the fifth line of the last group waits for an entry until the first groups' fills return
+      foreach (early[i]) wait_named(early[i]);
+      foreach (early[i]) link.release_at(early[i], cycle);
+      foreach (fifths[i]) wait_named(fifths[i]);
+      link.release_all(cycle);
+      drain(4000);
+      foreach (fifths[i]) fifths[i] = load(i % 2, fifths[i].addr);
+      drain(2000);
+      foreach (fifths[i]) if (!fifths[i].named) model.error($sformatf("%s hit a line whose fill found every way of its set held", fifths[i].name()));
+    end
   endtask
 
   // loads to one sector while its fill is in flight join it and send nothing more
@@ -954,6 +1067,7 @@
     cleared_entry();
     warm_hit_lines();
     full_tracking();
+    rearm_held();
     under_hits();
     other_sector();
     loads_after_acquire();
@@ -962,6 +1076,7 @@
     for (int bank = 0; bank < 8; bank++) wrap_guard(bank, bank == 4 || bank == 5 ? 0 : (bank + 4) % 8);
     reload_hit_lines();
     for (int bank = 0; bank < 8; bank++) guard_count(bank, bank == 4 || bank == 5 ? 0 : (bank + 4) % 8);
+    for (int bank = 0; bank < 8; bank++) pass_count(bank);
     across_channels();
   endtask
 
@@ -1068,6 +1183,46 @@
     drain(5000);
     foreach (lines[i]) if (i % 2 == 0) void'(load(i % 4 / 2, sector_addr(lines[i], 0)));
     drain(2000);
+  endtask
+
+  // Every entry of every bank has one secondary when an acquire arrives, so every replay misses again and re-arms
+  // its entry. With those requests held at the link, no entry is free: a new miss must wait at the bank's input
+  // and must not reuse the tag of an entry whose request is outstanding.
+  task automatic rearm_held();
+    bit [47:0] lines[$];
+    rmc_tb_txn acquires[2];
+    rmc_tb_txn late[$];
+    int open;
+    $display("case rearm_held");
+    link.hold = 1;
+    for (int i = 0; i < MSHR_ENTRIES; i++) begin
+      for (int bank = 0; bank < 8; bank++) lines.push_back(new_line(3, bank, (i + 8) % 32));
+    end
+    foreach (lines[i]) begin
+      void'(load(i % 2, sector_addr(lines[i], 1)));
+      void'(load(1 - i % 2, sector_addr(lines[i], 1)));
+    end
+    for (int waited = 0; waited < 3000 && link.pending.size() < lines.size(); waited++) step();
+    step(20);
+    acquires[0] = acquire(0, 3);
+    acquires[1] = acquire(1, 3);
+    wait_txn(acquires[0], 500);
+    wait_txn(acquires[1], 500);
+
+    // the fills come back and the requests of the re-armed entries are held in turn
+    link.release_all(cycle);
+    link.hold = 1;
+    for (int waited = 0; waited < 3000 && open < lines.size(); waited++) begin
+      step();
+      open = 0;
+      foreach (link.pending[k]) if (link.pending[k].held) open++;
+    end
+    if (open != lines.size()) model.error($sformatf("%0d re-armed misses open at the link, %0d expected", open, lines.size()));
+    for (int bank = 0; bank < 8; bank++) late.push_back(load(bank % 2, sector_addr(new_line(3, bank, 2), 0)));
+    step(100);
+    foreach (late[i]) if (late[i].named) model.error($sformatf("%s reached the link while every fill tracking entry of its bank waited", late[i].name()));
+    link.release_all(cycle);
+    drain(5000);
   endtask
 
   // acknowledgements rank above bank responses, so a hit stream on the channel cannot hold one back
@@ -1233,10 +1388,20 @@
     end
   endtask
 
+  // loads to the listed sectors in turn, one a channel whenever its queue is empty
+  task automatic loads_to(ref bit [47:0] sectors[$], input int cycles, ref rmc_tb_txn sent[$], input int channels = 2);
+    repeat (cycles) begin
+      for (int channel = 0; channel < channels; channel++)
+        if (agent[channel].queue.size() == 0) sent.push_back(load(channel, sectors[sent.size() % sectors.size()]));
+      step();
+    end
+  endtask
+
+  // bank responses alone: a load answered from the link is left out
   function automatic int longest_response_gap(ref rmc_tb_txn hits[$], input longint after);
     longint cycles[$];
     int longest = 0;
-    foreach (hits[i]) if (hits[i].done && hits[i].rsp_cycle >= after) cycles.push_back(hits[i].rsp_cycle);
+    foreach (hits[i]) if (hits[i].done && !hits[i].named && hits[i].rsp_cycle >= after) cycles.push_back(hits[i].rsp_cycle);
     cycles.sort();
     for (int i = 1; i < cycles.size(); i++) if (cycles[i] - cycles[i - 1] > longest) longest = int'(cycles[i] - cycles[i - 1]);
     return longest;
@@ -1299,6 +1464,61 @@
       $display("guard count: bank %0d round %0d longest acknowledgement in the burst %0d cycles", bank, round, slowest);
       drain(2000);
     end
+  endtask
+
+  // Eight acquires of one peer while a scrub pass that started before them is stalled under hits: that pass ends
+  // with all eight still uncovered, so the bank keeps its scrub priority through the next pass of 32 reads as well.
+  // Each peer is acquired at two idle lengths half a pass apart, counted from the end of the last priority, so
+  // that in one of them the stalled pass has at most half its sets left and a count lost at its end shows.
+  task automatic pass_count(int bank);
+    bit [47:0] sectors[2][$];
+    int order[8] = '{0, 1, 2, 3, 4, 5, 7, 6};
+    int shortest = 1000;
+    int gap;
+    $display("case pass_count, bank %0d", bank);
+
+    // the hits go to lines of peer 6, or of peer 7 while peer 6 is acquired
+    for (int owner = 0; owner < 2; owner++) begin
+      for (int i = 0; i < 4; i++) begin
+        bit [47:0] line = new_line(6 + owner, bank, 8 + 4 * owner + i);
+        for (int sector = 0; sector < 4; sector++) sectors[owner].push_back(sector_addr(line, sector));
+      end
+    end
+
+    foreach (order[k]) begin
+      int peer = order[k];
+      int owner = peer == 6 ? 1 : 0;
+      if (k == 0 || k == 7) begin
+        foreach (sectors[owner][i]) void'(load(i % 2, sectors[owner][i]));
+        drain(2000);
+        priority_pause(bank, peer, sectors[owner], 0, gap);
+      end
+      for (int half = 0; half < 2; half++) begin
+        priority_pause(bank, peer, sectors[owner], 16 * half, gap);
+        if (gap < shortest) shortest = gap;
+      end
+    end
+    $display("pass count: bank %0d shortest pause in its hit responses %0d cycles", bank, shortest);
+  endtask
+
+  task automatic priority_pause(int bank, int peer, bit [47:0] sectors[$], int idle, output int gap);
+    rmc_tb_txn hits[$];
+    rmc_tb_txn acquires[$];
+    step(idle);
+    loads_to(sectors, 20, hits);
+    for (int i = 0; i < 8; i++) begin
+      acquires.push_back(acquire(i % 2, peer));
+      loads_to(sectors, 2, hits);
+    end
+    for (int waited = 0; waited < 200 && !acquires[7].accepted; waited++) loads_to(sectors, 1, hits);
+    loads_to(sectors, 80, hits);
+
+    // the rest of the stalled pass and a whole pass, less what the response queue holds
+    gap = longest_response_gap(hits, acquires[7].accept_cycle);
+    if (gap < 24)
+      model.error($sformatf("bank %0d kept no scrub priority for a whole pass after eight acquires of peer %0d in a pass (longest response gap %0d cycles)",
+                            bank, peer, gap));
+    drain(2000);
   endtask
 
   // channel 1 has a fill of old data in flight, channel 0's acquire is acknowledged, channel 1 loads again
