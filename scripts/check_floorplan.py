@@ -320,36 +320,40 @@ class Netlist:
                     pending.append(self.net_of.get((load, "Y")))
         return nets
 
-    def chain(self, in_port, out_port):
+    def chain(self, start, end):
         order = []
-        net = self.net_of.get(("PIN", in_port))
+        net = self.net_of.get(start)
         for _ in range(1000000):
             nets = self.through_buffers(net)
-            if any(("PIN", out_port) in self.design.nets.get(n, []) for n in nets):
+            if any(end in self.design.nets.get(n, []) for n in nets):
                 return order, None
             flops = [(i, p) for n in nets for i, p in self.loads(n) if p == "SI"]
             if len(flops) != 1:
-                return order, f"{len(flops)} scan inputs after {order[-1] if order else in_port}"
+                return order, f"{len(flops)} scan inputs after {order[-1] if order else pin_name(start)}"
             order.append(flops[0][0])
             net = self.net_of.get((flops[0][0], "QN"))
         return order, "chain does not end"
+
+
+def pin_name(pin):
+    return pin[1] if pin[0] == "PIN" else "/".join(pin)
 
 
 def check_chains(check, design, macros, chains):
     netlist = Netlist(design, macros)
     flops = {n for n, c in design.components.items() if c[0].startswith("SDFH")}
     seen = set()
-    for in_port, out_port, clock in chains:
-        order, error = netlist.chain(in_port, out_port)
+    for start, end, clock in chains:
+        order, error = netlist.chain(start, end)
         if error:
-            check.rule(f"chain {in_port}", False, error)
+            check.rule(f"chain {pin_name(start)}", False, error)
             continue
         foreign = [f for f in order if netlist.clock_root(f) != clock]
         split = [f for f in order[:-1] if netlist.sole_successor(f) not in (None, order[order.index(f) + 1])]
         if order and netlist.sole_successor(order[-1]):
             split.append(order[-1])
-        check.rule(f"chain {in_port}", order and not foreign and not split,
-                   f"{len(order)} flops to {out_port}, {len(foreign)} not on {clock},"
+        check.rule(f"chain {pin_name(start)}", order and not foreign and not split,
+                   f"{len(order)} flops to {pin_name(end)}, {len(foreign)} not on {clock},"
                    f" {len(split)} first stages not followed by their next stage")
         seen.update(order)
     missing = flops - seen
@@ -398,7 +402,7 @@ def check_bank(check, design, macros, sites, settings):
     check.rule("pin sides", signal and not wrong,
                f"{len(signal)} pins on the east edge" + (f", {len(wrong)} elsewhere, first {wrong[0]}" if wrong else ""))
     check_layers(check, "bank", design)
-    check_chains(check, design, macros, [("scan_in", "scan_out", "clk")])
+    check_chains(check, design, macros, [(("PIN", "scan_in"), ("PIN", "scan_out"), "clk")])
 
 
 def bank_index(name):
@@ -463,17 +467,18 @@ def check_top(check, design, macros, sites, settings):
     check.rule("routing layer setting", layers.endswith("M7"), f"signal_layers {layers}")
     check_layers(check, "top", design)
 
+    # Chains 0 to 7 enter their banks straight from their ports, and run from
+    # the bank's output through a segment of clk flops to their ports.
     netlist = Netlist(design, macros)
     broken = []
     for b in range(8):
         scan_in = netlist.through_buffers(netlist.net_of.get(("PIN", f"scan_in[{b}]")))
         if not any((banks[b], "scan_in") in design.nets.get(n, []) for n in scan_in):
             broken.append(f"scan_in[{b}]")
-        scan_out = netlist.through_buffers(netlist.net_of.get((banks[b], "scan_out")))
-        if not any(("PIN", f"scan_out[{b}]") in design.nets.get(n, []) for n in scan_out):
-            broken.append(f"scan_out[{b}]")
-    check.rule("bank chains", not broken, "chains 0 to 7 through their banks" + (f", broken at {broken[0]}" if broken else ""))
-    check_chains(check, design, macros, [("scan_in[8]", "scan_out[8]", "clk"), ("scan_in[9]", "scan_out[9]", "reg_clk")])
+    check.rule("bank chains", not broken, "scan_in[0] to [7] drive banks 0 to 7" + (f", broken at {broken[0]}" if broken else ""))
+    chains = [((banks[b], "scan_out"), ("PIN", f"scan_out[{b}]"), "clk") for b in range(8)]
+    chains += [(("PIN", "scan_in[8]"), ("PIN", "scan_out[8]"), "clk"), (("PIN", "scan_in[9]"), ("PIN", "scan_out[9]"), "reg_clk")]
+    check_chains(check, design, macros, chains)
 
 
 def main():

@@ -93,7 +93,8 @@ check-layout-targets-case:
 	grep "^FAIL slvt_cells_flat_pct" $(CHECKS)/cases/all_slvt.txt
 	test `grep -c "^FAIL" $(CHECKS)/cases/all_slvt.txt` -eq 2
 
-# scan shift through every chain
+# scan shift through every chain, with the totals of each clock and the
+# balance of the clk chains
 SCAN_SHIFT = python3 scripts/scan_shift.py --bank $(call check_netlist,rmc_bank) --lef $(CHECK_LEFS) \
   --liberty $(CHECK_LIBERTY) --models sim/fakeram_256x128.sv sim/fakeregfile_32x46.sv --threads $(THREADS)
 
@@ -101,13 +102,20 @@ SCAN_SHIFT = python3 scripts/scan_shift.py --bank $(call check_netlist,rmc_bank)
 check-scan-shift: check-views
 	$(SCAN_SHIFT) --top $(call check_netlist,rmc_top) --out $(CHECKS)/scan_shift
 
-# one scan input tied low in the top's netlist must fail that chain alone
+# One scan input tied low in the top's netlist must fail that chain alone.
+# Bank 0 moved behind chain 8, which leaves chain 0 with its segment alone,
+# must fail the balance and nothing else.
 check-scan-shift-case: check-views
 	@mkdir -p $(CHECKS)/cases
 	sed -f tests/cases/scan_shift_broken_link.sed $(call check_netlist,rmc_top) > $(CHECKS)/cases/broken_link.v
 	! $(SCAN_SHIFT) --top $(CHECKS)/cases/broken_link.v --out $(CHECKS)/cases/scan_shift > $(CHECKS)/cases/broken_link.txt
 	cat $(CHECKS)/cases/broken_link.txt
 	test `grep -c "^FAIL scan_chain_" $(CHECKS)/cases/broken_link.txt` -eq 1
+	sed -z -E -f tests/cases/scan_shift_unbalanced.sed $(call check_netlist,rmc_top) > $(CHECKS)/cases/unbalanced.v
+	! $(SCAN_SHIFT) --top $(CHECKS)/cases/unbalanced.v --out $(CHECKS)/cases/scan_balance > $(CHECKS)/cases/unbalanced.txt
+	cat $(CHECKS)/cases/unbalanced.txt
+	grep "^FAIL scan_balance" $(CHECKS)/cases/unbalanced.txt
+	test `grep -c "^FAIL" $(CHECKS)/cases/unbalanced.txt` -eq 1
 
 # static drop of both levels added per rail
 .PHONY: check-ir-split check-ir-split-case

@@ -10,6 +10,8 @@ sys.path.insert(0, str(Path(__file__).parent))
 from check_floorplan import read_lef  # noqa: E402
 
 BANKS = 8
+CHAINS = 10
+BALANCE_MARGIN = 0.10
 SCAN_FLOP = re.compile(r"SDF")
 CLOCK_GATE = re.compile(r"ICG")
 PATTERN_BITS = 256
@@ -68,7 +70,7 @@ def write_pruned(source, target, physical):
         words = statement.split()
         if words and words[0] in physical:
             continue
-        if len(words) > 1 and words[1] in wires and words[0] not in ("wire", "input", "output", "inout"):
+        if len(words) > 1 and words[1] in wires and words[0] not in ("wire", "assign", "input", "output", "inout"):
             statement = re.sub(rf"(\s){re.escape(words[1])}(\s)", rf"\1{words[1]}_cell\2", statement, count=1)
         kept.append(statement)
     with open(target, "w") as text:
@@ -96,10 +98,11 @@ def clock_port(module, drivers, flop):
     return None
 
 
-# Chain lengths come from the netlists alone, not from the stitching: every
-# bank scan flop for chains 0 to 7, and the top's own by the clock that
-# reaches them for chains 8 (clk) and 9 (reg_clk).
-def expected_lengths(top, bank, masters):
+# The flop counts come from the netlists alone, not from the stitching: every
+# bank scan flop, and the top's own by the clock that reaches them. The top's
+# clk flops may sit on any of chains 0 to 8, so each chain's length is taken
+# from the simulation and only the totals are held to these counts.
+def flop_counts(top, bank, masters):
     bank_flops = [i for i in bank.instances if SCAN_FLOP.match(i[0])]
     top_flops = [i for i in top.instances if SCAN_FLOP.match(i[0])]
     drivers = drivers_of(top, masters)
@@ -110,8 +113,7 @@ def expected_lengths(top, bank, masters):
     if unknown:
         root, names = next(iter(unknown.items()))
         raise SystemExit(f"scan_shift: {len(names)} top scan flops are clocked from {root}, first {names[0]}")
-    lengths = [len(bank_flops)] * BANKS
-    return lengths + [len(roots.get("clk", [])), len(roots.get("reg_clk", []))]
+    return len(bank_flops), len(roots.get("clk", [])), len(roots.get("reg_clk", []))
 
 
 # Liberty gives the clock gates no function, so they get a latch model here.
@@ -177,7 +179,7 @@ def main():
     masters = {name: macro.pins for name, macro in macros.items()}
     top = read_netlist(args.top)["rmc_top"]
     bank = read_netlist(args.bank)["rmc_bank"]
-    lengths = expected_lengths(top, bank, masters)
+    bank_flops, clk_flops, reg_clk_flops = flop_counts(top, bank, masters)
 
     cells = args.out / "cells.v"
     run(["yosys", "-q", "-p", " ".join(f"read_liberty -ignore_miss_func {lib};" for lib in args.liberty)
@@ -197,7 +199,7 @@ def main():
          "-Mdir", str(build), str(cells), str(extra), *map(str, args.models + netlists), str(tb)],
         args.out / "verilator.log")
     trace = args.out / "trace.txt"
-    cycles = max(lengths) + 2 * PATTERN_BITS
+    cycles = BANKS * bank_flops + clk_flops + reg_clk_flops + 2 * PATTERN_BITS
     run([str(build / "Vscan_shift_tb"), f"+cycles={cycles}", f"+trace={trace}",
          "+verilator+rand+reset+2", f"+verilator+seed+{SEED}"], args.out / "run.log")
 
@@ -205,17 +207,50 @@ def main():
         lines = [line.split() for line in text if line.strip()]
     if len(lines) != cycles:
         raise SystemExit(f"scan_shift: {len(lines)} cycles in {trace}, not {cycles}")
-    failed = 0
-    for chain, length in enumerate(lengths):
+    results = []
+    lengths = []
+    for chain in range(CHAINS):
         bit = len(lines[0][0]) - 1 - chain
         driven = "".join(line[0][bit] for line in lines)
         seen = "".join(line[1][bit] for line in lines)
         found = find_delay(driven, seen)
-        passed = found is not None and found[0] == length and length > 0
-        failed += not passed
+        length = found[0] if found and found[0] > 0 else None
+        lengths.append(length)
         detail = f"came out after {found[0]} cycles, {found[1]}" if found else "the pattern never came out"
-        print(f"{'PASS' if passed else 'FAIL'} scan_chain_{chain}: {length} scan flops, {detail}")
-    print(f"scan_shift: {'FAIL' if failed else 'PASS'} ({failed} of {len(lengths)} chains failed,"
+        results.append((length is not None, f"scan_chain_{chain}", detail))
+
+    # totals of each clock
+    clk_chains = lengths[:BANKS + 1]
+    missing = [chain for chain, length in enumerate(clk_chains) if length is None]
+    expected = BANKS * bank_flops + clk_flops
+    if missing:
+        results.append((False, "scan_clk_flops", f"chain {missing[0]} has no length"))
+    else:
+        results.append((sum(clk_chains) == expected, "scan_clk_flops",
+                        f"{sum(clk_chains)} flops on chains 0 to {BANKS}, expected {BANKS} x {bank_flops} in the banks"
+                        f" and {clk_flops} on clk in the top"))
+    if lengths[BANKS + 1] is None:
+        results.append((False, "scan_reg_clk_flops", f"chain {BANKS + 1} has no length"))
+    else:
+        results.append((lengths[BANKS + 1] == reg_clk_flops, "scan_reg_clk_flops",
+                        f"{lengths[BANKS + 1]} flops on chain {BANKS + 1}, expected {reg_clk_flops} on reg_clk in the top"))
+
+    # balance of the clk chains, whose longest sets the shift time
+    mean = expected / (BANKS + 1)
+    limit = (1 + BALANCE_MARGIN) * mean
+    if missing:
+        results.append((False, "scan_balance", f"chain {missing[0]} has no length"))
+    else:
+        longest = max(clk_chains)
+        results.append((longest <= limit, "scan_balance",
+                        f"longest clk chain {longest} flops (chain {clk_chains.index(longest)}), mean {mean:.1f},"
+                        f" limit {limit:.1f}"))
+
+    failed = 0
+    for passed, name, detail in results:
+        failed += not passed
+        print(f"{'PASS' if passed else 'FAIL'} {name}: {detail}")
+    print(f"scan_shift: {'FAIL' if failed else 'PASS'} ({failed} of {len(results)} checks failed,"
           f" {cycles} cycles at the shift period)")
     return 1 if failed else 0
 

@@ -77,9 +77,12 @@ global_placement -timing_driven -routability_driven -density $place_density
 save_stage global_place
 
 # scan chains
-# Chain 8 holds the clk flops and chain 9 the reg_clk flops. Chains 0 to 7
-# run through the banks and are wired in the netlist itself.
-stitch_domain_chain clk {scan_in[8]} {scan_out[8]}
+# Chains 0 to 7 run through the banks, each followed by a segment of the
+# clk flops, chain 8 through the clk flops left and chain 9 through the
+# reg_clk flops. The segments are sized from the bank's own chain of 4,479
+# flops, so that chains 0 to 8 come out equal.
+set bank_chain_flops 4479
+stitch_domain_chain clk {scan_in[8]} {scan_out[8]} $bank_chain_flops
 stitch_domain_chain reg_clk {scan_in[9]} {scan_out[9]}
 save_stage stitched
 
