@@ -140,10 +140,16 @@ proc clock_edits {step} {
 # target unpadded, the others are padded to it. The tree's own cells are held
 # in place meanwhile, since the legalizer would otherwise move them aside for
 # the pads and shift other groups.
-proc pad_groups {groups target tolerance} {
+proc pad_groups {groups target tolerance {kinds *}} {
   global pad_ladder
   set block [ord::get_db_block]
-  set ladder [lsort -stride 2 -index 1 -real $pad_ladder]
+  set ladder {}
+  foreach {cell delay} $pad_ladder {
+    if {[string match $kinds $cell]} {
+      lappend ladder $cell $delay
+    }
+  }
+  set ladder [lsort -stride 2 -index 1 -real $ladder]
   set cells [dict keys $ladder]
   dict for {pin sinks} $groups {
     if {[pad_of $pin] eq ""} {
@@ -265,11 +271,13 @@ proc flop_groups {} {
 # trim on the extracted layout, which can only slow most groups, takes up
 # the rest.
 proc balance_clocks {} {
-  global bank_clock_target flop_clock_target pad_tolerance route_offset
+  global bank_clock_target bank_entry_delay flop_clock_target pad_tolerance route_offset
   set block [ord::get_db_block]
   set bank_pins [bank_clock_pins]
-  set bank_target [expr {$bank_clock_target - $route_offset}]
-  pad_groups [bank_pin_groups $bank_pins] $bank_target [expr {$pad_tolerance / 2}]
+  set bank_target [expr {$bank_clock_target - $bank_entry_delay - $route_offset}]
+  # Only buffers drive a bank pin, since the slow edge of a delay cell
+  # lengthens the bank's own tree by some 16 ps.
+  pad_groups [bank_pin_groups $bank_pins] $bank_target [expr {$pad_tolerance / 2}] BUFx*
   set root_pin [[$block findInst clk_root] findITerm A]
   pad_groups [dict create $root_pin $bank_pins] $bank_target $pad_tolerance
   pad_groups [flop_groups] [expr {$flop_clock_target - $route_offset}] $pad_tolerance
@@ -404,7 +412,7 @@ proc trim_groups {groups target tolerance} {
 # their arms, the rows by their inverters and each bank pin by its pads, then
 # all of them by the pads that they share, and last the top's groups
 proc trim_clocks {} {
-  global bank_clock_target flop_clock_target pad_tolerance
+  global bank_clock_target bank_entry_delay flop_clock_target pad_tolerance
   set block [ord::get_db_block]
   set bank_pins [bank_clock_pins]
   set halves {}
@@ -430,10 +438,11 @@ proc trim_clocks {} {
   }
   set root_pin [[$block findInst clk_root] findITerm A]
 
-  set changed [trim_groups $half_groups $bank_clock_target [expr {$pad_tolerance / 2}]]
-  incr changed [trim_groups $row_groups $bank_clock_target [expr {$pad_tolerance / 2}]]
-  incr changed [trim_groups $banks $bank_clock_target [expr {$pad_tolerance / 2}]]
-  incr changed [trim_groups [dict create root [list $bank_pins [pad_chain $root_pin]]] $bank_clock_target $pad_tolerance]
+  set bank_target [expr {$bank_clock_target - $bank_entry_delay}]
+  set changed [trim_groups $half_groups $bank_target [expr {$pad_tolerance / 2}]]
+  incr changed [trim_groups $row_groups $bank_target [expr {$pad_tolerance / 2}]]
+  incr changed [trim_groups $banks $bank_target [expr {$pad_tolerance / 2}]]
+  incr changed [trim_groups [dict create root [list $bank_pins [pad_chain $root_pin]]] $bank_target $pad_tolerance]
   set flops {}
   dict for {pin sinks} [flop_groups] {
     dict set flops $pin [list $sinks [pad_chain $pin]]

@@ -81,6 +81,17 @@ foreach pair_y $pair_ys side {south north} {
   }
 }
 
+# wide trunk wires
+# The trunk and H-tree run up to 160 um on M7 under the mesh, where their
+# delay is mostly the wire's. They take the kit's next legal width, 0.16 um,
+# at the spacing that width needs.
+create_ndr -name clock_trunk -width {M6 0.16 M7 0.16} -spacing {M6 0.072 M7 0.072}
+foreach net [$block getNets] {
+  if {[regexp {^clk_(root_drive|trunk_[0-9]+|h_.+)_out$} [$net getName]]} {
+    assign_ndr -ndr clock_trunk -net [$net getName]
+  }
+}
+
 # top flops and gates
 # The top's flops hang from the trunk at the array centre, through a delay
 # chain that brings them to the arrival of the bank registers. The clock

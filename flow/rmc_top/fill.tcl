@@ -20,6 +20,8 @@ save_stage fill
 # extracted timing
 extract_parasitics -ext_model_file $kit_rcx_rules
 write_spef $flow_out/fill.spef
-read_spef $flow_out/fill.spef
+# one extraction, read for each corner
+read_spef -corner slow $flow_out/fill.spef
+read_spef -corner fast $flow_out/fill.spef
 report_clock_figures
 report_stage fill

@@ -63,7 +63,8 @@ proc speed_up_misses {setup_margin hold_margin} {
 open_stage fill
 top_layers
 set_propagated_clock [all_clocks]
-read_spef $flow_out/fill.spef
+read_spef -corner slow $flow_out/fill.spef
+read_spef -corner fast $flow_out/fill.spef
 
 # clock trim
 # The routes' estimate set the pads within some 7 ps of the extracted
@@ -71,7 +72,7 @@ read_spef $flow_out/fill.spef
 report_clock_figures
 hold_clock_structure 0
 trim_clocks
-speed_up_misses 10.0 $hold_margin
+speed_up_misses 25.0 $hold_margin
 
 # final database
 save_stage final
@@ -80,7 +81,8 @@ write_verilog $flow_out/final.v
 # extracted timing
 extract_parasitics -ext_model_file $kit_rcx_rules
 write_spef $flow_out/final.spef
-read_spef $flow_out/final.spef
+read_spef -corner slow $flow_out/final.spef
+read_spef -corner fast $flow_out/final.spef
 report_clock_figures
 report_stage final
 report_floorplan

@@ -70,6 +70,8 @@ set root_offset 3.0
 set trunk_stages 2
 set arm_repeater 1
 set bank_clock_target 280.0
+# the first cells inside a bank see its clock some 1.5 ps after its pin
+set bank_entry_delay 1.5
 set flop_clock_target 500.0
 # global routes gave clock arrivals some 7 ps earlier than the extraction
 set route_offset 7.0
