@@ -82,12 +82,13 @@ foreach pair_y $pair_ys side {south north} {
 }
 
 # wide trunk wires
-# The trunk and H-tree run up to 160 um on M7 under the mesh, where their
-# delay is mostly the wire's. They take the kit's next legal width, 0.16 um,
-# at the spacing that width needs.
+# The trunk climbs the spine on M7 in stages of up to 160 um, where its delay
+# is mostly the wire's, so it takes the kit's next legal width, 0.16 um, at
+# the spacing that width needs. The H-tree keeps the minimum width, since the
+# spine's M7 has no room for wide arms beside the buses.
 create_ndr -name clock_trunk -width {M6 0.16 M7 0.16} -spacing {M6 0.072 M7 0.072}
 foreach net [$block getNets] {
-  if {[regexp {^clk_(root_drive|trunk_[0-9]+|h_.+)_out$} [$net getName]]} {
+  if {[regexp {^clk_(root_drive|trunk_[0-9]+)_out$} [$net getName]]} {
     assign_ndr -ndr clock_trunk -net [$net getName]
   }
 }
