@@ -432,7 +432,7 @@ Each chain runs within one clock domain.
      - flops
    * - 0 to 7
      - ``clk``
-     - 622 top flops, then the 4,479 flops of bank k (chain k)
+     - the 4,479 flops of bank k, then 622 top flops (chain k)
      - 5,101 each
    * - 8
      - ``clk``
@@ -444,7 +444,10 @@ Each chain runs within one clock domain.
      - 47
 
 In scan shift ``scan_en`` and ``test_mode`` are 1, and in functional operation
-both are 0. ``scan_en`` is also the test enable of every clock gate.
+both are 0. ``scan_en`` is also the test enable of every clock gate. A pattern
+takes 5,101 shift cycles, 51.0 us at 100 MHz. The order of the top's flops on
+each chain is set by placement and must be read from the hand-off netlist.
+Every link inverts, because the scan flops have only ``QN``.
 
 Register port
 -------------

@@ -1061,8 +1061,12 @@ Every flop is a scan flop except the reset synchronizer stages. ASAP7 scan
 flops have no asynchronous reset, so every flop but those stages resets
 synchronously. Chains are stitched by location, each within one clock domain,
 and none ends on a synchronizer's first stage. Chain k (0 to 7) runs through
-bank k, chain 8 through the top's ``clk`` flops and chain 9 through its
-``reg_clk`` flops. Clock gates are ``ICGx*`` cells behind ``rmc_clock_gate``,
+bank k and then through a segment of 622 top ``clk`` flops to ``scan_out[k]``,
+chain 8 through the other 5,101 top ``clk`` flops and chain 9 through the
+``reg_clk`` flops. The segments make the nine ``clk`` chains equal, because
+the longest sets the shift cycles of every pattern. They follow the bank's
+``scan_out`` rather than lead to its ``scan_in``, so that every input pin of a
+bank keeps its net from synthesis. Clock gates are ``ICGx*`` cells behind ``rmc_clock_gate``,
 with ``SE`` on ``scan_en``. In scan shift both clocks run at 100 MHz with
 ``scan_en`` and ``test_mode`` at 1.
 
