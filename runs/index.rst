@@ -171,3 +171,102 @@ through an SRAM rests on a typical-only view. Each run has its record.
      - 0
      - 7,908
      - Top from the clock tree to GDS
+   * - top, dense M8, M7 over the banks, M9 pairs (419ddb8)
+     - sign-off, ``slack`` and ``ir``
+     - -1.4
+     - -1.8
+     - +11.7
+     - 0
+     - 0
+     - 
+     - Top closure
+   * - top, flavour ECO, scan segments ahead of the banks
+     - sign-off, ``slack``
+     - +21.7
+     - 0
+     - +10.7
+     - 0
+     - 0
+     - 
+     - Top closure
+   * - top, wide trunk and H-tree
+     - sign-off, ``slack``
+     - +7.8
+     - 0
+     - +0.4
+     - 0
+     - 2 before repair
+     - 
+     - Top closure
+   * - top, scan segments behind the banks
+     - final
+     - -1.4
+     - -1.4
+     - +12.2
+     - 0
+     - 0
+     - 
+     - Top closure
+   * - top, buffers alone at the bank pins
+     - final
+     - -4.2
+     - -4.2
+     - +11.7
+     - 0
+     - 0
+     - 
+     - Top closure
+   * - top, scan balance
+     - stitched after global placement
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Top scan chain balance
+   * - top, bench for the surviving mutants
+     - sign-off, ``mutants``
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Top mutants
+   * - top, wide trunk alone (01b8da0), closing ``make signoff``
+     - sign-off, SIGNOFF PASS
+     - +16.1
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 7,822.5
+     - Top closure
+   * - bank, closing ``make signoff`` (01b8da0)
+     - sign-off, SIGNOFF PASS
+     - +47.2
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 3,139.1
+     - Top closure
+   * - both levels flat, closing run
+     - flat timing
+     - +2
+     - 0
+     - +2
+     - 
+     - 
+     - 
+     - Flat timing of the closing run
+   * - hand-off views, closing run
+     - views and port budgets
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+     - Hand-off views of the closing run
