@@ -9,8 +9,9 @@ on its north edge and the master of its register port on its west edge. The
 ports and their rules are specified in :doc:`interface`, and the design and
 its budgets in :doc:`plan`.
 
-The block is not signed off yet. ``signoff/pending`` lists every open item
-with its figure.
+Both levels pass sign-off in the closing run of commit 01b8da0. The plan's
+clock budgets that flat timing still misses are listed in
+``signoff/pending``.
 
 Outline and orientation
 -----------------------
@@ -201,36 +202,36 @@ that face the block.
 
    * - figure
      - target
-     - as built
-     - source
+     - sign-off's extraction
+     - flow's extraction
    * - top flops and clock gates
      - 500 ps within 20 ps
-     - 494.4 to 506.1 ps
-     - final layout
+     - 514.2 to 534.8 ps
+     - 494.9 to 507.8 ps
    * - bank clock pins
      - 280 ps within 10 ps
-     - 278.6 to 284.1 ps
-     - flat timing
+     - 310.1 to 322.5 ps
+     - 280.5 to 293.0 ps
    * - insertion, clock pin to any flop or SRAM clock pin
      - at most 595 ps
-     - 511.2 ps
-     - flat timing
+     - 543.4 ps
+     - 514.4 ps
    * - skew over both levels
      - at most 100 ps
-     - 91.1 ps
-     - flat timing
+     - 97.4 ps
+     - 88.3 ps
 
-The final layout figures come from the flow's extraction in the last run of
-the run record "Top from the clock tree to GDS". Flat timing is
-``make check-flat-timing`` over both levels with extracted parasitics, on the
-final layouts of commit 98986fb.
+The figures are flat timing over both levels (``make check-flat-timing``) on
+the closing run of commit 01b8da0, with the parasitics of the two whole
+sign-off runs and with the flow's own, which read the clock some 30 ps
+earlier (run record "Flat timing of the closing run"). The chip should
+balance its tree against the sign-off figures.
 
 ``reg_clk`` enters on the west edge within the south band. It is
 asynchronous to ``clk``, and the register port crosses between the two
 through synchronizers and held data, so the clocks need no phase relation.
-Its own tree reaches the 49 ``reg_clk`` flops at 191.0 to 191.8 ps in the
-same run, within the plan's 200 ps, and its port budgets count from that
-arrival.
+Its own tree reaches the 49 ``reg_clk`` flops by 154.8 ps in the same run,
+within the plan's 200 ps, and its port budgets count from that arrival.
 
 In scan shift both clocks run at 100 MHz.
 
@@ -264,7 +265,7 @@ minimum is 0.
      - ``reg_clk``
      - 2.25 ns
      - 2.25 ns
-     - mean ``reg_clk`` arrival, 191 ps
+     - mean ``reg_clk`` arrival, about 130 ps
    * - ``scan_en``, ``test_mode``, ``scan_in[8:0]``, ``scan_out[8:0]``
      - ``clk``
      - 400 ps
@@ -383,8 +384,8 @@ at the bump positions.
      - source
    * - block power
      - 437 mW
-     - whole sign-off of the top on the layout of commit 579f720 (run
-       record "Top from the clock tree to GDS")
+     - whole sign-off of the top in the closing run of commit 01b8da0 (run
+       record "Top closure")
    * - current in each rail
      - 624 mA
      - the block power at 0.70 V
@@ -393,27 +394,22 @@ at the bump positions.
      - the same, over the bumps above
    * - bank power
      - 52.3 mW, 48.6 mW of it in the SRAMs
-     - bank sign-off (run record "Bank clock tree, routing and sign-off",
-       run 7)
+     - whole sign-off of the bank in the same run
    * - bank drop, limit 1.0%
      - ``VDD`` 0.80%, ``VSS`` 0.81%
      - the same bank run
    * - top drop at the banks, limit 2.0%
-     - 1.69%
-     - sign-off's drop script on the placed layout of commit 7dc9ef1, with
-       the power of the 579f720 run (run record "Top from the clock tree to
-       GDS")
+     - ``VDD`` 1.73%, ``VSS`` 1.79%
+     - the same top run
    * - both levels, limit 3%
-     - 2.50%
-     - the sum of the two
+     - ``VDD`` 2.53%, ``VSS`` 2.60%
+     - the sum of the two (``make check-ir-split``)
 
 Power is taken at the typical corner, and the SRAM share rests on the
 specification's 3.0 mW a ``fakeram_256x128`` and 0.8 mW a
 ``fakeregfile_32x46`` and on typical-only SRAM views, so the figures are
-estimates. The top's drop was measured with M9 straps of
-8 um, which have since become the pairs of 2 um above, the widest that the
-kit's rules allow. The closing whole sign-off of the top will give the drop of
-each rail on that mesh, and its figures will replace the top's here.
+estimates. The top's drop was measured on the M9 straps in pairs of 2 um,
+the widest that the kit's rules allow, fed at the bumps above.
 
 Scan
 ----

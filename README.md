@@ -16,35 +16,39 @@ The picture is the routed top with the eight banks as their abstracts
 
 ## Targets
 
-Figures come from the runs named in the last column, on the layouts of
-commit 579f720 (top) and 5f96915 (bank), with the checks of commit 1cd0ec2.
-Every path through an SRAM is an estimate, because the SRAM views are typical
-only.
+Figures come from one `make signoff` on a clean checkout of commit 01b8da0
+with an empty `build/` (the closing run, `runs/rmc_top_closure.rst`): the
+whole sign-off of each level and the project's checks on its results. Every
+path through an SRAM is an estimate, because the SRAM views are typical only.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.0 GHz | bank +47.2 ps; top +22.8 ps (whole run on the layout of fcd5b12) | sign-off of each level |
-| core clock, flat over both levels at SS / FF | 1.0 GHz | **-650 ps / -67 ps** (open) | `make check-flat-timing` |
-| register port clock, asynchronous | 200 MHz | met in the top's sign-off (func mode) | sign-off of the top |
-| scan shift | 100 MHz | setup +5.43 ns (bank), +0.17 ns (top), +148 ps flat | sign-off, flat timing |
-| hold at SS and FF | no violation | bank +13.2 ps, top +10.3 ps, flat +13 ps (FF) | sign-off, flat timing |
-| uncertainty, port budgets, drivers, loads | 30/8 ps; SM 400 ps, link 500 ps, register port 2.25 ns | held by the SDC of both modes | sign-off `sdc` check |
-| clock insertion, block pin to any flop or SRAM | at most 595 ps | 511.2 ps | flat timing |
-| skew over both levels | at most 100 ps | 91.1 ps | flat timing |
-| partition clock budget | 220 ps within 15 | 215.2 to 227.1 ps in place (219.7 ps, skew 11.0 ps alone) | flat timing, bank sign-off |
-| bank clock pins | 280 ps within 10 | 278.6 to 284.1 ps | flat timing |
-| top flops | 500 ps within 20 | 492.2 to 505.4 ps | flat timing |
-| hold buffers | under 10% of cell area | bank 6.9%, top 7.0%, whole 6.9% | `make check-layout-targets` |
-| SLVT share | at most 28% of cells | bank 3.8%, top 16.5%, whole 7.1% | `make check-layout-targets` |
+| core clock, setup at SS with 5% OCV | 1.0 GHz | bank +47.2 ps, top +16.1 ps | sign-off of each level |
+| core clock, flat over both levels, SS / FF | 1.0 GHz | setup +2 ps / +136 ps, hold +31 ps / +2 ps | `make check-flat-timing` |
+| register port clock, asynchronous | 200 MHz | met (top func mode) | sign-off of the top |
+| scan shift | 100 MHz | setup +5.43 ns (bank), +205 ps (top), +205 ps flat | sign-off, flat timing |
+| hold at SS and FF | no violation | bank +13.2 ps, top +9.0 ps | sign-off of each level |
+| uncertainty, port budgets, drivers, loads | 30/8 ps; SM 400 ps, link 500 ps, register port 2.25 ns | held by the SDC of both modes; top port arcs with 22 ps or more to spare | sign-off `sdc`, `make handoff` |
+| clock insertion, block pin to any flop or SRAM | at most 595 ps | 543.4 ps | flat timing |
+| skew over both levels | at most 100 ps | 97.4 ps | flat timing |
+| bank clock pins (plan) | 280 ps within 10 | **310.1 to 322.5 ps** (open) | flat timing |
+| partition clock budget (plan) | 220 ps within 15 | 219.7 ps, skew 11.0 ps alone; **209.6 to 227.5 ps** in place (open) | bank sign-off, flat timing |
+| top flops (plan) | 500 ps within 20 | **514.2 to 534.8 ps** (open) | flat timing |
+| hold buffers | under 10% of cell area | bank 6.9%, top 5.7%, whole 6.6% | `make check-layout-targets` |
+| SLVT share | at most 28% of cells | bank 3.8%, top 15.9%, whole 6.9% | `make check-layout-targets` |
 | partition utilization | 54% | 53.9% at the floorplan, 59.8% routed | bank flow, bank sign-off |
 | channels between partitions | at most 12 um | 10.15 um | `make check-layout-targets` |
+| outline | bank 16,000 um2, top 200,000 um2 | 15,972 um2, 199,652 um2 | sign-off `goals` |
 | routing layers | banks M1-M6, top to M7, M8-M9 power | held | sign-off `routing` of each level |
-| static IR drop per rail | 3% (bank 1.0%, top 2.0%) | bank 0.81%; top not measured yet | sign-off `ir`, `make check-ir-split` |
+| static IR drop per rail | 3% (bank 1.0%, top 2.0%) | VDD 2.53% (0.80% + 1.73%), VSS 2.60% (0.81% + 1.79%) | sign-off `ir`, `make check-ir-split` |
+| power on the workload | | bank 52.3 mW, top 437.2 mW | sign-off `power` |
+| scan chains (plan) | no clk chain over 10% above their mean | nine clk chains of 5,101 flops, 5,101 shift cycles a pattern | `make check-scan-shift` |
 | hit latency, uncontended | at most 9 cycles | 9 | testbench workload |
 | fill to response, uncontended | at most 7 cycles | 3 | testbench workload |
 | sector hits per cycle, bank-spread | 2 | 2.000 | testbench workload |
 | fills per cycle | 1 | 1.000 | testbench workload |
-| cells | bank 22,000, top 16,000 planned | bank 16,678 (24 fill tracking entries), top 22,904 | sign-off `size` |
+| mutants caught, all and control | 85% and 70% | bank 90% and 90%, top 96.7% and 95% | sign-off `mutants` |
+| cells | bank 22,000, top 16,000 planned | bank 16,678 (24 fill tracking entries), top 22,900 | sign-off `size` |
 | one partition netlist | eight instances | one bank netlist, GDS and view set placed eight times | top flow |
 
 ## Status
@@ -54,35 +58,31 @@ reason from a report, a review or a failing test, named in its commit message.
 Both levels reach the coverage bars (top 100% of lines and 99.3% of branches,
 bank 100% and 99.4%), and CI runs coverage and mutants on both.
 
-The design is not signed off. Closed:
+Closed:
 
-- `rmc_bank`: SIGNOFF PASS in a whole run at commit 7a9774d, recorded in
-  `runs/signoff.csv` (see `runs/rmc_bank_signoff.rst`).
-- The testbench on both levels: all eleven runs, the throughput and latency
-  goals, and the protocol models with their planted faults (`make model`,
-  `make model-bugs`, outside CI).
-- The project's own layout targets: insertion, skew, clock budgets at the
-  bank pins and top flops, hold buffers, SLVT share, channels, and the scan
-  shift through all ten chains of the final netlists.
+- `rmc_bank` and `rmc_top`: SIGNOFF PASS, each in a whole run of the closing
+  `make signoff` at commit 01b8da0, recorded in `runs/signoff.csv`
+  (`runs/rmc_top_closure.rst`, `runs/rmc_bank_signoff.rst`).
+- The project's layout targets, the scan shift through all ten chains with
+  their balance, and the IR-drop split over both levels, in the same run.
+- Flat timing over both levels: setup and hold in both modes at SS and FF,
+  insertion and skew (`runs/rmc_flat_timing.rst`).
+- The hand-off views (`make handoff`) and the bank's budget set
+  (`make budgets`), with the top's port arcs checked against the port budgets.
 
 Open, each listed in `signoff/pending`:
 
-- `rmc_top` whole sign-off: the run on the layout of fcd5b12 passed every
-  timing, placement and routing check (setup +22.8 ps at SS, hold +10.3 ps
-  at FF, no router or DRC marker) and failed on a bench that still assumed
-  16 fill tracking entries (bench, gatesim, power, ir, goals), on the GDS
-  cell of the bank (drc, lvs, levels) and on structure and crossings
-  entries that have since been added. A second whole run was under way at
-  this commit.
-- `rmc_top` mutants: 25 of 30 over all modules against 26 (control 15 of 20
-  passes). The survivors are listed in the pending row.
-- Flat timing over both levels misses setup on one functional-mode path, a
-  bank's scan input from its top port, which the top's constraint cuts at the
-  bank pin where sign-off times the levels apart (`make check-flat-timing`).
-- The IR-drop split (3% per rail over both levels) waits for the top's own
-  drop figure.
+- The plan's clock budgets read flat on sign-off's extraction: bank pins,
+  bank sinks and top flops some 30 ps late, and the banks' own latency 3 ps
+  under its window. The flow trims the tree on its own extraction, which reads
+  the same layout some 30 ps earlier; the cause of that difference is not found
+  yet.
+- Release 1.0 (`signoff run --release` of both levels) has not been run: the
+  top's whole run takes about 75 minutes, and the plan's clock budgets are
+  still open.
 
-None of the locked limits misstates the requirements.
+The design is signed off by `signoff` at both levels (SIGNOFF PASS), and not
+released. None of the locked limits misstates the requirements.
 
 ## Using the repository
 
@@ -93,11 +93,14 @@ pictures, the GDS, the sign-off's bench build and the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make test` | the CI checks: both levels' lock, design and bench checks, the bank from synthesis through placement with its checks and equivalence, the early sign-off of both levels, the floorplan check and the four-state check |
-| `make model` | the two protocol models (outside CI, about 3 minutes; needs the Debian package rumur) |
+| `make signoff` | both levels from an empty `build/` to GDS, the whole sign-off of each (`build/signoff/rmc_bank`, `build/signoff/rmc_top`) and the project's checks, with every verdict printed; about 2.5 hours on 15 cores; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
+| `make test` | the CI checks: both levels' lock, design, bench, coverage and mutant checks, the bank from synthesis through placement with its checks and equivalence, the early sign-off of both levels, the floorplan check and the four-state check |
+| `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF at SS and FF from sign-off's extraction, SDC of both modes, final database; then the top's port arcs against the port budgets |
+| `make budgets` | the bank's budget set in `build/handoff/budgets/` (see `doc/budgets.rst`) |
+| `make checks` | the project's own checks on the sign-off runs: flat timing at SS and FF, layout targets, scan shift through every chain, IR-drop split |
 | `make bank-gds bank-views`, `make top-gds` | each level to GDS, the bank's views first |
-| `make checks` | the project's own checks on the sign-off runs: flat timing, layout targets, scan shift, IR-drop split |
-| `signoff run signoff/rmc_bank.toml`, then `signoff/rmc_top.toml` | the sign-off of each level |
+| `make top-bumps` | copies the supply bumps that the top's flow places into `signoff/rmc_top.bumps.toml` |
+| `make model` | the two protocol models (outside CI, about 3 minutes; needs the Debian package rumur) |
 
 `build/` holds every result; it can be a link to a cache folder.
 
