@@ -102,8 +102,12 @@ plan's clock budgets are not. The same check on the flow's own extraction of
 the same layout (``make check-flat-timing CHECKS_STAGE=flow``) reads the bank
 pins at 280.5 to 293.0 ps and the top flops at 494.9 to 507.8 ps, some 30 ps
 earlier than on sign-off's extraction. The flow trims the tree on its own
-extraction, so it aims at figures that sign-off does not see. Both
-extractions give one H-tree net (``clk_h_south_pair_out``) the same
-capacitance (26.4 and 26.6 fF) and nearly the same summed resistance, so the
-difference lies elsewhere and was not found in this run. The four clock
+extraction, so it aims at figures that sign-off does not see. The two
+extractions agree within 2% on the H-tree nets at the minimum width
+(``clk_h_row0_out``: 832 and 840 ohm), but not on the trunk's wires of
+0.16 um: sign-off's gives ``clk_root_drive_out`` 1,506 ohm and 14.8 fF, the
+flow's 437 ohm and 24.4 fF, and ``clk_trunk_1_out`` 1,846 against 983 ohm, as
+if sign-off read the wide wires at the minimum width. The DEF that sign-off
+reads carries the rule (``NONDEFAULTRULES``, 0.16 um on M6 and M7). Which
+extraction is right was not settled in this run. The four clock
 budget rules are listed in ``signoff/pending``.

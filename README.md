@@ -75,8 +75,9 @@ Open, each listed in `signoff/pending`:
 - The plan's clock budgets read flat on sign-off's extraction: bank pins,
   bank sinks and top flops some 30 ps late, and the banks' own latency 3 ps
   under its window. The flow trims the tree on its own extraction, which reads
-  the same layout some 30 ps earlier; the cause of that difference is not found
-  yet.
+  the same layout some 30 ps earlier: sign-off's extraction gives the trunk's
+  0.16 um wires about three times the flow's resistance, as if it read them
+  at the minimum width (`runs/rmc_flat_timing.rst`).
 - Release 1.0 (`signoff run --release` of both levels) has not been run: the
   top's whole run takes about 75 minutes, and the plan's clock budgets are
   still open.
