@@ -270,3 +270,12 @@ through an SRAM rests on a typical-only view. Each run has its record.
      - 
      - 
      - Hand-off views of the closing run
+   * - bank, release bars (01b8da0)
+     - ``--release``, SIGNOFF PASS
+     - +47.2
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 3,139.1
+     - Release runs

@@ -78,9 +78,9 @@ Open, each listed in `signoff/pending`:
   the same layout some 30 ps earlier: sign-off's extraction gives the trunk's
   0.16 um wires about three times the flow's resistance, as if it read them
   at the minimum width (`runs/rmc_flat_timing.rst`).
-- Release 1.0 (`signoff run --release` of both levels) has not been run: the
-  top's whole run takes about 75 minutes, and the plan's clock budgets are
-  still open.
+- Release 1.0 is not made. `signoff run --release` passed at `rmc_bank` on the
+  closing run's checkout, and the top's release run had not finished at the
+  end of this session (`runs/release.rst`); the plan's clock budgets are open.
 
 The design is signed off by `signoff` at both levels (SIGNOFF PASS), and not
 released. None of the locked limits misstates the requirements.
