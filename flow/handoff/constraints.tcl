@@ -1,7 +1,7 @@
 # The constraints of one mode (SIGNOFF_MODE) as the timer reads them on the
 # final layout at the slow corner. Each port budget is then written against
 # the register that the SDC takes for the mean clock arrival, so the file no
-# longer needs the sign-off's helper.
+# longer needs the procedures of the sign-off's SDC file.
 set ::clock_tree_built 1
 source flow/common/setup.tcl
 source flow/$design/setup.tcl
