@@ -14,5 +14,7 @@ within their bounds::
    SIGNOFF PASS rmc_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
 Release 1.0 of the block is not made. The plan's clock budgets are still open
-(``signoff/pending``), and the top's release run was still going at the stop
-of this session, so its verdict is not recorded.
+(``signoff/pending``), and the top's release run was stopped with the session
+after 76 minutes, so it gave no verdict. By then 29 of its checks had passed
+and none had failed; ``routing``, ``levels``, ``goals`` and ``record`` had not
+reported.
