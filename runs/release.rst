@@ -15,6 +15,7 @@ within their bounds::
 
 Release 1.0 of the block is not made. The plan's clock budgets are still open
 (``signoff/pending``), and the top's release run was stopped with the session
-after 76 minutes, so it gave no verdict. By then 29 of its checks had passed
+after 76 minutes, so it gave no verdict. By then 26 of its checks had passed,
+three were not applicable
 and none had failed; ``routing``, ``levels``, ``goals`` and ``record`` had not
 reported.
