@@ -995,6 +995,16 @@ of 219.7 ps and a skew of 11.0 ps (run record "Bank clock tree, routing and
 sign-off"). The top's tree and the arrivals over both levels are recorded
 with the top's layout runs.
 
+The partition's insertion from its pin depends on the edge at the pin: timed
+flat, a bank's flops and SRAMs saw the clock 209.6 to 220.6 ps after its first
+cells behind a pin slew of 23 ps, 214.0 to 225.0 ps behind 35 ps and 216.5 to
+227.5 ps behind 44 ps. So every partition pin is driven by the same buffer
+beside it, ``BUFx2_ASAP7_75t_L``, whose edge (about 35 ps) puts the
+partition's insertion near the middle of its window and hardly depends on the
+edge at the buffer's input. The top
+tree balances the eight pins ahead of these buffers (run record "Top clock at
+the partition pins").
+
 The port budgets count from the mean clock arrival at the port registers,
 500 ps at SS for the top. The partition's port budgets follow from the same
 figures. They are given here in the frame of the partition's clock pin, which

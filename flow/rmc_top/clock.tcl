@@ -264,23 +264,20 @@ proc flop_groups {} {
   return $groups
 }
 
-# The bank pins are evened out by pads ahead of each, then brought to their
-# target by a pad ahead of the root, on the path that every sink shares. The
-# top's groups are then padded to their own target. Both aim early by the
-# amount that the routes' estimate ran ahead of the extraction, and the last
-# trim on the extracted layout, which can only slow most groups, takes up
-# the rest.
+# The bank pins are evened out by pads ahead of the inverter beside each,
+# then brought to their target by a pad ahead of the root, on the path that
+# every sink shares. The top's groups are then padded to their own target.
+# Both aim early by the amount that the routes' estimate ran ahead of the
+# extraction, and the last trim on the extracted layout takes up the rest.
 proc balance_clocks {} {
-  global bank_clock_target bank_entry_delay flop_clock_target pad_tolerance route_offset
+  global bank_clock_target bank_entry_delay flop_clock_target pad_tolerance bank_route_offset flop_route_offset
   set block [ord::get_db_block]
   set bank_pins [bank_clock_pins]
-  set bank_target [expr {$bank_clock_target - $bank_entry_delay - $route_offset}]
-  # Only buffers drive a bank pin, since the slow edge of a delay cell
-  # lengthens the bank's own tree by some 16 ps.
+  set bank_target [expr {$bank_clock_target - $bank_entry_delay - $bank_route_offset}]
   pad_groups [bank_pin_groups $bank_pins] $bank_target [expr {$pad_tolerance / 2}] BUFx*
   set root_pin [[$block findInst clk_root] findITerm A]
   pad_groups [dict create $root_pin $bank_pins] $bank_target $pad_tolerance
-  pad_groups [flop_groups] [expr {$flop_clock_target - $route_offset}] $pad_tolerance
+  pad_groups [flop_groups] [expr {$flop_clock_target - $flop_route_offset}] $pad_tolerance
 }
 
 # a cell whose output is a clock net: tree buffers and gates
@@ -342,11 +339,22 @@ proc bank_clock_pins {} {
   return $pins
 }
 
-# each bank pin a group of its own, padded ahead of itself
+# the buffer that drives a bank pin
+proc pin_driver {pin} {
+  foreach driver [[$pin getNet] getITerms] {
+    if {[$driver isOutputSignal]} {
+      return [$driver getInst]
+    }
+  }
+  error "clock: nothing drives [[$pin getInst] getName]/[[$pin getMTerm] getName]"
+}
+
+# each bank pin a group of its own, padded ahead of the buffer that drives
+# it, so that every pin keeps the same driver
 proc bank_pin_groups {pins} {
   set groups {}
   foreach pin $pins {
-    dict set groups $pin [list $pin]
+    dict set groups [[pin_driver $pin] findITerm A] [list $pin]
   }
   return $groups
 }
@@ -409,8 +417,10 @@ proc trim_groups {groups target tolerance} {
 }
 
 # the clock trimmed on extracted parasitics: the two halves of the H-tree by
-# their arms, the rows by their inverters and each bank pin by its pads, then
-# all of them by the pads that they share, and last the top's groups
+# their arms, the rows by their inverters where there are any, each bank pin
+# by the pads ahead of its buffer, then all of them by the pads that they
+# share, and last the top's groups. The buffers at the pins keep their
+# flavour, which sets the edge that each bank's insertion depends on.
 proc trim_clocks {} {
   global bank_clock_target bank_entry_delay flop_clock_target pad_tolerance
   set block [ord::get_db_block]
@@ -419,13 +429,20 @@ proc trim_clocks {} {
   set rows {}
   set banks {}
   foreach pin $bank_pins {
-    set chain [pad_chain $pin]
-    set head [expr {[llength $chain] ? [[lindex $chain end] findITerm A] : $pin}]
-    set row [regsub {_out$} [[$head getNet] getName] {}]
-    dict lappend rows $row $pin
-    set side [expr {[string match {clk_h_row[01]} $row] ? "south" : "north"}]
+    set driver [pin_driver $pin]
+    set chain [pad_chain [$driver findITerm A]]
+    set head [expr {[llength $chain] ? [[lindex $chain end] findITerm A] : [$driver findITerm A]}]
+    set net [[$head getNet] getName]
+    if {[regexp {^(clk_h_row[0-9]+)_out$} $net -> row]} {
+      dict lappend rows $row $pin
+      set side [expr {[string match {clk_h_row[01]} $row] ? "south" : "north"}]
+    } else {
+      set side [expr {[string match clk_h_south_* $net] ? "south" : "north"}]
+    }
     dict lappend halves $side $pin
-    dict set banks $pin [list [list $pin] $chain]
+    if {[llength $chain]} {
+      dict set banks $pin [list [list $pin] $chain]
+    }
   }
   set half_groups {}
   dict for {side pins} $halves {

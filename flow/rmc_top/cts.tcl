@@ -37,7 +37,10 @@ if {[llength $row_heights] != 4} {
   error "clock: bank clock pins lie in [llength $row_heights] rows, not 4"
 }
 set spine_x [expr {[ord::dbu_to_microns [[$block getDieArea] xCenter]]}]
-set centre_y [expr {([lindex $row_heights 1] + [lindex $row_heights 2]) / 2}]
+# The H-tree's centre lies between the middle rows, moved by the setting
+# tree_centre_offset (um, negative to the south): the arms of the south half
+# run beside more of the spine's wires and are slower.
+set centre_y [expr {([lindex $row_heights 1] + [lindex $row_heights 2]) / 2 + $tree_centre_offset}]
 set pair_ys [list [expr {([lindex $row_heights 0] + [lindex $row_heights 1]) / 2}] \
   [expr {([lindex $row_heights 2] + [lindex $row_heights 3]) / 2}]]
 
@@ -60,11 +63,15 @@ set early_y [expr {$root_y + $trunk_stages * $step}]
 
 # H-tree
 # Two drivers at the centre each feed one arm, which ends between a pair of
-# rows, with a repeater half way where the settings ask for one, and feeds
-# the two rows of that pair. The row inverter on the spine's axis drives the
-# west and east bank pins, each half the spine's width away. These stages
-# are of the middle flavour, so that the last trim can move each half and
-# each row either way.
+# rows, with a repeater half way where the settings ask for one. The pair
+# stage on the spine's axis feeds its two rows: through a row inverter on the
+# axis where the settings ask for one, else directly. Beside each bank pin a
+# buffer drives that pin alone. The bank is built with a weak buffer driving
+# its clock pin (its SDC), and its insertion from the pin grows with the
+# pin's slew, so every pin gets the same buffer, whose edge gives the bank's
+# built insertion whatever the edge at its input, and the tree is balanced
+# ahead of it. The stages on the axis are of the middle flavour, so that the
+# last trim can move each half either way.
 set row_index 0
 foreach pair_y $pair_ys side {south north} {
   set arm_net [clock_buffer clk_h_${side}_arm $arm_cell $spine_x $centre_y $trunk_net]
@@ -73,9 +80,18 @@ foreach pair_y $pair_ys side {south north} {
   }
   set pair_net [clock_buffer clk_h_${side}_pair $arm_cell $spine_x $pair_y $arm_net]
   foreach row_y [lrange $row_heights $row_index [expr {$row_index + 1}]] {
-    set row_net [clock_buffer clk_h_row$row_index $arm_cell $spine_x $row_y $pair_net]
+    set row_net $pair_net
+    if {$row_stage} {
+      set row_net [clock_buffer clk_h_row$row_index $arm_cell $spine_x $row_y $pair_net]
+    }
     foreach pin [dict get $rows [expr {round($row_y)}]] {
-      $pin connect $row_net
+      lassign [$pin getAvgXY] found pin_x pin_y
+      set pin_x [ord::dbu_to_microns $pin_x]
+      set edge [expr {$pin_x < $spine_x ? "west" : "east"}]
+      set inward [expr {$pin_x < $spine_x ? $pin_driver_inset : -$pin_driver_inset}]
+      set pin_net [clock_buffer clk_h_row${row_index}_$edge $pin_driver_cell [expr {$pin_x + $inward}] \
+        [ord::dbu_to_microns $pin_y] $row_net]
+      $pin connect $pin_net
     }
     incr row_index
   }
@@ -100,7 +116,9 @@ foreach net [$block getNets] {
 # every gated group, behind its gate and its own tree, arrives early enough
 # to be padded to that arrival. Each branch starts with one inverter where
 # its trunk net is inverted, else with two.
-if {($trunk_stages + $arm_repeater) % 2 == 0} {
+# root, root driver, trunk, arm, repeater, pair, row and pin driver
+set inversions [expr {2 + $trunk_stages + 1 + $arm_repeater + 1 + $row_stage + [string match INV* $pin_driver_cell]}]
+if {$inversions % 2} {
   error "clock: the bank pins would see an inverted clock"
 }
 set gate_root_net [clock_branch clk_gate_root $early_net [expr {$trunk_stages + 1}] $spine_x [expr {$early_y - 3.0}]]

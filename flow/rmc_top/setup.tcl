@@ -63,18 +63,43 @@ proc top_layers {} {
 set root_cell INVx5_ASAP7_75t_SL
 set tree_cell INVx13_ASAP7_75t_SL
 set arm_cell INVx13_ASAP7_75t_L
+# The buffer beside each bank pin. Timed flat on the layout of commit
+# 01b8da0 with sign-off's parasitics, a bank's insertion from its first cells
+# to its flops and SRAMs was 209.6 to 220.6 ps behind a pin slew of 23 ps,
+# 214.0 to 225.0 behind this cell (35 ps) and 216.5 to 227.5 behind 44 ps,
+# against 220 within 15 (212.5 to 227.5). An inverter's edge follows its
+# input's: one of these gave 22 ps behind a pad and 51 ps behind the pair
+# stage.
+set pin_driver_cell BUFx2_ASAP7_75t_L
+# its distance from the bank's edge, in um
+set pin_driver_inset 3.0
 set branch_cells {INVx3_ASAP7_75t_SL INVx8_ASAP7_75t_SL}
 set gate_cell ICGx4_ASAP7_75t_SL
 set tree_buffers {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL}
 set root_offset 3.0
 set trunk_stages 2
 set arm_repeater 1
+# Moving the H-tree's centre to the south (um) shortens the south arms and
+# the trunk. The south arms run beside more of the spine's wires: routed,
+# they were 83 and 79 um long for 69, and carried half as much capacitance
+# again as the north arms. With the centre midway, the flow's extraction read
+# the south half's bank pins at 282 to 288 ps after the trim, the north
+# half's at 278 to 280; with the centre 20 um to the south, all eight at 276
+# to 280 (runs/rmc_top_clock_pins.rst).
+set tree_centre_offset -20.0
+# a row inverter on the spine between the pair stage and the pin buffers
+set row_stage 1
 set bank_clock_target 280.0
-# the first cells inside a bank see its clock some 1.5 ps after its pin
-set bank_entry_delay 1.5
+# The first cells inside a bank see its clock some 2.5 ps after its pin
+# when a cell beside the pin drives it (flat timing, as above).
+set bank_entry_delay 2.5
 set flop_clock_target 500.0
-# global routes gave clock arrivals some 7 ps earlier than the extraction
-set route_offset 7.0
+# Global routes gave clock arrivals earlier than the extraction of the
+# routed layout: by 31 ps at the bank pins and 15 ps at the top flops in the
+# closing run of commit 01b8da0, since the estimate has no coupling to the
+# spine's buses. The pads aim early by these amounts.
+set bank_route_offset 28.0
+set flop_route_offset 14.0
 # pad cells with their delay in ps ahead of a gate and another pad at SS
 set pad_ladder {
   BUFx3_ASAP7_75t_SL 13.0 BUFx2_ASAP7_75t_SL 15.0 BUFx3_ASAP7_75t_L 16.2 BUFx2_ASAP7_75t_L 18.7
