@@ -67,6 +67,14 @@ check-flat-timing: check-views
 	$(call flat_timing,$(CHECKS)/flat_timing)
 	python3 scripts/check_flat_timing.py $(CHECKS)/flat_timing
 
+# The same check on the flow's extraction of the top, with the bank's from
+# sign-off. Sign-off's extraction reads the top's wide trunk wires at the
+# minimum width (signoff/pending), so this one stands in for the clock
+# budgets that those wires set.
+.PHONY: check-flat-timing-flow
+check-flat-timing-flow:
+	+$(MAKE) --no-print-directory check-flat-timing CHECKS_STAGE_rmc_top=flow CHECKS=$(CHECKS)/flow_top
+
 # a clock that reaches the pin 150 ps late must fail the bank pin budget and
 # the insertion limit
 check-flat-timing-case: check-views
