@@ -9,9 +9,8 @@ on its north edge and the master of its register port on its west edge. The
 ports and their rules are specified in :doc:`interface`, and the design and
 its budgets in :doc:`plan`.
 
-Both levels pass sign-off in the closing run of commit 01b8da0. The plan's
-clock budgets that flat timing still misses are listed in
-``signoff/pending``.
+Both levels pass sign-off in the closing run of commit ce714c0. What flat
+timing still misses is listed in ``signoff/pending``.
 
 Outline and orientation
 -----------------------
@@ -202,35 +201,37 @@ that face the block.
 
    * - figure
      - target
-     - sign-off's extraction
      - flow's extraction
+     - sign-off's extraction
    * - top flops and clock gates
      - 500 ps within 20 ps
-     - 514.2 to 534.8 ps
-     - 494.9 to 507.8 ps
+     - 493.3 to 508.3 ps
+     - 515.5 to 551.6 ps
    * - bank clock pins
      - 280 ps within 10 ps
-     - 310.1 to 322.5 ps
-     - 280.5 to 293.0 ps
+     - 276.2 to 280.4 ps
+     - 315.3 to 321.9 ps
    * - insertion, clock pin to any flop or SRAM clock pin
      - at most 595 ps
-     - 543.4 ps
-     - 514.4 ps
+     - 508.3 ps
+     - 551.6 ps
    * - skew over both levels
      - at most 100 ps
-     - 97.4 ps
-     - 88.3 ps
+     - 89.3 ps
+     - 100.3 ps
 
-The figures are flat timing over both levels (``make check-flat-timing``) on
-the closing run of commit 01b8da0, with the parasitics of the two whole
-sign-off runs and with the flow's own, which read the clock some 30 ps
-earlier (run record "Flat timing of the closing run"). The chip should
-balance its tree against the sign-off figures.
+The figures are flat timing over both levels in the closing run of commit
+ce714c0 (``make check-flat-timing-flow`` and ``make check-flat-timing``, run
+record "Flat timing of the closing run"). The two differ on the trunk's
+0.16 um wires, which sign-off's extraction reads at the minimum width and the
+flow's at their width (run record "Top clock at the partition pins"). The
+chip should balance its tree against the flow's figures (a mean of 499.7 ps
+at the top flops), and take sign-off's (a mean of 525.2 ps) as a late bound.
 
 ``reg_clk`` enters on the west edge within the south band. It is
 asynchronous to ``clk``, and the register port crosses between the two
 through synchronizers and held data, so the clocks need no phase relation.
-Its own tree reaches the 49 ``reg_clk`` flops by 154.8 ps in the same run,
+Its own tree reaches the 49 ``reg_clk`` flops by 155.3 ps in the same run,
 within the plan's 200 ps, and its port budgets count from that arrival.
 
 In scan shift both clocks run at 100 MHz.
@@ -384,8 +385,8 @@ at the bump positions.
      - source
    * - block power
      - 437 mW
-     - whole sign-off of the top in the closing run of commit 01b8da0 (run
-       record "Top closure")
+     - whole sign-off of the top in the closing run of commit ce714c0
+       (``runs/signoff.csv``)
    * - current in each rail
      - 624 mA
      - the block power at 0.70 V

@@ -252,7 +252,7 @@ through an SRAM rests on a typical-only view. Each run has its record.
      - 0
      - 3,139.1
      - Top closure
-   * - both levels flat, closing run
+   * - both levels flat, closing run of 01b8da0, sign-off's extraction
      - flat timing
      - +2
      - 0
@@ -271,6 +271,123 @@ through an SRAM rests on a typical-only view. Each run has its record.
      - 
      - Hand-off views of the closing run
    * - bank, release bars (01b8da0)
+     - ``--release``, SIGNOFF PASS
+     - +47.2
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 3,139.1
+     - Release runs
+   * - top, trial 1: an inverter beside each bank pin
+     - final, flow's extraction
+     - +1.3
+     - 0
+     - +13.2
+     - 
+     - 
+     - 
+     - Top clock at the partition pins
+   * - top, trial 2: a buffer beside each bank pin, no repeater or row stage
+     - final, flow's extraction
+     - +25.0
+     - 0
+     - +12.4
+     - 
+     - 
+     - 
+     - Top clock at the partition pins
+   * - top, trial 3: a buffer beside each bank pin behind the row inverters
+     - final, flow's extraction
+     - +25.1
+     - 0
+     - +12.6
+     - 
+     - 
+     - 
+     - Top clock at the partition pins
+   * - top, trial 4: as 3, H-tree centre 20 um south
+     - final, flow's extraction
+     - +24.3
+     - 0
+     - +11.8
+     - 
+     - 
+     - 
+     - Top clock at the partition pins
+   * - top, trial 5: as 3, centre 35 um south
+     - final, flow's extraction
+     - -47.8
+     - -3,385.2
+     - +8.8
+     - 
+     - 
+     - 
+     - Top clock at the partition pins
+   * - top, trial 6: as 4, setup margin 10 ps
+     - final, flow's extraction
+     - +20.8
+     - 0
+     - +11.4
+     - 
+     - 
+     - 
+     - Top clock at the partition pins
+   * - top, trial 7: as 4, setup margin 20 ps
+     - final, flow's extraction
+     - +10.8
+     - 0
+     - +7.7
+     - 
+     - 
+     - 
+     - Top clock at the partition pins
+   * - top, closing ``make signoff`` (ce714c0)
+     - sign-off, SIGNOFF PASS
+     - +34.9
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 7,832.2
+     - Top clock at the partition pins
+   * - bank, closing ``make signoff`` (ce714c0)
+     - sign-off, SIGNOFF PASS
+     - +47.2
+     - 0
+     - +13.2
+     - 0
+     - 0
+     - 3,139.1
+     - Top clock at the partition pins
+   * - both levels flat, closing run of ce714c0, sign-off's extraction
+     - flat timing
+     - -14.4
+     - -27.7
+     - +8.4
+     - 
+     - 
+     - 
+     - Flat timing of the closing run
+   * - both levels flat, closing run of ce714c0, flow's extraction of the top
+     - flat timing
+     - -6.5
+     - -8.8
+     - +11.8
+     - 
+     - 
+     - 
+     - Flat timing of the closing run
+   * - top, release bars (01b8da0)
+     - ``--release``, SIGNOFF PASS
+     - +16.1
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 7,822.5
+     - Release runs
+   * - bank, release bars (ce714c0)
      - ``--release``, SIGNOFF PASS
      - +47.2
      - 0

@@ -3,111 +3,130 @@ Flat timing of the closing run
 
 Both levels were timed flat with extracted parasitics, the top's netlist with
 the eight copies of the bank's and each copy's parasitics read under its
-instance, by the project's check on the closing run (commit 01b8da0)::
+instance, by the project's checks in the closing run (a clean checkout of
+commit ce714c0)::
 
-   make signoff          # its checks step runs make check-flat-timing
+   make signoff          # its checks step runs both of these
+   make check-flat-timing
+   make check-flat-timing-flow
 
-The netlists and parasitics are the ones that the two whole sign-off runs of
-that commit wrote (``build/signoff/LEVEL/layout`` and ``parasitics``), with the
-top's SDC of each mode. Setup is at SS and hold at FF and SS, with 5% derates
-and 30/8 ps of uncertainty. The port budgets count from the mean clock arrival
-over every register of both levels.
+``check-flat-timing`` reads the netlists and parasitics that the two whole
+sign-off runs wrote (``build/signoff/LEVEL/layout`` and ``parasitics``).
+``check-flat-timing-flow`` reads the top's netlist and parasitics from its
+flow instead (``build/flow/rmc_top/final.v`` and ``final.spef``) and the
+bank's from sign-off. Sign-off's extraction reads the top's 0.16 um trunk
+wires at the minimum width, and the flow's at their width (run record "Top
+clock at the partition pins"), so the second check stands in for the rules
+that those wires decide. Both use the top's SDC of each mode; setup is at SS
+and hold at FF and SS, with 5% derates and 30/8 ps of uncertainty, and the
+port budgets count from the register nearest the mean clock arrival over
+both levels.
 
 .. list-table:: Worst slack per mode and corner (ps)
    :header-rows: 1
 
    * - Mode, corner
-     - Setup WNS
-     - Setup TNS
-     - Hold WNS
+     - Setup WNS, sign-off's / flow's
+     - Setup TNS, sign-off's / flow's
+     - Hold WNS, sign-off's / flow's
    * - func, SS
-     - +2
-     - 0
-     - +31
+     - -14.4 / -6.5
+     - -27.7 / -8.8
+     - +25.7 / +27.2
    * - func, FF
-     - +136
-     - 0
-     - +2
+     - +164.9 / +181.1
+     - 0 / 0
+     - +8.4 / +11.8
    * - shift, SS
-     - +205
-     - 0
-     - +31
+     - +181.7 / +166.2
+     - 0 / 0
+     - +25.7 / +27.2
    * - shift, FF
-     - +613
-     - 0
-     - +2
+     - +608.3 / +601.5
+     - 0 / 0
+     - +8.4 / +11.8
 
-The worst setup path at SS runs from ``u_link_tx`` to the output
-``link_req_wdata[185]`` (+2.2 ps against the 500 ps link budget), and the
-worst hold path at FF ends at ``g_merge[0].u_rsp_merge.grant_q[7]`` (+2.3 ps).
-No driver is left without parasitics in any session.
+The worst setup path at SS runs from ``u_link_tx.link_req_addr[4]`` to the
+output ``link_req_addr[4]`` against the 500 ps link budget, on both
+extractions; ``link_req_valid`` and ``link_req_wdata[44]`` and ``[99]`` miss
+too on sign-off's. The top's own sign-off reads the same output at
++54.7 ps: there the budget counts from a top register, in flat timing from a
+bank flop, whose early arrival over a clock path that leaves the launching
+flop's at the first trunk stage takes some 30 ps more derate. At FF the worst
+setup path ends at ``u_link_tx.credit_q[1]``. The worst hold path at FF ends
+at ``u_epoch.ack_id_q[2]`` on sign-off's extraction (+8.4 ps) and at a scan
+input of ``u_bypass`` on the flow's (+11.8 ps). No driver is left without
+parasitics in any session.
 
 .. list-table:: ``clk`` at SS with the late derate, per bank (ps)
    :header-rows: 1
 
    * - Bank
-     - Pin (budget 280 within 10)
+     - Pin (280 within 10), sign-off's / flow's
      - Pin to flops
      - Pin to SRAMs
-     - Flops and SRAMs (budget 500 within 25)
+     - Flops and SRAMs (500 within 25), sign-off's / flow's
    * - 0
-     - 322.5
-     - 209.9 to 220.9
-     - 211.0 to 218.4
-     - 532.4 to 543.4
+     - 316.3 / 279.8
+     - 214.2 to 225.2
+     - 215.3 to 222.7
+     - 530.5 to 541.5 / 494.1 to 505.1
    * - 1
-     - 310.2
-     - 216.5 to 227.5
-     - 217.6 to 225.0
-     - 526.8 to 537.8
+     - 315.7 / 280.4
+     - 214.3 to 225.3
+     - 215.4 to 222.8
+     - 530.0 to 541.0 / 494.8 to 505.8
    * - 2
-     - 312.6
-     - 210.4 to 221.4
-     - 211.5 to 218.8
-     - 523.0 to 534.0
+     - 321.9 / 277.7
+     - 214.0 to 225.0
+     - 215.1 to 222.5
+     - 535.9 to 546.9 / 491.8 to 502.8
    * - 3
-     - 321.7
-     - 209.6 to 220.6
-     - 210.7 to 218.1
-     - 531.3 to 542.3
+     - 319.6 / 276.2
+     - 214.0 to 225.0
+     - 215.1 to 222.5
+     - 533.6 to 544.6 / 490.3 to 501.3
    * - 4
-     - 322.1
-     - 209.7 to 220.7
-     - 210.8 to 218.2
-     - 531.8 to 542.8
+     - 315.3 / 278.8
+     - 213.8 to 224.8
+     - 214.9 to 222.3
+     - 529.1 to 540.1 / 492.7 to 503.7
    * - 5
-     - 310.1
-     - 216.5 to 227.5
-     - 217.6 to 225.0
-     - 526.6 to 537.6
+     - 315.4 / 280.1
+     - 214.1 to 225.1
+     - 215.2 to 222.6
+     - 529.5 to 540.5 / 494.4 to 505.4
    * - 6
-     - 312.3
-     - 210.3 to 221.3
-     - 211.4 to 218.8
-     - 522.6 to 533.6
+     - 321.9 / 277.5
+     - 214.0 to 225.0
+     - 215.1 to 222.5
+     - 535.9 to 546.9 / 491.5 to 502.5
    * - 7
-     - 321.7
-     - 209.7 to 220.7
-     - 210.8 to 218.2
-     - 531.4 to 542.4
+     - 319.7 / 276.3
+     - 214.1 to 225.1
+     - 215.2 to 222.6
+     - 533.8 to 544.8 / 490.5 to 501.5
 
-The top's 10,079 flops see ``clk`` at 514.2 to 534.8 ps (budget 500 within
-20). The insertion from the block pin is 543.4 ps at its longest, at a bank 0
-flop, against the limit of 595 ps, and the skew over both levels is 97.4 ps,
-common path credited, against 100 ps. ``reg_clk`` reaches its flops by
-154.8 ps.
+The pin is read at the first cells inside each bank. The columns from the
+pin to the flops and SRAMs are sign-off's extraction; the flow's differ by
+0.2 ps at most, since both read the bank's parasitics from sign-off and the
+same buffer drives every pin.
 
-Each level and the requirements' insertion and skew limits are met, but the
-plan's clock budgets are not. The same check on the flow's own extraction of
-the same layout (``make check-flat-timing CHECKS_STAGE=flow``) reads the bank
-pins at 280.5 to 293.0 ps and the top flops at 494.9 to 507.8 ps, some 30 ps
-earlier than on sign-off's extraction. The flow trims the tree on its own
-extraction, so it aims at figures that sign-off does not see. The two
-extractions agree within 2% on the H-tree nets at the minimum width
-(``clk_h_row0_out``: 832 and 840 ohm), but not on the trunk's wires of
-0.16 um: sign-off's gives ``clk_root_drive_out`` 1,506 ohm and 14.8 fF, the
-flow's 437 ohm and 24.4 fF, and ``clk_trunk_1_out`` 1,846 against 983 ohm, as
-if sign-off read the wide wires at the minimum width. The DEF that sign-off
-reads carries the rule (``NONDEFAULTRULES``, 0.16 um on M6 and M7). Which
-extraction is right was not settled in this run. The four clock
-budget rules are listed in ``signoff/pending``.
+The top's 10,079 flops see ``clk`` at 515.5 to 551.6 ps on sign-off's
+extraction and 493.3 to 508.3 ps on the flow's (500 within 20). The
+insertion from the block pin is 551.6 ps on sign-off's extraction
+(``u_link_tx.queue_count_q[0]``) and 508.3 ps on the flow's, against the
+limit of 595 ps. The skew over both levels, common path credited, is
+100.3 ps on sign-off's extraction and 89.3 ps on the flow's, against 100 ps.
+``reg_clk`` reaches its flops by 155.3 ps (147.8 ps on the flow's).
+
+On the flow's extraction every clock rule passes, and flat setup at SS misses
+by 6.5 ps at the link outputs. On sign-off's, the reading of the trunk wires
+at the minimum width moves the banks some 37 ps and the top flops some 46 ps,
+and the pins, sinks, top flops, skew and setup rules fail. The rules and
+their reasons are listed in ``signoff/pending``.
+
+The previous closing run (commit 01b8da0) read, on sign-off's extraction,
+setup +2 ps, skew 97.4 ps, bank pins 310.1 to 322.5 ps and a pin to sink
+latency of 209.6 to 227.5 ps; on the flow's extraction setup -13.0 ps and
+bank pins 280.5 to 293.0 ps.

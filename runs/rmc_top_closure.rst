@@ -109,6 +109,11 @@ segments now follow each bank's ``scan_out``.
 Closing run
 -----------
 
+The run below was followed by a second closing run at commit ce714c0, after
+the tree at the bank pins was reworked; its figures are in
+``runs/signoff.csv`` and in the run record "Top clock at the partition
+pins".
+
 ``make signoff SIGNOFF_RECORD=--record`` ran on a clean checkout of commit
 01b8da0 with an empty ``build/``, and took 112 minutes on 15 cores: the bank
 to GDS and its views, the bank's whole sign-off beside the top's flow, the

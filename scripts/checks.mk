@@ -29,7 +29,7 @@ CHECK_BANK_LEF := build/flow/rmc_top/rmc_bank.lef
 CHECK_LIBERTY = $(shell printf 'source flow/common/kit.tcl\nputs [concat {*}[lmap f {RVT LVT SLVT} {kit_liberty TT $$f}]]\n' | tclsh)
 
 .PHONY: checks check-cases check-views
-checks: check-flat-timing check-layout-targets check-scan-shift check-ir-split
+checks: check-flat-timing check-flat-timing-flow check-layout-targets check-scan-shift check-ir-split
 check-cases: check-flat-timing-case check-layout-targets-case check-scan-shift-case check-ir-split-case
 
 # netlist and parasitics of a flow stage, written again when its database is newer
