@@ -342,6 +342,15 @@ through an SRAM rests on a typical-only view. Each run has its record.
      - 
      - 
      - Top clock at the partition pins
+   * - top, trial 8: as 4, link outputs held to 440 ps while repairing
+     - final, flow's extraction
+     - +17.3
+     - 0
+     - +12.3
+     - 
+     - 
+     - 
+     - Top clock at the partition pins
    * - top, closing ``make signoff`` (ce714c0)
      - sign-off, SIGNOFF PASS
      - +34.9

@@ -135,6 +135,11 @@ some 2.5 ps to reach the first cells inside.
    * - 7: as 4, with a margin of 20 ps
      - 276.0 to 278.8
      - top flops to 510.2 ps (fail), setup func SS -11 ps
+   * - 8: as 4, with the link outputs' budget held at 440 ps in place of 500
+       during the setup repair on global routes
+     - 274.7 to 279.1
+     - all four clock budgets met, skew 87.9 ps, setup func SS -4.5 ps at
+       ``link_req_mask[20]`` and -1.1 ps at ``sm_rsp0_data[101]``
 
 In trial 3 the south half's pins came 4 to 10 ps after the north half's, all
 its stages at the fastest flavour after the trim: routed, the south arm and
@@ -149,8 +154,11 @@ The budget counts from the register nearest the mean clock arrival, which in
 flat timing is a bank flop: its early arrival, derated over a clock path that
 leaves the launching flop's at the first trunk stage, gives the port about
 30 ps less than the top's own timing, which reads +24.3 ps. A larger setup
-margin in the top's repair did not move it (trials 6 and 7). The same check
-on the layout of 01b8da0 and the flow's extraction read -13.0 ps.
+margin in the top's repair did not move it (trials 6 and 7), and a budget
+held 60 ps tighter on the link outputs alone while repairing (trial 8) left
+other outputs 1 to 4.5 ps short. The same check on the layout of 01b8da0 and
+the flow's extraction read -13.0 ps. Trial 8 ran after the closing run and
+is not in the released design.
 
 The closing run
 ---------------
