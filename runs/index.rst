@@ -405,3 +405,12 @@ through an SRAM rests on a typical-only view. Each run has its record.
      - 0
      - 3,139.1
      - Release runs
+   * - top, release bars (ce714c0)
+     - ``--release``, SIGNOFF PASS
+     - +34.9
+     - 0
+     - +9.0
+     - 0
+     - 0
+     - 7,832.2
+     - Release runs

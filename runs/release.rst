@@ -1,21 +1,44 @@
 Release runs
 ============
 
-The release bars were run with ``signoff run --release`` on the closing run's
-checkout (commit 01b8da0, with the figures it recorded, committed as 57bcee9)
-and its build folder, one run a level::
+Release 1.0
+-----------
+
+The release bars were run with ``signoff run --release`` on the closing
+run's checkout (commit ce714c0, whose ``make signoff`` recorded the figures
+committed as ff95641) and its build folder, one run a level::
 
    signoff run signoff/rmc_bank.toml --release -j 4 --out build/release/rmc_bank
    signoff run signoff/rmc_top.toml --release -j 8 --out build/release/rmc_top
 
-``rmc_bank`` passed the release bars in 22 minutes, its recorded figures
-within their bounds::
+``rmc_bank`` passed in 28 minutes, beside the top's whole sign-off::
 
    SIGNOFF PASS rmc_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
 
-Release 1.0 of the block is not made. The plan's clock budgets are still open
-(``signoff/pending``), and the top's release run was stopped with the session
-after 76 minutes, so it gave no verdict. By then 26 of its checks had passed,
-three were not applicable
-and none had failed; ``routing``, ``levels``, ``goals`` and ``record`` had not
-reported.
+``rmc_top`` passed in 95 minutes::
+
+   SIGNOFF PASS rmc_top: 30 passed; not applicable: lock, frozen, antenna, faults
+
+``lock`` has nothing to compare in a checkout of its own. Each run's
+``record`` check found the run's figures within 2% of ``runs/signoff.csv``.
+
+The block is released at commit ce714c0 with both levels signed off by
+``signoff``. The project's flat timing is not met in full: on sign-off's
+extraction the plan's clock budgets, the skew over both levels (100.3 ps
+against 100) and setup at the link outputs fail, and on the flow's
+extraction of the top setup at the link outputs misses by 6.5 ps while the
+rest passes (``signoff/pending``, "Flat timing of the closing run").
+
+Earlier release runs
+--------------------
+
+On the previous closing run's checkout (commit 01b8da0, figures committed as
+57bcee9) both levels passed the release bars: ``rmc_bank`` in 22 minutes and
+``rmc_top`` in 90 minutes::
+
+   SIGNOFF PASS rmc_bank: 28 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults
+   SIGNOFF PASS rmc_top: 30 passed; not applicable: lock, frozen, antenna, faults
+
+That layout was not released: its pins drove six banks with sharp-edged pads
+and left their insertion under the plan's window (run record "Top clock at
+the partition pins").

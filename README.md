@@ -11,30 +11,33 @@ peer's epoch so that older lines miss. The block is built in ASAP7 at 1.0 GHz.
 
 ![routed top](runs/rmc_top_route.png)
 
-The picture is the routed top with the eight banks as their abstracts
-(314.93 x 633.96 um). The routed bank is in `runs/rmc_bank_route.png`.
+The picture is the routed top of the closing run (commit ce714c0) with the
+eight banks as their abstracts (314.93 x 633.96 um). The routed bank is in `runs/rmc_bank_route.png`.
 
 ## Targets
 
-Figures come from one `make signoff` on a clean checkout of commit 01b8da0
-with an empty `build/` (the closing run, `runs/rmc_top_closure.rst`): the
-whole sign-off of each level and the project's checks on its results. Every
+Figures come from one `make signoff` on a clean checkout of commit ce714c0
+with an empty `build/` (the closing run, `runs/rmc_top_clock_pins.rst`): the
+whole sign-off of each level and the project's checks on its results. Flat
+timing is read twice: on the parasitics of sign-off's extraction, and on the
+flow's extraction of the top, which stands in where sign-off's reads the
+top's 0.16 um trunk wires at the minimum width (`signoff/pending`). Every
 path through an SRAM is an estimate, because the SRAM views are typical only.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.0 GHz | bank +47.2 ps, top +16.1 ps | sign-off of each level |
-| core clock, flat over both levels, SS / FF | 1.0 GHz | setup +2 ps / +136 ps, hold +31 ps / +2 ps | `make check-flat-timing` |
+| core clock, setup at SS with 5% OCV | 1.0 GHz | bank +47.2 ps, top +34.9 ps | sign-off of each level |
+| core clock, flat over both levels, SS / FF | 1.0 GHz | setup **-14.4 ps** / +165 ps on sign-off's extraction, **-6.5 ps** / +181 ps on the flow's, at the link outputs (open); hold +26 ps / +8 ps and +27 ps / +12 ps | `make check-flat-timing`, `make check-flat-timing-flow` |
 | register port clock, asynchronous | 200 MHz | met (top func mode) | sign-off of the top |
-| scan shift | 100 MHz | setup +5.43 ns (bank), +205 ps (top), +205 ps flat | sign-off, flat timing |
+| scan shift | 100 MHz | setup +5.43 ns (bank), +182 ps (top), +182 ps flat | sign-off, flat timing |
 | hold at SS and FF | no violation | bank +13.2 ps, top +9.0 ps | sign-off of each level |
-| uncertainty, port budgets, drivers, loads | 30/8 ps; SM 400 ps, link 500 ps, register port 2.25 ns | held by the SDC of both modes; top port arcs with 22 ps or more to spare | sign-off `sdc`, `make handoff` |
-| clock insertion, block pin to any flop or SRAM | at most 595 ps | 543.4 ps | flat timing |
-| skew over both levels | at most 100 ps | 97.4 ps | flat timing |
-| bank clock pins (plan) | 280 ps within 10 | **310.1 to 322.5 ps** (open) | flat timing |
-| partition clock budget (plan) | 220 ps within 15 | 219.7 ps, skew 11.0 ps alone; **209.6 to 227.5 ps** in place (open) | bank sign-off, flat timing |
-| top flops (plan) | 500 ps within 20 | **514.2 to 534.8 ps** (open) | flat timing |
-| hold buffers | under 10% of cell area | bank 6.9%, top 5.7%, whole 6.6% | `make check-layout-targets` |
+| uncertainty, port budgets, drivers, loads | 30/8 ps; SM 400 ps, link 500 ps, register port 2.25 ns | held by the SDC of both modes | sign-off `sdc` |
+| clock insertion, block pin to any flop or SRAM | at most 595 ps | 551.6 ps (sign-off's extraction), 508.3 ps (flow's) | flat timing |
+| skew over both levels | at most 100 ps | **100.3 ps** on sign-off's extraction (open, `tool:`), 89.3 ps on the flow's | flat timing |
+| bank clock pins (plan) | 280 ps within 10 | **315.3 to 321.9 ps** on sign-off's extraction (open, `tool:`), 276.2 to 280.4 ps on the flow's | flat timing |
+| partition clock budget (plan) | 220 ps within 15 | 219.7 ps, skew 11.0 ps alone; 213.8 to 225.3 ps in place | bank sign-off, flat timing |
+| top flops (plan) | 500 ps within 20 | **515.5 to 551.6 ps** on sign-off's extraction (open, `tool:`), 493.3 to 508.3 ps on the flow's | flat timing |
+| hold buffers | under 10% of cell area | bank 6.9%, top 5.3%, whole 6.5% | `make check-layout-targets` |
 | SLVT share | at most 28% of cells | bank 3.8%, top 15.9%, whole 6.9% | `make check-layout-targets` |
 | partition utilization | 54% | 53.9% at the floorplan, 59.8% routed | bank flow, bank sign-off |
 | channels between partitions | at most 12 um | 10.15 um | `make check-layout-targets` |
@@ -61,29 +64,59 @@ bank 100% and 99.4%), and CI runs coverage and mutants on both.
 Closed:
 
 - `rmc_bank` and `rmc_top`: SIGNOFF PASS, each in a whole run of the closing
-  `make signoff` at commit 01b8da0, recorded in `runs/signoff.csv`
-  (`runs/rmc_top_closure.rst`, `runs/rmc_bank_signoff.rst`).
+  `make signoff` at commit ce714c0, recorded in `runs/signoff.csv`
+  (`runs/rmc_top_clock_pins.rst`, `runs/rmc_bank_signoff.rst`).
 - The project's layout targets, the scan shift through all ten chains with
   their balance, and the IR-drop split over both levels, in the same run.
-- Flat timing over both levels: setup and hold in both modes at SS and FF,
-  insertion and skew (`runs/rmc_flat_timing.rst`).
+- The plan's clock budgets on the flow's extraction of the top: every bank
+  pin is driven by the same buffer, which puts each bank's insertion inside
+  its window, and the H-tree's centre sits 20 um to the south, where the
+  south arms were slower (`runs/rmc_top_clock_pins.rst`).
+- Flat timing over both levels: hold in both modes at SS and FF, and
+  insertion, on both extractions (`runs/rmc_flat_timing.rst`).
 - The hand-off views (`make handoff`) and the bank's budget set
-  (`make budgets`), with the top's port arcs checked against the port budgets.
+  (`make budgets`), with the top's port arcs checked against the port budgets
+  (`runs/rmc_handoff.rst`).
+- Release 1.0 at commit ce714c0: `signoff run --release` passed at both
+  levels (`runs/release.rst`).
 
 Open, each listed in `signoff/pending`:
 
-- The plan's clock budgets read flat on sign-off's extraction: bank pins,
-  bank sinks and top flops some 30 ps late, and the banks' own latency 3 ps
-  under its window. The flow trims the tree on its own extraction, which reads
-  the same layout some 30 ps earlier: sign-off's extraction gives the trunk's
-  0.16 um wires about three times the flow's resistance, as if it read them
-  at the minimum width (`runs/rmc_flat_timing.rst`).
-- Release 1.0 is not made. `signoff run --release` passed at `rmc_bank` on the
-  closing run's checkout, and the top's release run had not finished at the
-  end of this session (`runs/release.rst`); the plan's clock budgets are open.
+- Sign-off's extraction reads the top's 0.16 um trunk wires at the minimum
+  width (one resistor of 12.53 ohm/um, the kit's minimum-width value), which
+  puts its clock some 37 ps late at the banks and 46 ps late at the top
+  flops. On it the bank pins, bank sinks, top flops and skew (100.3 ps against
+  100) fail; these rows carry a `tool:` reason, and the same check on the
+  flow's extraction of the top (`make check-flat-timing-flow`) stands in and
+  passes them.
+- Flat setup at SS misses at the link outputs against their 500 ps budget:
+  -6.5 ps on the flow's extraction, -14.4 ps on sign-off's. In flat timing
+  the budget counts from a bank flop's early arrival; the top's own sign-off
+  reads the same output at +54.7 ps.
 
-The design is signed off by `signoff` at both levels (SIGNOFF PASS), and not
-released. None of the locked limits misstates the requirements.
+Release 1.0 is commit ce714c0 (see Release 1.0 below). The design is signed
+off by `signoff` at both levels (SIGNOFF PASS); the project's flat timing is
+not met in full, as listed above.
+
+None of the locked limits misstates the requirements.
+
+## Release 1.0
+
+Release 1.0 is commit ce714c0. Its `make signoff SIGNOFF_RECORD=--record`
+ran on a clean checkout with an empty `build/` (the closing run, figures
+committed as ff95641) and gave SIGNOFF PASS at `rmc_bank` and `rmc_top`.
+`signoff run --release` then passed on that checkout at both levels:
+`rmc_bank` with 28 checks passed and `rmc_top` with 30 (`runs/release.rst`).
+The hand-off views and the budget set are built by `make handoff budgets`
+from the same checkout (`runs/rmc_handoff.rst`).
+
+Not met in that release, and stated in `signoff/pending`: flat setup at SS at
+the link outputs (-6.5 ps on the flow's extraction of the top, -14.4 ps on
+sign-off's), and, on sign-off's extraction only, the plan's clock budgets at
+the bank pins, bank sinks and top flops and the skew over both levels
+(100.3 ps against 100). The last four follow from sign-off's reading of the
+top's 0.16 um trunk wires at the minimum width, and pass on the flow's
+extraction.
 
 ## Using the repository
 
@@ -94,11 +127,11 @@ pictures, the GDS, the sign-off's bench build and the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make signoff` | both levels from an empty `build/` to GDS, the whole sign-off of each (`build/signoff/rmc_bank`, `build/signoff/rmc_top`) and the project's checks, with every verdict printed; about 2.5 hours on 15 cores; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
+| `make signoff` | both levels from an empty `build/` to GDS, the whole sign-off of each (`build/signoff/rmc_bank`, `build/signoff/rmc_top`) and the project's checks, with every verdict printed; about 2.3 hours on 15 cores; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
 | `make test` | the CI checks: both levels' lock, design, bench, coverage and mutant checks, the bank from synthesis through placement with its checks and equivalence, the early sign-off of both levels, the floorplan check and the four-state check |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF at SS and FF from sign-off's extraction, SDC of both modes, final database; then the top's port arcs against the port budgets |
 | `make budgets` | the bank's budget set in `build/handoff/budgets/` (see `doc/budgets.rst`) |
-| `make checks` | the project's own checks on the sign-off runs: flat timing at SS and FF, layout targets, scan shift through every chain, IR-drop split |
+| `make checks` | the project's own checks on the sign-off runs: flat timing at SS and FF on sign-off's extraction and on the flow's extraction of the top, layout targets, scan shift through every chain, IR-drop split |
 | `make bank-gds bank-views`, `make top-gds` | each level to GDS, the bank's views first |
 | `make top-bumps` | copies the supply bumps that the top's flow places into `signoff/rmc_top.bumps.toml` |
 | `make model` | the two protocol models (outside CI, about 3 minutes; needs the Debian package rumur) |
