@@ -8,6 +8,9 @@ export PLATFORM_DIR ?= $(FLOW_HOME)/platforms/asap7
 # one place-and-route session a stage, on OpenROAD's command line
 PNR_RUN = $(PNR) -exit -no_init -no_splash -threads $(THREADS)
 
+# the tool's own settings, which the flow's stages read by name
+export FLOW_TOOL_HOOKS := tools/pnr_hooks.tcl
+
 include tools/synth.mk
 include tools/eqcheck.mk
 
