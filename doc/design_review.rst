@@ -421,3 +421,102 @@ at FF were found sound. The six findings are below (L1 to L6).
      - The plan now gives the cause as the repair's result on that layout,
        and the flat setup of the layout at 325 ps (+25 ps in trial 29).
      - ``flat_setup_func_ss_ns`` in the closing run
+
+Review of the spare-cell plan
+-----------------------------
+
+The section "Spare cells" of the plan and the flow that places them were
+reviewed in the same way on the placed and clock-tree layouts of the first
+trial with spares (16 clusters in the top, one gate mix with two two-way
+selects), with the coming per-peer cache enable of CONTROL as the worked
+change: 16 flops (8 of them on ``reg_clk``), about 30 two-way selects,
+10 NAND2, 8 AOI21 and 23 inverters, all in the top, since the bank already
+receives each request's uncached flag. The ties, the unloaded outputs, the
+FIXED status through the clock tree, the spare flops on the ungated trees and
+hold on every spare scan link in shift at FF (15.8 ps or more) were found
+sound. The nine findings are below (S1 to S9); S1 to S5 and S9 changed the
+plan to the 18 clusters that it now gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 10 30 18
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - S1
+     - The whole top had 4 ``reg_clk`` scan spares against the 8 that the
+       change's held write data needs, and the ``clk`` register port cluster
+       4 against 8. The rest would have come from the bypass table's
+       cluster 16.8 um away, moved onto the other tree.
+     - major
+     - Each register port cluster holds 8 scan flops of its own clock.
+     - ``make check-spares`` (counts by region), and the ECO of the per-peer
+       enable
+   * - S2
+     - Within 40 um of the change's logic stood 12 two-way selects against
+       about 30 needed. The next clusters were 49 to 67 um away, and a spare
+       select driving 50 um reads 411 ps of slew at SS.
+     - major
+     - The mix holds three ``oai22`` and two ``aoi22``, and the bank route
+       has a third cluster, which gives 25 selects over the register port and
+       the bank route.
+     - ``make check-spares``, and the ECO of the per-peer enable, timed at
+       SS and FF
+   * - S3
+     - The register port's crossing exceptions name its cells. A spare
+       ``reg_clk`` flop wired to a spare ``clk`` flop would be timed as a
+       1 ns path with a hold check, and miss hold by 188.3 ps at FF.
+     - major
+     - None in the base, whose timing these names cover in full. An ECO that
+       adds a crossing names its new registers in the exceptions, with the
+       proof or assertion that each needs.
+     - sign-off ``crossings`` and ``exceptions`` of the ECO's run
+   * - S4
+     - The unused write data inputs ``reg_wdata[15:8]`` enter on the west
+       edge 140 um from the nearest cluster, and bit 8 wired to a spare
+       reads 522.3 ps of slew.
+     - major
+     - A cluster beside the register port's pins holds nine ``BUFx4f``.
+     - ``make check-spares`` (region ``port``)
+   * - S5
+     - An xp33 gate drives about 40 um before its slew reaches the limit,
+       and 12.7% of the top's flops lay farther than that from a cluster,
+       among them 46.2% of link receive's, which had none.
+     - minor
+     - The plan states each spare's reach, and link receive has a cluster.
+       Nets beyond a gate's reach take a spare repeater.
+     - ``make check-spares``
+   * - S6
+     - The bank's core is sized before spares exist, so the count does not
+       move its outline, and placement reads 57.4% either way.
+     - minor
+     - The plan now says so. The count keeps the specification's 54% true
+       with the spares counted at the floorplan.
+     - ``partition_utilization_pct`` of ``make check-layout-targets``
+   * - S7
+     - All four bank clusters stand between 12.9 and 37.1 um of the bank's
+       127.7 um height, and 49.3% of the response queue's flops lie farther
+       than 40 um from them.
+     - minor
+     - None. The bank's logic lies in its south band, the 54% leaves room
+       for four clusters, and they stand over the two units that the plan
+       names. The plan says that changes farther away take a spare
+       repeater.
+     - ``make check-spares``
+   * - S8
+     - The inventory check fails a spare whose input an ECO has moved, which
+       is how an ECO uses it, so after the first ECO it can no longer judge
+       the unused spares.
+     - minor
+     - The ECO lists the spares that it uses, and the check takes that list
+       and judges the rest as before.
+     - the ECO's own case of ``make check-spares-case``
+   * - S9
+     - The plan's text counted ten clusters over the control logic where its
+       table and the flow had eleven.
+     - minor
+     - The text is written from the present table (thirteen).
+     - ``make spare-inventory`` against the plan

@@ -412,8 +412,10 @@ the widest that the kit's rules allow, fed at the bumps above.
 Scan
 ----
 
-The block has ten scan chains and 45,956 scan flops. Only the four
-synchronizer stages, two in each reset synchronizer, are outside the chains.
+The block has ten scan chains and 46,088 scan flops, the 132 spare flops of
+the banks and the top among them. Only the four synchronizer stages, two in
+each reset synchronizer, and the top's two spare flops with an asynchronous
+clear are outside the chains.
 Each chain runs within one clock domain.
 
 .. list-table:: Scan chains
@@ -426,22 +428,53 @@ Each chain runs within one clock domain.
      - flops
    * - 0 to 7
      - ``clk``
-     - the 4,479 flops of bank k, then 622 top flops (chain k)
-     - 5,101 each
+     - the 4,487 flops of bank k, then 628 top flops (chain k)
+     - 5,115 each
    * - 8
      - ``clk``
      - the other top ``clk`` flops
-     - 5,101
+     - 5,113
    * - 9
      - ``reg_clk``
      - the top's ``reg_clk`` flops
-     - 47
+     - 55
 
 In scan shift ``scan_en`` and ``test_mode`` are 1, and in functional operation
 both are 0. ``scan_en`` is also the test enable of every clock gate. A pattern
-takes 5,101 shift cycles, 51.0 us at 100 MHz. The order of the top's flops on
+takes 5,115 shift cycles, 51.2 us at 100 MHz. The order of the top's flops on
 each chain is set by placement and must be read from the hand-off netlist.
 Every link inverts, because the scan flops have only ``QN``.
+
+Spare cells
+-----------
+
+Both levels hold spare cells in their base layers for a change in metal and
+via layers only. Every spare is FIXED, named ``spare_<region>_<k>_<kind>_<i>``,
+its inputs on its cluster's tie net and its outputs without a load. The
+spare flops are scan flops, clocked and in the chains (above), so that using
+one changes only its D and QN nets. The plan gives the mix and the places
+("Spare cells" in :doc:`plan`), and ``make check-spares`` checks the
+inventory of both final layouts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - level
+     - clusters
+     - spare cells
+     - scan flops among them
+     - area (um2)
+   * - ``rmc_bank`` (each of eight)
+     - 4
+     - 92
+     - 8
+     - 8.98
+   * - ``rmc_top``
+     - 18
+     - 456
+     - 68 and 2 with an asynchronous clear
+     - 53.9
 
 Register port
 -------------

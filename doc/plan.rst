@@ -1061,16 +1061,68 @@ that record), the top's repair stalled at the core reset's paths to
 -10.5 ps with the top flops on the trunk (trial 21).
 
 Timed flat, the top's port budgets count from the register nearest the mean
-arrival over both levels, a partition flop, whose clock path leaves the top
-flops' at the trunk. The derates on the part that the two do not share take
-some 30 ps from an output that the top alone would read. The top's flow
-therefore holds the SM and link outputs' budgets 80 ps tighter than its SDC
-while it places and repairs, and sign-off and the timing views read the SDC
-as it is (run record "Top: flat setup at the link outputs"). The 80 ps was
-set for release 1.1, when sign-off's extraction also read the top flops
-later than the flow's, and is kept for the new trunk, since it moves only the
-flow's repair. Flat setup at the outputs is judged on both extractions in
-every closing run. Bounding every
+arrival over both levels, a bank flop, whose clock path leaves that of the
+gated top flops at ``clk_trunk_3``. Read early and with credit above that
+point, it leaves an output the derates on some 422 ps of launch path and
+387 ps of reference path (21.1 and 19.3 ps). Sign-off's timing of the top
+alone reads its own reference late and with no credit: in the closing run of
+commit bd47be9 every SM and link output reads 71.5 to 77.9 ps more there than
+flat, at the worst outputs 40.5 ps of derates and 37.2 ps of reference
+arrival (31.5 ps of early and late wire load below ``clk_trunk_3``).
+
+The flow's timer reads the reference as flat timing does, from a top flop
+(``g_bank[0].u_rsp_hold.held_data[10]``) that shares the port registers' path
+down to ``clk_gate_root_1``. After extraction it read the outputs at most
+19.0 ps (link) and 24.9 ps (SM) above flat. At the last setup repair on
+estimates, on the global routes of the clock tree stage, the worst link
+output read a further 54.7 ps higher, 49.2 ps of it in the last two buffers
+before the pin. Slacks and their parts in that run, in ps:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 14 10 12 18 18
+
+   * - output
+     - top alone
+     - flat
+     - derates
+     - flow over flat
+     - estimate over final
+   * - ``link_req_mask[26]``
+     - 109.9
+     - 32.3
+     - 40.5
+     - 19.0
+     - 54.7
+   * - ``link_req_wdata[158]``
+     - 121.1
+     - 43.5
+     - 40.5
+     - 19.0
+     - 29.7
+   * - ``sm_rsp1_data[32]``
+     - 166.0
+     - 88.3
+     - 40.5
+     - 24.9
+     - -1.9
+   * - ``sm_rsp0_data[251]``
+     - 167.8
+     - 90.2
+     - 40.5
+     - 24.9
+     - 25.2
+
+The flow must therefore hold the outputs by the flow's excess over flat and
+the estimate's excess together, 73.7 ps at ``link_req_mask[26]`` and 70.8 ps
+at the SM outputs, with a guard for the 4.1 to 5.4 ps by which a stage's
+database read again differs from its own figures. The flow holds the SM and
+link output budgets 80 ps tighter than its SDC from placement to the last
+repair, and sign-off and the timing views read the SDC as it is. This holds
+while the flow's reference launches no output. On the final layout the
+constraints choose ``g_merge[1].u_rsp_merge.sm_rsp_data[100]``, and the
+outputs of its group then read up to 77 ps above flat, so flat setup at the
+outputs is judged on both extractions in every closing run. Bounding every
 SM and link port register to the band along its own edge, which would take
 the route to the port onto the register's D path, was tried at placement and
 not adopted: the top's setup there read -189.5 ps against -32.8 ps, since the
@@ -1170,14 +1222,225 @@ Every flop is a scan flop except the reset synchronizer stages. ASAP7 scan
 flops have no asynchronous reset, so every flop but those stages resets
 synchronously. Chains are stitched by location, each within one clock domain,
 and none ends on a synchronizer's first stage. Chain k (0 to 7) runs through
-bank k and then through a segment of 622 top ``clk`` flops to ``scan_out[k]``,
-chain 8 through the other 5,101 top ``clk`` flops and chain 9 through the
+bank k and then through a segment of 628 top ``clk`` flops to ``scan_out[k]``,
+chain 8 through the other 5,113 top ``clk`` flops and chain 9 through the
 ``reg_clk`` flops. The segments make the nine ``clk`` chains equal, because
 the longest sets the shift cycles of every pattern. They follow the bank's
 ``scan_out`` rather than lead to its ``scan_in``, so that every input pin of a
 bank keeps its net from synthesis. Clock gates are ``ICGx*`` cells behind ``rmc_clock_gate``,
 with ``SE`` on ``scan_en``. In scan shift both clocks run at 100 MHz with
 ``scan_en`` and ``test_mode`` at 1.
+
+Spare cells
+-----------
+
+Both levels hold spare cells in their base layers, so that a functional
+change after tape-out needs new metal and via layers only. Spares stand in
+clusters of one mix, drawn from the cells that the netlists use most:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 34 12 38
+
+   * - kind
+     - cell
+     - count
+     - serves
+   * - ``nand2``
+     - ``NAND2xp5_ASAP7_75t_R``
+     - 3
+     - AND and OR terms, with the inverters
+   * - ``nor2``
+     - ``NOR2xp33_ASAP7_75t_R``
+     - 3
+     - the same, and a synchronous reset ahead of a spare flop
+   * - ``inv``
+     - ``INVx1_ASAP7_75t_R``
+     - 3
+     - the scan flops' inverted output, polarity
+   * - ``oai22``, ``aoi22``
+     - ``OAI22xp33``, ``AOI22xp33`` (RVT)
+     - 3, 2
+     - two-way selects, the netlists' most used complex gates
+   * - ``aoi21``, ``oai21``
+     - ``AOI21xp33``, ``OAI21xp33`` (RVT)
+     - 1 each
+     - enables and holds
+   * - ``xor2``
+     - ``XOR2xp5_ASAP7_75t_R``
+     - 1
+     - a compare or a parity term
+   * - ``buf2``, ``buf4``
+     - ``BUFx2``, ``BUFx4f`` (RVT)
+     - 1 each
+     - repeaters of the sizes that the repair uses, on a long ECO net
+   * - ``tiehi``, ``tielo``
+     - ``TIEHIx1``, ``TIELOx1`` (RVT)
+     - 1 each
+     - constants that a change needs
+   * - ``flop``
+     - ``SDFHx1_ASAP7_75t_R``
+     - 2 to 8 by region
+     - a register of the RTL's usual kind, reset through a spare gate
+   * - ``async``
+     - ``DFFASRHQNx1_ASAP7_75t_R``
+     - 1, register port clusters only
+     - a synchronizer stage with an asynchronous clear
+
+Every RTL register but the two reset synchronizers' stages resets
+synchronously and maps to the scan flop, so the clusters' flops are scan
+flops, and a reset is built from a spare ``nor2`` or ``nand2`` ahead of D.
+The reset synchronizers are the only flops with an asynchronous clear, and
+both are in the top, so only the top's register port clusters carry that
+kind. Each cluster has its own ``TIELOx1`` that ties every gate input and
+every flop's D, and the register port clusters a ``TIEHIx1`` that holds the
+asynchronous flop's clear and set inactive. No spare input floats, and no
+spare output has a load. At SS a spare drives a wire of about 40 um from an
+xp33 gate, 75 um from ``NAND2xp5``, 110 um from ``INVx1`` and 170 um from
+``BUFx4f`` before its slew reaches the limit of 320 ps, so a longer ECO net
+takes a spare repeater.
+
+The spare flops are clocked. Each stands on its cluster's clock like the
+registers around it, and the scan stitch takes it into the chain where it
+stands. A flop with no clock would fail the timer's unclocked check, and a
+later ECO that uses a clocked spare flop changes only its D and QN nets: the
+clock tree, the chain order and the chains' lengths stay as built. QN is the
+flop's only output, so the ECO takes the inversion into its logic or adds a
+spare ``inv``, and QN keeps driving the next scan input as well. A spare flop
+can serve the other clock only by moving its clock pin to a leaf net of that
+tree. The ECO then joins its chain's neighbours around it and inserts it at
+the nearest link of a chain of the new clock, which changes each chain by one
+flop against the balance limit of 10% over the mean, and the clock plan's
+windows are judged again. The asynchronous flops are clocked too, and are not
+in a chain, like the synchronizers that they would join.
+
+Instances are named ``spare_<region>_<k>_<kind>_<i>`` (flops
+``spare_<region>_<k>_flop_<i>`` and ``spare_<region>_<k>_async_<i>``), and
+the ties ``spare_<region>_<k>_tie_lo`` and ``spare_<region>_<k>_tie_hi``,
+which drive the nets ``spare_<region>_<k>_low`` and ``spare_<region>_<k>_high``
+(a Verilog module has one name space for cells and nets). An ECO script and
+the ``frozen`` check find them by the pattern ``spare_*``.
+
+Each level's placement stage places the clusters after global placement, in
+rows of about 4.5 um: over a region's logic at the k-means centres of its
+named registers, beside a group of ports, or at equal steps up the top's
+spine. The first legalization sets them among the cells around them, and
+they are then FIXED. The gates, the ties and the tie nets are marked
+don't-touch, so that no repair resizes, buffers or removes them. The flops
+are left free of that mark, because the clock tree builder must connect them,
+and stay FIXED. Each stage's log lists the spares by cell and placement
+status, and ``make check-spares`` checks the inventory of both final layouts
+(count by cell and region, ties, unloaded outputs, clocks, chains, FIXED).
+
+Bank
+~~~~
+
+The bank's core is sized from the synthesized netlist at the partition
+utilization of 54% (see Bank area), so spares placed later do not move its
+outline. They are counted against what that 54% leaves at the present
+outline, so that the utilization with spares counted still meets the
+specification. The core of 122.90 x 125.55 um (15,429.6 um2) holds
+8,322.1 um2 of cells and SRAMs at the floorplan, 53.94%. At 54% it holds
+8,332.0 um2, which leaves 9.9 um2. A cluster of two flops, the gate mix and
+its tie is 154 sites or 2.25 um2, so the bank takes four clusters: 92 spare
+cells, 8 flops among them, and 4 ties, 8.98 um2 in all, which brings the
+floorplan's count to 53.99%. That is 0.55% of the bank's 16,678 logic cells,
+a smaller share than the top's, because every bank spare is paid eight times.
+A larger bank would take the die over its goal: one more row is 33.8 um2 and
+takes the die from 15,971.9 to 16,005.7 um2.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 44 18 18
+
+   * - region
+     - placed over the registers of
+     - clusters
+     - flops
+   * - ``mshr``
+     - fill tracking (``u_mshr``)
+     - 2
+     - 4
+   * - ``lookup``
+     - the lookup pipeline (``u_lookup``)
+     - 2
+     - 4
+
+The bank's logic lies in the south band below its data SRAMs, and the four
+clusters stand in its middle. The response queue and the fill staging
+registers are farther than an xp33 gate reaches, so an ECO there takes a
+spare repeater. The bank's chain takes the 8 spare flops and holds 4,487
+flops.
+
+Top
+~~~
+
+The top takes 18 clusters: 456 spare cells, 68 scan flops and 2
+asynchronous flops among them, and 20 ties, 53.9 um2 in all. The spare cells
+are 2.0% of the top's 22,900 logic cells, at the top of the usual 1 to 2%,
+because the top holds the control logic that a change to the specification
+most often reaches, and their area is nothing against the top's
+200,000 um2. Thirteen clusters stand over the control logic, denser at the
+register port and the bank route, one beside the register port's pins, and
+four at equal steps up the spine, so that the spine's north part, which
+holds few registers, has spares too.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 40 12 20 14
+
+   * - region
+     - placed over
+     - clusters
+     - flops
+     - clock
+   * - ``regs``
+     - the register port's registers (``u_regs``)
+     - 2
+     - 8 each, and 1 ``async`` each
+     - ``reg_clk`` (``regs_0``), ``clk`` (``regs_1``)
+   * - ``port``
+     - the register port's pins on the west edge, 8 um inside the core
+     - 1
+     - none, and 8 more ``buf4``
+     -
+   * - ``route``
+     - the bank route (``u_route``)
+     - 3
+     - 4 each
+     - ``clk``
+   * - ``link_tx``, ``link_rx``
+     - link transmit and receive (``u_link_tx``, ``u_link_rx``)
+     - 2, 1
+     - 4 each
+     - ``clk``
+   * - ``sm``
+     - the SM ports (``g_port[0]``, ``g_port[1]``)
+     - 2
+     - 4 each
+     - ``clk``
+   * - ``epoch``
+     - the epochs (``u_epoch``)
+     - 1
+     - 4
+     - ``clk``
+   * - ``bypass``
+     - the bypass table (``u_bypass``)
+     - 2
+     - 4 each
+     - ``clk``
+   * - ``spine``
+     - equal steps up the core's centre line, 15 um to either side
+     - 4
+     - 2 each
+     - ``clk``
+
+The register port's inputs reach the spine over some 140 um, which is more
+than a spare gate drives, so the ``port`` cluster holds nine ``BUFx4f`` for
+new inputs such as unused write data bits. The ``reg_clk`` spares join
+chain 9, and the ``clk`` spares the chains of their places. Chains 0 to 7
+start with a bank's 4,487 flops, and the segments that follow them are sized
+from that figure.
 
 Verification
 ------------

@@ -6,7 +6,7 @@ FORCE:
 content_sum = mkdir -p $(@D) && { sha256sum $(1) && echo '$(2)'; } | sha256sum > $@.new && \
   if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 
-FLOW_COMMON := $(wildcard flow/common/*.tcl)
+FLOW_COMMON := $(wildcard flow/common/*.tcl) $(FLOW_TOOL_HOOKS)
 
 # one place-and-route stage: $(call pnr_stage,level,script)
 pnr_stage = FLOW_DESIGN=$(1) FLOW_OUT=build/flow/$(1) FLOW_SDC=$($(1)_SDC) \
@@ -74,12 +74,13 @@ $(BANK)/place.png: $(BANK)/place.odb flow/common/picture.tcl
 	PICTURE_DEF=$(BANK)/place.def PICTURE_PNG=$@ FLOW_FLAVOURS="$(rmc_bank_FLAVOURS)" QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash flow/common/picture.tcl > $(BANK)/picture.log 2>&1
 
-# picture of the routed bank, taken fine and scaled down
-runs/rmc_bank_route.png: $(BANK)/final.def flow/common/picture.tcl
+# picture of the routed bank, taken fine and scaled down, with the spare
+# clusters ringed
+runs/rmc_bank_route.png: $(BANK)/final.def flow/common/picture.tcl flow/common/mark_spares.py
 	PICTURE_DEF=$< PICTURE_PNG=$(BANK)/route_full.png FLOW_FLAVOURS="$(rmc_bank_FLAVOURS)" QT_QPA_PLATFORM=offscreen \
 	  openroad -exit -no_init -no_splash flow/common/picture.tcl > $(BANK)/picture.log 2>&1 \
 	  || { tail -20 $(BANK)/picture.log; exit 1; }
-	convert $(BANK)/route_full.png -resize 360x -colors 64 $@
+	python3 flow/common/mark_spares.py --def $< --picture $(BANK)/route_full.png --out $@ --colors 64
 
 rmc_bank_NETLIST := $(BANK)/place.v
 $(BANK)/place.v: $(BANK)/place.odb ;

@@ -74,10 +74,13 @@ class Design:
         self.die = (0.0, 0.0, 0.0, 0.0)
         self.rows = []
         self.components = {}
+        self.status = {}
         self.pins = {}
         self.nets = {}
         self.routed_layers = set()
         self.supply_layers = set()
+        self.declared = {}
+        self.ended = False
 
 
 def statements(lines):
@@ -104,9 +107,12 @@ def read_def(path):
         head = words[0]
         if head in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS"):
             section = head
+            design.declared[head] = words[1] if len(words) > 1 else None
             continue
         if head == "END":
             section = None
+            if words[1:2] == ["DESIGN"]:
+                design.ended = True
             continue
         if section is None:
             if head == "UNITS":
@@ -127,8 +133,10 @@ def read_def(path):
             if place:
                 design.components[name] = (words[2], float(place.group(2)) / design.units,
                                            float(place.group(3)) / design.units, place.group(4))
+                design.status[name] = place.group(1)
             else:
                 design.components[name] = (words[2], None, None, None)
+                design.status[name] = "UNPLACED" if "UNPLACED" in words else None
         elif section == "PINS":
             place = re.search(r"\+ (PLACED|FIXED) \( (-?\d+) (-?\d+) \)", statement)
             layer = re.search(r"\+ LAYER (\w+)", statement)

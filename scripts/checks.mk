@@ -29,8 +29,8 @@ CHECK_BANK_LEF := build/flow/rmc_top/rmc_bank.lef
 CHECK_LIBERTY = $(shell printf 'source flow/common/kit.tcl\nputs [concat {*}[lmap f {RVT LVT SLVT} {kit_liberty TT $$f}]]\n' | tclsh)
 
 .PHONY: checks check-cases check-views
-checks: check-flat-timing check-flat-timing-flow check-layout-targets check-scan-shift check-ir-split
-check-cases: check-flat-timing-case check-layout-targets-case check-scan-shift-case check-ir-split-case
+checks: check-flat-timing check-flat-timing-flow check-layout-targets check-scan-shift check-ir-split check-spares
+check-cases: check-flat-timing-case check-layout-targets-case check-scan-shift-case check-ir-split-case check-spares-case
 
 # netlist and parasitics of a flow stage, written again when its database is newer
 check-views:
@@ -101,6 +101,30 @@ check-layout-targets-case:
 	grep "^FAIL slvt_cells_bank_pct" $(CHECKS)/cases/all_slvt.txt
 	grep "^FAIL slvt_cells_flat_pct" $(CHECKS)/cases/all_slvt.txt
 	test `grep -c "^FAIL" $(CHECKS)/cases/all_slvt.txt` -eq 2
+
+# spare cells of both levels against the plan, with their inventory
+CHECK_SPARES = python3 scripts/check_spares.py --lef $(CHECK_LEFS) $(CHECK_BANK_LEF)
+
+.PHONY: check-spares check-spares-case spare-inventory
+check-spares:
+	@mkdir -p $(CHECKS)
+	$(CHECK_SPARES) --bank-def $(call check_def,rmc_bank) --top-def $(call check_def,rmc_top) \
+	  --report $(CHECKS)/spare_inventory.rst
+
+# A gate input moved off its tie onto another net and a spare left PLACED in
+# the top must fail those two rules alone.
+check-spares-case:
+	@mkdir -p $(CHECKS)/cases
+	sed -f tests/cases/spares_moved_input.sed $(call check_def,rmc_top) > $(CHECKS)/cases/spares_moved_input.def
+	! $(CHECK_SPARES) --top-def $(CHECKS)/cases/spares_moved_input.def > $(CHECKS)/cases/spares_moved_input.txt
+	cat $(CHECKS)/cases/spares_moved_input.txt
+	grep -q "^FAIL spare_gate_inputs_top: .* spare_epoch_0_nand2_0/A on rst_n$$" $(CHECKS)/cases/spares_moved_input.txt
+	grep -q "^FAIL spare_fixed_top: .* spare_spine_3_buf4_0 PLACED$$" $(CHECKS)/cases/spares_moved_input.txt
+	test `grep -c "^FAIL" $(CHECKS)/cases/spares_moved_input.txt` -eq 2
+	rm $(CHECKS)/cases/spares_moved_input.def
+
+spare-inventory: check-spares
+	cp $(CHECKS)/spare_inventory.rst runs/spare_inventory.rst
 
 # scan shift through every chain, with the totals of each clock and the
 # balance of the clk chains

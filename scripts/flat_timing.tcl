@@ -92,8 +92,14 @@ proc loaded_drivers {text heading} {
     if {$pin eq ""} {
       set pin [get_ports -quiet $name]
     }
+    # An output with no net, such as a spare gate's, has no wire to annotate.
+    # A name that finds no pin still counts.
+    if {$pin eq ""} {
+      lappend found $name
+      continue
+    }
     set net [get_nets -quiet -of_objects $pin]
-    if {$net eq "" || [dict size [leaf_loads $net]]} {
+    if {$net ne "" && [dict size [leaf_loads $net]]} {
       lappend found $name
     }
   }

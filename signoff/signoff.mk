@@ -4,7 +4,7 @@
 
 # whole sign-off of both levels, then the project's own checks
 SIGNOFF_OUT := build/signoff
-SIGNOFF_CHECKS := check-flat-timing check-flat-timing-flow check-layout-targets check-scan-shift check-ir-split
+SIGNOFF_CHECKS := check-flat-timing check-flat-timing-flow check-layout-targets check-scan-shift check-ir-split check-spares
 
 # Thread counts are pinned under these targets so that a run repeats exactly:
 # four for each place-and-route stage (eight in detailed routing, as the

@@ -153,6 +153,94 @@ proc balance_clock_branches {depth target {same_size 0} {floor 10.0} {rounds 2}}
   }
 }
 
+# earliest and latest sink with their arrivals
+proc sink_extremes {sinks} {
+  set early ""
+  set late ""
+  foreach pin $sinks {
+    set arrival [late_arrival $pin]
+    if {$early eq "" || $arrival < [lindex $early 1]} {
+      set early [list $pin $arrival]
+    }
+    if {$late eq "" || $arrival > [lindex $late 1]} {
+      set late [list $pin $arrival]
+    }
+  }
+  concat $early $late
+}
+
+# how far the sinks lie beyond a distance from the target, as the sum of
+# the squares of their excess
+proc sink_excess {sinks target limit} {
+  set excess 0.0
+  foreach pin $sinks {
+    set beyond [expr {abs([late_arrival $pin] - $target) - $limit}]
+    if {$beyond > 0} {
+      set excess [expr {$excess + $beyond * $beyond}]
+    }
+  }
+  return $excess
+}
+
+# window narrowing
+# Balancing each branch's mean can leave sinks near either end of the
+# planned window around the target arrival (ps, from the clock source). Each
+# round tries every master for the heads above the earliest and the latest
+# sink, at the given depths, and keeps the one change that most reduces the
+# sinks' excess beyond the limit (ps from the target), until none does. A
+# change may not take a gate's enable under the floor slack, as in
+# balance_clock_branches, nor hold anywhere under the worst hold slack at the
+# start or the floor, whichever is less. Heads whose names match a pattern
+# of kept are passed by, such as cells that other sinks share.
+proc narrow_clock_window {sinks target limit depths {kept {}} {same_size 1} {floor 10.0} {rounds 12}} {
+  set hold_floor [expr {min($floor, [worst_slack -min])}]
+  set excess [sink_excess $sinks $target $limit]
+  for {set round 1} {$round <= $rounds && $excess > 0} {incr round} {
+    lassign [sink_extremes $sinks] early early_arrival late late_arrival
+    set best {}
+    set best_excess [expr {$excess * 0.99}]
+    set tried {}
+    foreach pin [list $early $late] {
+      foreach depth $depths {
+        set head [branch_head $pin $depth]
+        if {$head eq "NULL" || [lsearch -exact $tried $head] >= 0} {
+          continue
+        }
+        lappend tried $head
+        set name [$head getName]
+        if {[llength [lmap pattern $kept { expr {[string match $pattern $name] ? 1 : [continue]} }]]} {
+          continue
+        }
+        set master [[$head getMaster] getName]
+        set enables [enable_pins $head]
+        set least [expr {min($floor, [worst_pin_slack $enables])}]
+        foreach candidate [head_masters $head] {
+          set width [[[ord::get_db] findMaster $candidate] getWidth]
+          if {$candidate eq $master || ($same_size && $width != [[$head getMaster] getWidth])} {
+            continue
+          }
+          replace_cell $name $candidate
+          set trial [sink_excess $sinks $target $limit]
+          if {$trial < $best_excess && [worst_pin_slack $enables] >= $least && [worst_slack -min] >= $hold_floor} {
+            set best [list $name $candidate]
+            set best_excess $trial
+          }
+        }
+        replace_cell $name $master
+      }
+    }
+    if {![llength $best]} {
+      break
+    }
+    lassign $best name candidate
+    replace_cell $name $candidate
+    lassign [sink_extremes $sinks] early early_arrival late late_arrival
+    puts [format "clock: %s as %s, sinks %.1f to %.1f ps, target %.1f within %.1f" \
+      $name $candidate $early_arrival $late_arrival $target $limit]
+    set excess $best_excess
+  }
+}
+
 # data inputs of a clock gate
 proc enable_pins {inst} {
   set pins {}

@@ -1,5 +1,13 @@
 source [file join [file dirname [info script]] kit.tcl]
 source [file join [file dirname [info script]] clock.tcl]
+source [file join [file dirname [info script]] spares.tcl]
+
+# The place-and-route tool's own settings come from a file that the make
+# rules name, so that no stage runs without them.
+if {![info exists ::env(FLOW_TOOL_HOOKS)] || ![file exists $::env(FLOW_TOOL_HOOKS)]} {
+  error "setup: FLOW_TOOL_HOOKS names no file"
+}
+source $::env(FLOW_TOOL_HOOKS)
 
 set design $::env(FLOW_DESIGN)
 set flow_out $::env(FLOW_OUT)
@@ -57,10 +65,10 @@ proc read_constraints {} {
 }
 
 # hold repair, with the delay cells that are held back elsewhere
-proc repair_hold {margin} {
+proc repair_hold {margin args} {
   global kit_delay_cells
   unset_dont_use $kit_delay_cells
-  repair_timing -hold -hold_margin $margin
+  repair_timing -hold -hold_margin $margin {*}$args
   set_dont_use $kit_delay_cells
 }
 
@@ -89,6 +97,7 @@ proc open_stage {stage} {
 
 proc save_stage {stage} {
   global flow_out
+  report_spares $stage
   write_db $flow_out/$stage.odb
   write_def $flow_out/$stage.def
 }

@@ -59,7 +59,7 @@ report_insertion cts_balanced
 
 # repair
 repair_timing -setup -repair_tns 100
-repair_hold $hold_margin
+repair_hold $hold_margin {*}$hold_options
 detailed_placement
 check_placement -verbose
 

@@ -15,9 +15,10 @@ pad_clock_root clk $clock_latency $clock_pad_cells
 foreach depth {0 3 2 1} {
   balance_clock_branches $depth $clock_latency 1
 }
+narrow_clock_window [clock_sinks] [expr {$clock_latency + [clock_port_arrival clk]}] 6.0 {0 1}
 
 # hold
-repair_hold $hold_margin
+repair_hold $hold_margin {*}$hold_options
 detailed_placement
 global_route -end_incremental
 detailed_route -output_drc $flow_out/reports/eco_drc.rpt -droute_end_iter 64 -verbose 1

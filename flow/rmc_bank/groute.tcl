@@ -12,7 +12,7 @@ report_stage groute_first
 # repair
 repair_design
 repair_timing -setup -repair_tns 100
-repair_hold $hold_margin
+repair_hold $hold_margin {*}$hold_options
 detailed_placement
 check_placement -verbose
 global_route -verbose -congestion_report_file $flow_out/reports/groute_congestion.rpt

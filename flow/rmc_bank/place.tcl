@@ -8,6 +8,9 @@ open_stage grid
 global_placement -timing_driven -density $place_density
 save_stage global_place
 
+# spare cells, ahead of the stitch so that their flops join the chain
+place_spares $spare_regions
+
 # scan stitch
 stitch_scan_chain scan_in scan_out
 save_stage stitched
@@ -24,6 +27,7 @@ report_stage repaired
 # once more on the legal places, and the few cells that it changes are
 # legalized again.
 detailed_placement
+fix_spares
 estimate_parasitics -placement
 repair_timing -setup
 detailed_placement

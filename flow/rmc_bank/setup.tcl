@@ -18,6 +18,16 @@ set tag_array_pitch 1.08
 # placement
 set place_density 0.62
 
+# spare cells
+# Clusters over the fill tracking and the lookup: region, registers that
+# place them, clock, clusters, scan flops and asynchronous flops a cluster.
+# Four clusters of 2.07 um2 take the core from 53.93% to 53.99%, inside the
+# 54% that sizes it (doc/plan.rst, spare cells).
+set spare_regions {
+  {mshr u_mshr.* clk 2 2 0}
+  {lookup u_lookup.* clk 2 2 0}
+}
+
 # clock tree
 set clock_buffer BUFx12f_ASAP7_75t_SL
 set clock_cluster 20
@@ -36,6 +46,12 @@ foreach size {BUFx2 BUFx4f BUFx6f BUFx12f} {
 
 # timing repair
 set hold_margin 10.0
+# The repair pads ends that already meet the margin as well, and on the
+# bank's inputs, whose minimum delay at FF needs some 50 ps, that left up to
+# 330 ps between a pin and its register at SS, which flat timing read as a
+# 12 ps setup miss from the top's spine into bank 3 (trial 31,
+# runs/rmc_spares.rst). Ends that meet the margin are left as they are.
+set hold_options {-hold_missed_only}
 
 # routing
 set signal_layers M2-M6

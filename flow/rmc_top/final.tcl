@@ -154,6 +154,21 @@ for {set round 0} {$round < 6 && [lindex $best 0] > 3.5} {incr round} {
   }
 }
 puts [format "clock: %d flavours changed below the trunk, bank pins within %.1f ps of target" $changed [lindex $best 0]]
+
+# top flops within their window
+# The pads bring each group's mean to the target, and a group's own spread
+# can still leave flops outside the window: in trial 35 a dozen free flops on
+# several leaves read 554.9 to 555.1 ps against 545 within 20
+# (runs/rmc_spares.rst). The heads up to ten stages above the farthest,
+# pads included,
+# flops change flavour while that draws the flops nearer than 8.5 ps, which
+# keeps every footprint and wire, but not the root, trunk and H-tree, which
+# the banks share.
+set flop_pins [lmap pin [top_clock_pins clk] {
+  set pin [sta::sta_to_db_pin $pin]
+  expr {[string match $kit_clock_gates [[[$pin getInst] getMaster] getName]] ? [continue] : $pin}
+}]
+narrow_clock_window $flop_pins $flop_clock_target 8.5 {0 1 2 3 4 5 6 7 8 9 10} {clk_root* clk_trunk_* clk_h_*}
 speed_up_misses 25.0 $hold_margin
 
 # final database

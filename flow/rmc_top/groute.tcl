@@ -18,6 +18,7 @@ report_stage global_route_first
 
 # repair and balance
 # The pads are trimmed on the final global routes.
+tool_stage_settings groute
 repair_and_balance
 
 report_clock_figures

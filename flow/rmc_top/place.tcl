@@ -123,12 +123,15 @@ foreach inst $reset_stages {
 puts [format "place: reset synchronizer of reg_clk beside %d flops at %.1f %.1f um" [llength $others] \
   [ord::dbu_to_microns $mean_x] [ord::dbu_to_microns $mean_y]]
 
+# spare cells, ahead of the stitch so that their flops join the chains
+place_spares $spare_regions
+
 # scan chains
 # Chains 0 to 7 run through the banks, each followed by a segment of the
 # clk flops, chain 8 through the clk flops left and chain 9 through the
-# reg_clk flops. The segments are sized from the bank's own chain of 4,479
-# flops, so that chains 0 to 8 come out equal.
-set bank_chain_flops 4479
+# reg_clk flops. The segments are sized from the bank's own chain of 4,487
+# flops (4,479 and its 8 spares), so that chains 0 to 8 come out equal.
+set bank_chain_flops 4487
 stitch_domain_chain clk {scan_in[8]} {scan_out[8]} $bank_chain_flops
 stitch_domain_chain reg_clk {scan_in[9]} {scan_out[9]}
 save_stage stitched
@@ -141,6 +144,7 @@ report_stage repaired
 
 # detailed placement
 detailed_placement
+fix_spares
 optimize_mirroring
 check_placement -verbose
 global_connect

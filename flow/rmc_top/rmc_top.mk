@@ -103,11 +103,12 @@ runs/rmc_top_place.png: $(TOP)/place.odb flow/rmc_top/picture.tcl flow/rmc_top/l
 	convert $(TOP)/place_full.png -resize 360x $@
 
 # picture of the routed top with its clock nets
-runs/rmc_top_route.png: $(TOP)/final.odb flow/rmc_top/picture.tcl flow/rmc_top/layout.tcl
+# with the spare clusters ringed
+runs/rmc_top_route.png: $(TOP)/final.odb flow/rmc_top/picture.tcl flow/rmc_top/layout.tcl flow/common/mark_spares.py
 	FLOW_FLAVOURS="$(rmc_top_FLAVOURS)" PICTURE_DEF=$(TOP)/final.def PICTURE_PNG=$(TOP)/route_full.png \
 	  PICTURE_SHOW=Nets/Clock QT_QPA_PLATFORM=offscreen openroad -no_init -exit flow/rmc_top/picture.tcl \
 	  > $(TOP)/picture.log 2>&1 || { tail -20 $(TOP)/picture.log; exit 1; }
-	convert $(TOP)/route_full.png -resize 360x $@
+	python3 flow/common/mark_spares.py --def $(TOP)/final.def --picture $(TOP)/route_full.png --out $@
 
 # floorplan and scan targets of both levels
 KIT_LEF := $(PLATFORM_DIR)/lef

@@ -50,6 +50,25 @@ set m9_group_span 8.0
 # placement
 set place_density 0.50
 
+# spare cells
+# Clusters over the control logic, one beside the register port's pins with
+# repeaters for its inputs, and four at equal steps up the spine: region,
+# registers that place them, clock, clusters, scan flops, asynchronous flops
+# and added repeaters a cluster (doc/plan.rst, spare cells).
+set spare_regions {
+  {regs u_regs.* reg_clk 1 8 1}
+  {regs u_regs.* clk 1 8 1}
+  {port port:reg_* reg_clk 1 0 0 8}
+  {route u_route.* clk 3 4 0}
+  {link_tx u_link_tx.* clk 2 4 0}
+  {link_rx u_link_rx.* clk 1 4 0}
+  {sm {g_port\[0\].*} clk 1 4 0}
+  {sm {g_port\[1\].*} clk 1 4 0}
+  {epoch u_epoch.* clk 1 4 0}
+  {bypass u_bypass.* clk 2 4 0}
+  {spine spread clk 4 2 0}
+}
+
 # Estimates follow the extraction rules, because the clock is balanced on
 # them and the plain wire values made the routed tree 20 ps faster.
 proc top_layers {} {
@@ -111,9 +130,11 @@ set bank_entry_delay 2.5
 set flop_clock_target 545.0
 # Global routes give clock arrivals earlier than the routed layout's
 # extraction: by about 18 ps at the bank pins and 11 ps at the top flops in
-# trials 23 and 27. The pads aim early by these amounts.
+# trials 23 and 27, and by 14 ps at the free flops in trial 35, whose pads
+# are too coarse for the last trim to mend 3 ps (runs/rmc_spares.rst). The
+# pads aim early by these amounts.
 set bank_route_offset 18.0
-set flop_route_offset 11.0
+set flop_route_offset 14.0
 # pad cells with their delay in ps ahead of a gate and another pad at SS
 set pad_ladder {
   BUFx3_ASAP7_75t_SL 13.0 BUFx2_ASAP7_75t_SL 15.0 BUFx3_ASAP7_75t_L 16.2 BUFx2_ASAP7_75t_L 18.7
@@ -150,9 +171,16 @@ set output_budgets {sm_* 400 link_* 500}
 # SDC's 0, and the hold repair leaves these paths that much more.
 set input_hold_margin 15.0
 set input_ports {sm_* link_*}
+# The core reset's maximum-delay paths to the gated outputs have no clock
+# path, so no derate sets them apart from flat timing, and their estimate on
+# global routes read 3.4 ps under the extracted figure in the closing run of
+# commit bd47be9. The margin of the outputs falls on them too, and the flow
+# gives them back all of it but this much (ps). With the whole 80 ps the
+# repair on global routes stopped at -93 ps on rst_n to link_req_valid.
+set reset_budget_margin 25.0
 
 proc hold_port_budgets {} {
-  global output_budget_margin output_budgets input_hold_margin input_ports
+  global output_budget_margin output_budgets input_hold_margin input_ports reset_budget_margin
   set reference [at_mean_arrival clk]
   foreach {pattern budget} $output_budgets {
     set ports [get_ports -filter "direction == output" $pattern]
@@ -161,6 +189,10 @@ proc hold_port_budgets {} {
     }
     set_output_delay {*}$reference -max [expr {$budget + $output_budget_margin}] $ports
   }
+  set period [get_property [get_clocks clk] period]
+  set outputs [get_ports -filter "direction == output" [dict keys $output_budgets]]
+  set_max_delay [expr {$period + $output_budget_margin - $reset_budget_margin}] -ignore_clock_latency \
+    -from [get_ports rst_n] -to $outputs
   foreach pattern $input_ports {
     set ports [get_ports -filter "direction == input" $pattern]
     if {![llength $ports]} {
