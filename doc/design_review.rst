@@ -329,10 +329,12 @@ findings are below (K1 to K6). None needed a change to the layout.
        stated derate cost of some 30 ps, of which about 45 ps is supported
        now that both extractions read the clock alike.
      - minor
-     - The margin is kept as set for release 1.1 and not derived afresh for
-       the new trunk. It moves only the flow's repair, not a limit, and flat
-       setup at the outputs is judged on both extractions in every closing
-       run. The plan states this.
+     - Derived afresh for release 1.3 from the closing run of bd47be9: the
+       flow reads the outputs up to 19.0 ps (link) and 24.9 ps (SM) above
+       flat, and its last repair on estimates a further 54.7 ps at the worst
+       link output, 73.7 ps in all, so the margin stays at 80 ps. The reset's
+       maximum-delay paths to the outputs have no clock path and keep only
+       25 ps of it. The plan gives the derivation.
      - ``flat_setup_func_ss_ns`` on both extractions in the closing run
    * - K6
      - The plan still gave the ``reg_clk`` tree of release 1.1, with the

@@ -1122,7 +1122,10 @@ repair, and sign-off and the timing views read the SDC as it is. This holds
 while the flow's reference launches no output. On the final layout the
 constraints choose ``g_merge[1].u_rsp_merge.sm_rsp_data[100]``, and the
 outputs of its group then read up to 77 ps above flat, so flat setup at the
-outputs is judged on both extractions in every closing run. Bounding every
+outputs is judged on both extractions in every closing run. The core reset's
+maximum-delay paths from ``rst_n`` to the same outputs have no clock path,
+and their estimate read 3.4 ps under the extraction, so the flow keeps only
+25 ps of the margin on them. Bounding every
 SM and link port register to the band along its own edge, which would take
 the route to the port onto the register's D path, was tried at placement and
 not adopted: the top's setup there read -189.5 ps against -32.8 ps, since the

@@ -702,3 +702,93 @@ through an SRAM rests on a typical-only view. Each run has its record.
      - 0
      - 7,880.7
      - Release runs
+   * - top, trial 30: 16 spare clusters, first mix
+     - final, flow's budgets
+     - -85.6
+     - -163.7
+     - +9.6
+     - 
+     - 
+     - 
+     - Both levels: spare cells
+   * - top, trial 31: reset paths keep 25 ps of the output margin, spine clusters spread
+     - final, flow's budgets
+     - -7.6
+     - -37.8
+     - +10.1
+     - 
+     - 
+     - 
+     - Both levels: spare cells
+   * - top, trial 32: the review's 18 clusters, on trial 30's bank views
+     - final, flow's budgets
+     - -31.0
+     - -433.2
+     - +11.5
+     - 
+     - 
+     - 
+     - Both levels: spare cells
+   * - top, trial 34: bank hold repair on missed ends, bank views remade
+     - final, flow's budgets
+     - -82.2
+     - -10,128.6
+     - +11.4
+     - 
+     - 
+     - 
+     - Both levels: spare cells
+   * - top, trial 35: repair on global routes goes on to ends within reach
+     - final, flow's budgets
+     - -55.2
+     - -2,064.2
+     - +11.0
+     - 
+     - 
+     - 
+     - Both levels: spare cells
+   * - top, trial 36: top flops' pads aim 14 ps early (053f6f9)
+     - final, flow's budgets
+     - -12.1
+     - -66.6
+     - +9.1
+     - 
+     - 
+     - 
+     - Both levels: spare cells
+   * - bank, closing ``make signoff`` (053f6f9), with spares
+     - sign-off, SIGNOFF PASS
+     - +55.9
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 3,079.0
+     - Both levels: spare cells
+   * - top, closing ``make signoff`` (053f6f9), with spares
+     - sign-off, SIGNOFF PASS
+     - +24.7
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 7,924.6
+     - Both levels: spare cells
+   * - both levels flat, closing run of 053f6f9, sign-off's extraction and the flow's
+     - flat timing, every rule passes
+     - +25.6
+     - 0
+     - +8.6
+     - 
+     - 
+     - 
+     - Flat timing of the closing run
+   * - bank, release bars (053f6f9)
+     - ``--release``, SIGNOFF PASS
+     - +55.9
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 3,079.0
+     - Release runs

@@ -3,8 +3,8 @@ Flat timing of the closing run
 
 Both levels were timed flat with extracted parasitics, the top's netlist with
 the eight copies of the bank's and each copy's parasitics read under its
-instance, by the project's checks in the closing run (a clean checkout of
-commit bd47be9)::
+instance, by the project's checks in the closing run of release 1.3 (a clean
+checkout of commit 053f6f9, with the spare cells of both levels)::
 
    make signoff          # its checks step runs both of these
    make check-flat-timing
@@ -30,26 +30,27 @@ clock arrival over both levels.
      - Setup TNS
      - Hold WNS
    * - func, SS
-     - +25.1
+     - +25.6
      - 0
-     - +33.2
+     - +24.8
    * - func, FF
-     - +147.4
+     - +152.0
      - 0
-     - +10.5
+     - +8.6
    * - shift, SS
-     - +156.6
+     - +205.0
      - 0
-     - +33.2
+     - +24.8
    * - shift, FF
-     - +596.4
+     - +596.1
      - 0
-     - +10.5
+     - +8.6
 
-The worst setup path at SS runs from the input ``link_fill_data[16]`` to
-``u_link_rx.port_data_q[16]``. The worst hold path at FF runs from
-``u_epoch.recent_q[6]`` to the scan input of ``u_epoch.recent_q[14]``. No
-driver is left without parasitics in any session.
+The worst setup path at SS runs from the link fill inputs to
+``u_link_rx.port_data_q``. The worst hold path at FF runs to the scan input
+of ``u_inq.g_entry[5].stored[35]`` inside banks 4 and 6. No driver with a
+load is left without parasitics in any session. The spare cells' unconnected
+outputs have no wire and are not counted.
 
 .. list-table:: ``clk`` at SS with the late derate, per bank, both extractions (ps)
    :header-rows: 1
@@ -60,55 +61,56 @@ driver is left without parasitics in any session.
      - Pin to SRAMs
      - Flops and SRAMs (545 within 25)
    * - 0
-     - 321.8
-     - 214.2 to 225.2
-     - 215.3 to 222.7
-     - 536.0 to 547.0
-   * - 1
-     - 324.1
-     - 214.3 to 225.3
-     - 215.4 to 222.8
-     - 538.4 to 549.4
-   * - 2
-     - 324.2
-     - 214.1 to 225.1
-     - 215.2 to 222.6
-     - 538.3 to 549.3
-   * - 3
      - 323.1
-     - 213.9 to 224.9
-     - 215.0 to 222.4
-     - 537.0 to 548.0
-   * - 4
-     - 321.3
-     - 214.1 to 225.1
-     - 215.2 to 222.5
-     - 535.3 to 546.3
-   * - 5
-     - 323.8
      - 214.2 to 225.2
-     - 215.4 to 222.7
-     - 538.1 to 549.1
-   * - 6
-     - 323.8
+     - 217.0 to 224.7
+     - 537.3 to 548.3
+   * - 1
+     - 322.7
      - 214.0 to 225.0
-     - 215.1 to 222.4
-     - 537.8 to 548.8
-   * - 7
-     - 322.9
+     - 216.8 to 224.5
+     - 536.6 to 547.7
+   * - 2
+     - 324.5
+     - 214.0 to 225.1
+     - 216.8 to 224.5
+     - 538.5 to 549.6
+   * - 3
+     - 323.4
+     - 213.8 to 224.9
+     - 216.7 to 224.4
+     - 537.2 to 548.3
+   * - 4
+     - 322.3
      - 213.9 to 224.9
-     - 215.0 to 222.4
-     - 536.9 to 547.9
+     - 216.7 to 224.4
+     - 536.2 to 547.2
+   * - 5
+     - 322.9
+     - 214.1 to 225.1
+     - 216.9 to 224.6
+     - 537.0 to 548.0
+   * - 6
+     - 324.2
+     - 213.8 to 224.9
+     - 216.7 to 224.4
+     - 538.1 to 549.1
+   * - 7
+     - 323.5
+     - 214.0 to 225.0
+     - 216.8 to 224.5
+     - 537.4 to 548.5
 
 The pin is read at the first cells inside each bank. At FF, with the late
-derate, the pins read 243.2 to 247.1 ps.
+derate, the pins read 238.2 to 243.9 ps.
 
-The top's 10,079 flops see ``clk`` at 538.6 to 551.2 ps (mean 544.8 ps,
-545 within 20). The insertion from the block pin is 551.2 ps
-(``u_bypass.g_slot[1].payload_q[290]``), against the limit of 595 ps. The
-skew over both levels, common path credited, is 89.0 ps against 100 ps, and
-15.9 ps on late arrivals alone. ``reg_clk`` reaches its 49 flops at 149.0 to
-150.3 ps against the plan's 200 ps within 20 (``flat_reg_clk_ps``).
+The top's 10,140 ``clk`` flops, 61 spare flops among them, see ``clk`` at
+539.0 to 552.5 ps (mean
+544.6 ps, 545 within 20). The insertion from the block pin is 552.5 ps
+(``u_epoch.uncovered_q[229]``), against the limit of 595 ps. The skew over
+both levels, common path credited, is 90.5 ps against 100 ps, and 16.2 ps on
+late arrivals alone. ``reg_clk`` reaches its 58 flops at 141.9 to 143.3 ps
+against the plan's 200 ps within 20 (``flat_reg_clk_ps``).
 
 .. list-table:: Clock figures that a rule judges, on the two extractions (ps)
    :header-rows: 1
@@ -118,32 +120,32 @@ skew over both levels, common path credited, is 89.0 ps against 100 ps, and
      - Flow's
      - Difference
    * - ``flat_bank_pin_ps``
-     - 321.3 to 324.2
-     - 321.3 to 324.2
+     - 322.3 to 324.5
+     - 322.3 to 324.5
      - 0.0
    * - ``flat_bank_latency_ps``
-     - 213.9 to 225.3
-     - 213.9 to 225.3
+     - 213.8 to 225.2
+     - 213.8 to 225.2
      - 0.0
    * - ``flat_bank_sinks_ps``
-     - 535.3 to 549.4
-     - 535.3 to 549.4
+     - 536.2 to 549.6
+     - 536.2 to 549.6
      - 0.0
    * - ``flat_top_flops_ps``
-     - 538.6 to 551.2
-     - 538.6 to 551.2
+     - 539.0 to 552.5
+     - 539.0 to 552.5
      - 0.0
    * - ``flat_insertion_ps``
-     - 551.2 (``clk``), 150.3 (``reg_clk``)
-     - 551.2, 150.3
+     - 552.5 (``clk``), 143.3 (``reg_clk``)
+     - 552.5, 143.3
      - 0.0
    * - ``flat_skew_ps``
-     - 89.0
-     - 89.0
+     - 90.5
+     - 90.5
      - 0.0
    * - ``flat_reg_clk_ps``
-     - 149.0 to 150.3
-     - 149.0 to 150.3
+     - 141.9 to 143.3
+     - 141.9 to 143.3
      - 0.0
 
 Every rule passes on both extractions, and ``signoff/pending`` is empty.
@@ -166,6 +168,10 @@ wire of the top is now drawn at the minimum width.
 Earlier closing runs
 --------------------
 
+The closing run of commit bd47be9 (release 1.2, no spare cells) read on
+both extractions setup +25.1 ps, hold at FF +10.5 ps, bank pins 321.3 to
+324.2 ps, bank latency 213.9 to 225.3 ps, top flops 538.6 to 551.2 ps,
+insertion 551.2 ps, skew 89.0 ps and ``reg_clk`` 149.0 to 150.3 ps.
 The closing run of commit bdd8f12 had a minimum-width tree but the router's
 own extraction in the flow: on sign-off's extraction setup passed (+15 ps)
 and the bank pins (316.0 to 319.5 ps against 310 within 10), bank sinks and

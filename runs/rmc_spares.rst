@@ -83,8 +83,46 @@ layouts:
    PASS hold_buffer_area_bank_pct: 3.92% of 3079.0 um2 of standard cells, 1728 hold buffers
    check_spares: PASS
 
-The closing run repeats trial 36 on a clean checkout with sign-off's
-extraction (``runs/rmc_flat_timing.rst``).
+The closing run of commit 053f6f9 repeated trial 36 exactly on a clean
+checkout (the top's flow closed at -12.1 ps against its budgets, as above),
+and judged it on sign-off's extraction (``runs/rmc_flat_timing.rst``).
+
+Spares through the stages
+-------------------------
+
+Each stage's log lists the spares by cell and placement status as it saves
+its database. In the closing run of commit 053f6f9 the counts by cell were
+the same after every stage, and every spare was FIXED from the placement on
+(written FIRM in the logs):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12 12
+
+   * - level
+     - placement
+     - clock tree
+     - global route
+     - routing
+     - ECO or fill
+     - final
+   * - ``rmc_bank`` (13 cells)
+     - 96
+     - 96
+     - 96
+     - 96
+     - 96
+     - 96
+   * - ``rmc_top`` (14 cells)
+     - 476
+     - 476
+     - 476
+     - 476
+     - 476
+     - 476
+
+The counts include the clusters' ties (4 in the bank, 20 in the top).
+``runs/spare_inventory.rst`` gives the final inventory by region and cell.
 
 Trials
 ------

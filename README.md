@@ -11,12 +11,14 @@ peer's epoch so that older lines miss. The block is built in ASAP7 at 1.0 GHz.
 
 ![routed top](runs/rmc_top_route.png)
 
-The picture is the routed top of the closing run (commit bd47be9) with the
-eight banks as their abstracts (314.93 x 633.96 um). The routed bank is in `runs/rmc_bank_route.png`.
+The picture is the routed top of the closing run (commit 053f6f9) with the
+eight banks as their abstracts (314.93 x 633.96 um) and its 18 clusters of
+spare cells ringed. The routed bank, with its four clusters, is in
+`runs/rmc_bank_route.png`.
 
 ## Targets
 
-Figures come from one `make signoff` on a clean checkout of commit bd47be9
+Figures come from one `make signoff` on a clean checkout of commit 053f6f9
 with an empty `build/` (the closing run, `runs/rmc_flat_timing.rst`): the
 whole sign-off of each level and the project's checks on its results. Flat
 timing reads sign-off's parasitics. The top's flow extracts its final layout
@@ -26,27 +28,27 @@ typical only.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.0 GHz | bank +47.2 ps, top +19.2 ps | sign-off of each level |
-| core clock, flat over both levels, SS / FF | 1.0 GHz | setup +25.1 ps / +147.4 ps, hold +33.2 ps / +10.5 ps | `make check-flat-timing` |
+| core clock, setup at SS with 5% OCV | 1.0 GHz | bank +55.9 ps, top +24.7 ps | sign-off of each level |
+| core clock, flat over both levels, SS / FF | 1.0 GHz | setup +26 ps / +152 ps, hold +25 ps / +9 ps | `make check-flat-timing` |
 | register port clock, asynchronous | 200 MHz | met (top func mode) | sign-off of the top |
-| scan shift | 100 MHz | setup +5.43 ns (bank), +156.7 ps (top), +156.6 ps flat | sign-off, flat timing |
-| hold at SS and FF | no violation | bank +13.2 ps, top +10.5 ps | sign-off of each level |
+| scan shift | 100 MHz | setup +5.44 ns (bank), +205.0 ps (top), +205 ps flat | sign-off, flat timing |
+| hold at SS and FF | no violation | bank +7.7 ps, top +9.1 ps | sign-off of each level |
 | uncertainty, port budgets, drivers, loads | 30/8 ps; SM 400 ps, link 500 ps, register port 2.25 ns | held by the SDC of both modes | sign-off `sdc` |
-| clock insertion, block pin to any flop or SRAM | at most 595 ps | 551.2 ps | flat timing |
-| skew over both levels | at most 100 ps | 89.0 ps | flat timing |
-| bank clock pins (plan) | 325 ps within 10 | 321.3 to 324.2 ps | flat timing |
-| partition clock budget (plan) | 220 ps within 15 | 219.7 ps, skew 11.0 ps alone; 213.9 to 225.3 ps in place | bank sign-off, flat timing |
-| top flops (plan) | 545 ps within 20 | 538.6 to 551.2 ps | flat timing |
-| `reg_clk` tree (plan) | at most 200 ps, flops within 20 ps | 149.0 to 150.3 ps | flat timing |
-| hold buffers | under 10% of cell area | bank 6.9%, top 7.2%, whole 7.0% | `make check-layout-targets` |
-| SLVT share | at most 28% of cells | bank 3.8%, top 17.5%, whole 7.3% | `make check-layout-targets` |
-| partition utilization | 54% | 53.9% at the floorplan, 59.8% routed | bank flow, bank sign-off |
+| clock insertion, block pin to any flop or SRAM | at most 595 ps | 552.5 ps | flat timing |
+| skew over both levels | at most 100 ps | 90.5 ps | flat timing |
+| bank clock pins (plan) | 325 ps within 10 | 322.3 to 324.5 ps | flat timing |
+| partition clock budget (plan) | 220 ps within 15 | 219.1 ps, skew 11.4 ps alone; 213.8 to 225.2 ps in place | bank sign-off, flat timing |
+| top flops (plan) | 545 ps within 20 | 539.0 to 552.5 ps | flat timing |
+| `reg_clk` tree (plan) | at most 200 ps, flops within 20 ps | 141.9 to 143.3 ps | flat timing |
+| hold buffers | under 10% of cell area | bank 3.9%, top 6.5%, whole 4.6% | `make check-layout-targets` |
+| SLVT share | at most 28% of cells | bank 2.7%, top 16.7%, whole 6.4% | `make check-layout-targets` |
+| partition utilization | 54% | 53.94% at the floorplan, 53.99% with the spares, 59.4% routed | bank flow, bank sign-off |
 | channels between partitions | at most 12 um | 10.15 um | `make check-layout-targets` |
 | outline | bank 16,000 um2, top 200,000 um2 | 15,972 um2, 199,652 um2 | sign-off `goals` |
 | routing layers | banks M1-M6, top to M7, M8-M9 power | held | sign-off `routing` of each level |
 | static IR drop per rail | 3% (bank 1.0%, top 2.0%) | VDD 2.53% (0.80% + 1.73%), VSS 2.60% (0.81% + 1.79%) | sign-off `ir`, `make check-ir-split` |
-| power on the workload | | bank 52.3 mW, top 437.2 mW | sign-off `power` |
-| scan chains (plan) | no clk chain over 10% above their mean | nine clk chains of 5,101 flops, 5,101 shift cycles a pattern | `make check-scan-shift` |
+| power on the workload | | bank 52.3 mW, top 437.3 mW | sign-off `power` |
+| scan chains (plan) | no clk chain over 10% above their mean | nine clk chains of 5,113 to 5,115 flops, 5,115 shift cycles a pattern | `make check-scan-shift` |
 | hit latency, uncontended | at most 9 cycles | 9 | testbench workload |
 | fill to response, uncontended | at most 7 cycles | 3 | testbench workload |
 | sector hits per cycle, bank-spread | 2 | 2.000 | testbench workload |
@@ -54,6 +56,7 @@ typical only.
 | mutants caught, all and control | 85% and 70% | bank 90% and 90%, top 96.7% and 95% | sign-off `mutants` |
 | cells | bank 22,000, top 16,000 planned | bank 16,678 (24 fill tracking entries), top 22,900 | sign-off `size` |
 | one partition netlist | eight instances | one bank netlist, GDS and view set placed eight times | top flow |
+| spare cells (plan) | bank within 54%, top 1 to 2% of its cells | bank 4 clusters, 92 cells and 4 ties (8.98 um2); top 18 clusters, 456 cells (2.0%) and 20 ties (53.9 um2); all FIXED, tied and unloaded | `make check-spares` |
 
 ## Status
 
@@ -62,32 +65,44 @@ reason from a report, a review or a failing test, named in its commit message.
 Both levels reach the coverage bars (top 100% of lines and 99.3% of branches,
 bank 100% and 99.4%), and CI runs coverage and mutants on both.
 
-The block is signed off at commit bd47be9: the closing `make signoff` gave
+The block is signed off at commit 053f6f9: the closing `make signoff` gave
 SIGNOFF PASS at `rmc_bank` (28 checks) and `rmc_top` (30 checks), every
 project check passed (`check-flat-timing`, `check-flat-timing-flow`,
-`check-layout-targets`, `check-scan-shift`, `check-ir-split`), and make
-returned 0. `signoff/pending` is empty.
+`check-layout-targets`, `check-scan-shift`, `check-ir-split`,
+`check-spares`), and make returned 0. `signoff/pending` is empty.
 
 Closed:
 
 - `rmc_bank` and `rmc_top`: SIGNOFF PASS in the closing run, recorded in
   `runs/signoff.csv`, with the `lock` check judged at both levels.
+- Spare cells in both levels, so that a functional change after tape-out
+  needs metal and via layers only (plan, "Spare cells"; review S1 to S9 in
+  `doc/design_review.rst`). Each level's placement stage places them after
+  global placement, FIXED, with every input tied and no output loaded, and
+  they stay, by cell and count, through every later stage
+  (`runs/rmc_spares.rst`). `make check-spares` checks the inventory of both
+  final layouts and was seen to fail on its case:
+
+  | Level | Clusters | Spare cells | Scan flops among them | Ties | Area |
+  |---|---|---|---|---|---|
+  | `rmc_bank`, each of eight | 4 (fill tracking 2, lookup 2) | 92 | 8 | 4 | 8.98 um2 |
+  | `rmc_top` | 18 (register port 2 and its pins 1, bank route 3, link 3, SM ports 2, epochs 1, bypass table 2, spine 4) | 456 | 68, and 2 with an asynchronous clear | 20 | 53.9 um2 |
+
+  The full inventory by region and cell is `runs/spare_inventory.rst`.
 - Flat timing over both levels on sign-off's extraction: setup and hold in
   both modes at SS and FF, the plan's clock windows at the bank pins, bank
   sinks and top flops, the insertion, the skew over both levels and the
   `reg_clk` tree.
-- The top's clock no longer depends on a wire width that sign-off's
-  extraction cannot read: every clock wire of the top is at the minimum
-  width, and the flow extracts its final layout as sign-off does. On the
-  closing layout the two extractions agree to 0.1 ps on every clock figure
-  that a rule judges (`runs/rmc_top_clock_tree.rst`).
-- The register port's reset synchronizer stands beside the other `reg_clk`
-  flops, and its tree meets the plan (149.0 to 150.3 ps against 200 ps).
-- The changed clock plan was reviewed twice (K1 to K6, L1 to L6 in
-  `doc/design_review.rst`), and each finding is answered in the plan.
+- The flow's 80 ps tighter SM and link output budgets (review finding K5)
+  are derived afresh from the present tree (plan, "Clocking"): 73.7 ps is
+  needed, so the margin stays; the core reset's maximum-delay paths, which
+  have no clock path, keep only 25 ps of it.
+- The top's clock does not depend on a wire width that sign-off's
+  extraction cannot read, and the flow extracts its final layout as
+  sign-off does (`runs/rmc_top_clock_tree.rst`).
 - The hand-off views (`make handoff`) and the bank's budget set
   (`make budgets`), with the top's port arcs checked against the port
-  budgets (`runs/rmc_handoff.rst`).
+  budgets (`runs/rmc_handoff.rst`), built from the closing run.
 
 Not adopted, with their trials recorded in `runs/rmc_top_clock_tree.rst`:
 the SM and link port registers bounded to their edges (the placement's setup
@@ -98,6 +113,13 @@ south band's west end (the whole placement moved).
 None of the locked limits misstates the requirements.
 
 ## Releases
+
+Release 1.3 is commit 053f6f9, and it is the base of any metal-only change:
+both levels hold the spare cells above in their base layers. Its
+`make signoff SIGNOFF_RECORD=--record` ran on a clean checkout with an empty
+`build/`, beside the lock folder so that `lock` was judged, and returned 0
+in 87 minutes with SIGNOFF PASS at both levels and every project check
+passing (the targets table above).
 
 Release 1.2 is commit bd47be9. Its `make signoff SIGNOFF_RECORD=--record`
 ran on a clean checkout with an empty `build/`, beside the lock folder so that
@@ -135,7 +157,8 @@ bench build and the protocol models.
 | `make test` | the CI checks: both levels' lock, design, bench, coverage and mutant checks, the bank from synthesis through placement with its checks and equivalence, the early sign-off of both levels, the floorplan check and the four-state check |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF at SS and FF from sign-off's extraction, SDC of both modes, final database; then the top's port arcs against the port budgets |
 | `make budgets` | the bank's budget set in `build/handoff/budgets/` (see `doc/budgets.rst`) |
-| `make checks` | the project's own checks on the sign-off runs: flat timing at SS and FF on sign-off's parasitics and on the flow's final parasitics of the top, layout targets, scan shift through every chain, IR-drop split |
+| `make checks` | the project's own checks on the sign-off runs: flat timing at SS and FF on sign-off's parasitics and on the flow's final parasitics of the top, layout targets, scan shift through every chain, IR-drop split, spare cells |
+| `make spare-inventory` | the spare-cell check of both final layouts, with its inventory copied to `runs/spare_inventory.rst` |
 | `make bank-gds bank-views`, `make top-gds` | each level to GDS, the bank's views first |
 | `make top-bumps` | copies the supply bumps that the top's flow places into `signoff/rmc_top.bumps.toml` |
 | `make model` | the two protocol models (outside CI, about 3 minutes; needs the Debian package rumur) |
