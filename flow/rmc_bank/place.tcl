@@ -33,6 +33,7 @@ repair_timing -setup
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+global_connect
 estimate_parasitics -placement
 report_floorplan
 report_stage place
