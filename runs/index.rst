@@ -792,3 +792,12 @@ through an SRAM rests on a typical-only view. Each run has its record.
      - 0
      - 3,079.0
      - Release runs
+   * - top, release bars (053f6f9)
+     - ``--release``, SIGNOFF PASS
+     - +24.7
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 7,924.6
+     - Release runs

@@ -1,6 +1,39 @@
 Release runs
 ============
 
+Release 1.3
+-----------
+
+The release bars were run with ``signoff run --release`` on the closing
+run's checkout (commit 053f6f9, whose ``make signoff`` returned 0 and
+recorded the figures committed as 30bc1a6) and its build folder, with the
+lock folder beside the checkout, one run a level::
+
+   signoff run signoff/rmc_bank.toml --release -j 4 --out build/release/rmc_bank
+   signoff run signoff/rmc_top.toml --release -j 8 --out build/release/rmc_top
+
+``rmc_bank`` passed in 17 minutes, started once the bank's sign-off had
+recorded its figures, beside the top's whole sign-off of the closing run::
+
+   SIGNOFF PASS rmc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``rmc_top`` passed in 66 minutes, started once the closing run had recorded
+its figures::
+
+   SIGNOFF PASS rmc_top: 31 passed; not applicable: frozen, antenna, faults
+
+``lock`` was judged at both levels and passed. Each run's ``record`` check
+found the run's figures within 2% of ``runs/signoff.csv``.
+
+The block is released at commit 053f6f9, signed off: both levels pass
+``signoff``, and every project check passes on sign-off's parasitics,
+flat timing over both levels and the spare-cell inventory among them.
+``signoff/pending`` is empty. Both levels hold the plan's spare cells, so
+this release is the base of any metal-only change. Commit 707f708 then
+joins the bank's spare supply pins at its placement for CI's placed-bank
+check; the bank's final layout, netlist, parasitics and views stay as
+released (run record "Both levels: spare cells").
+
 Release 1.2
 -----------
 

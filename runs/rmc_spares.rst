@@ -124,6 +124,17 @@ the same after every stage, and every spare was FIXED from the placement on
 The counts include the clusters' ties (4 in the bank, 20 in the top).
 ``runs/spare_inventory.rst`` gives the final inventory by region and cell.
 
+After the closing run
+---------------------
+
+CI on commit 30bc1a6 failed its placed-bank check: the spares are made
+after the power grid's stage, so their 192 supply pins stood on no net at
+the bank's placement (the top's placement and every final layout join them
+later). The bank's placement now runs ``global_connect`` after legalizing
+(commit 707f708). Its flow then gave a final DEF, netlist, SPEF and timing
+views identical to the closing run's, and a GDS that differs only in its
+timestamps, so the top and the release stand as built.
+
 Trials
 ------
 

@@ -42,7 +42,7 @@ typical only.
 | `reg_clk` tree (plan) | at most 200 ps, flops within 20 ps | 141.9 to 143.3 ps | flat timing |
 | hold buffers | under 10% of cell area | bank 3.9%, top 6.5%, whole 4.6% | `make check-layout-targets` |
 | SLVT share | at most 28% of cells | bank 2.7%, top 16.7%, whole 6.4% | `make check-layout-targets` |
-| partition utilization | 54% | 53.94% at the floorplan, 53.99% with the spares, 59.4% routed | bank flow, bank sign-off |
+| partition utilization | 54% | 53.9% at the floorplan (53.99% with the spares counted, plan), 59.4% routed | bank flow, bank sign-off |
 | channels between partitions | at most 12 um | 10.15 um | `make check-layout-targets` |
 | outline | bank 16,000 um2, top 200,000 um2 | 15,972 um2, 199,652 um2 | sign-off `goals` |
 | routing layers | banks M1-M6, top to M7, M8-M9 power | held | sign-off `routing` of each level |
@@ -110,6 +110,22 @@ fell from -32.8 ps to -189.5 ps), the top flops hung from the H-tree's pair
 stages (the repair stalled), and the register port's flops bounded to the
 south band's west end (the whole placement moved).
 
+Open, and listed weaknesses:
+
+- The per-peer cache enable of CONTROL, planned as release 1.4, a
+  metal-only ECO on release 1.3's base, is not started.
+- The register port's crossing exceptions name its cells, so an ECO that
+  adds a held bit must name it there, with its proof or assertion (review
+  finding S3).
+- The bank's four clusters stand in the middle of its south band; the
+  response queue and the fill staging registers lie beyond an xp33 gate's
+  reach and need a spare repeater (S7).
+- `make check-spares` judges every spare as unused; an ECO must give it the
+  list of the spares that it uses (S8).
+- `make top-gds` alone does not remake the bank's timing views, and trials
+  30 to 33 ran on stale views; `make signoff` builds them first
+  (`runs/rmc_spares.rst`).
+
 None of the locked limits misstates the requirements.
 
 ## Releases
@@ -119,7 +135,13 @@ both levels hold the spare cells above in their base layers. Its
 `make signoff SIGNOFF_RECORD=--record` ran on a clean checkout with an empty
 `build/`, beside the lock folder so that `lock` was judged, and returned 0
 in 87 minutes with SIGNOFF PASS at both levels and every project check
-passing (the targets table above).
+passing (the targets table above, figures committed as 30bc1a6).
+`signoff run --release` then passed on that checkout at both levels:
+`rmc_bank` with 29 checks passed and `rmc_top` with 31, `lock` among them
+(`runs/release.rst`). The block is signed off in this release. Commit 707f708
+joins the bank's spare supply pins at its placement for CI's placed-bank
+check, and leaves the bank's final layout, netlist, parasitics and views as
+released.
 
 Release 1.2 is commit bd47be9. Its `make signoff SIGNOFF_RECORD=--record`
 ran on a clean checkout with an empty `build/`, beside the lock folder so that
