@@ -61,7 +61,8 @@
       "+test=registers",
       "+test=credits",
       "+test=directed_order",
-      "+test=directed_acquire"
+      "+test=directed_acquire",
+      "+test=peer_enable"
     ],
     "instance": "dut.g_bank[0].u_bank"
   },

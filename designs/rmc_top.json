@@ -73,7 +73,8 @@
       "+test=registers",
       "+test=credits",
       "+test=directed_order",
-      "+test=directed_acquire"
+      "+test=directed_acquire",
+      "+test=peer_enable"
     ]
   },
   "spec": "doc/plan.rst",

@@ -238,8 +238,10 @@ fix states.
      - Both texts are corrected. The plan also states that a re-arm sets the
        no-install flag afresh, so the entry of an uncached load re-armed by a
        cached target can install.
-     - run ``random`` with seed 2 modulo 3, which toggles CONTROL bit 0
-       every 40 to 160 ``reg_clk`` cycles under mixed traffic
+     - run ``random`` with seed 2 modulo 3, which toggles CONTROL bit 0,
+       and since release 1.4 writes random peer enables with it, every 40 to
+       160 ``reg_clk`` cycles under mixed traffic; run ``peer_enable``
+       (``write_in_flight``) for a peer's bit
    * - C5
      - The merge's third priority granted a held bank response, but the
        9-cycle path grants the slot in the cycle in which the bank's offer is

@@ -384,8 +384,8 @@ addresses are ignored. The registers live in the ``clk`` domain and reset with
    * - 0x04
      - CONTROL
      - RW
-     - Bit 0 cache enable, reset 1. A load routed while it is 0 misses and
-       its fill installs nothing. Bits [31:1] read 0.
+     - Bit 0 cache enable. Bits [15:8] peer cache enables, bit 8 + p for
+       peer p. Other bits read 0. Reset value 0x0000FF01.
    * - 0x08
      - STATUS
      - RO
@@ -419,10 +419,25 @@ addresses are ignored. The registers live in the ``clk`` domain and reset with
 
 The three counters are 32 bits wide, reset to 0 and wrap. A status or counter
 value is sampled in the ``clk`` cycle in which the read is made, so against
-traffic it is exact only when the block is idle. A CONTROL write applies to
-loads that reach the bank route after it. Loads already past the route keep the
-setting they were routed with, so fills of cached loads routed before a write
-that clears bit 0 still install.
+traffic it is exact only when the block is idle.
+
+CONTROL decides, for each load, whether it may use the cache. The peer of a
+load is its source GPU, address [47:45]. A load routed while bit 0 or its
+peer's bit is 0 misses and is sent on the link, and its fill answers its
+requester and installs nothing. Stores, atomics and acquires do not depend on
+CONTROL. The peer bits let one peer's memory be kept out of the cache at
+run time (while it is remapped, for example) without disabling the cache for
+the other seven peers. Note that a write of 0x00000001 disables every peer,
+so software written for release 1.3, which had bit 0 alone, must write
+0x0000FF01 to enable the cache.
+
+A CONTROL write applies to loads that reach the bank route after it. Loads
+already past the route keep the setting they were routed with. Fills of cached
+loads routed before a write that clears bit 0 or a peer's bit still install,
+and fills of loads routed uncached install nothing, also when they arrive after
+a write that enables the cache again. A load accepted after ``reg_ack`` of the
+write has risen is routed under the new value. A load accepted earlier can be
+routed under either value, since it may still wait in its channel's buffer.
 
 Test ports
 ----------
@@ -581,14 +596,17 @@ checker must accept both.
      - ``link_req_valid`` stays low. Misses and stores wait in the banks'
        miss streams in order, hits continue, and sending resumes with the
        next credit.
-   * - Cache disabled (CONTROL bit 0 = 0)
-     - Every load routed while the cache is disabled misses, takes an entry
-       of its own and installs nothing. Stores still clear cached copies.
-       Lines cached before remain and can hit again once the cache is
-       enabled. A load routed after the write that enables the cache again
-       can join the fill of an uncached load routed before it. It is replayed
-       after that fill and, unless the sector has been installed since,
-       misses and sends a request of its own, whose fill can install.
+   * - Cache disabled (CONTROL bit 0 = 0), or a load's peer disabled (its
+       bit in CONTROL [15:8] = 0)
+     - Every load routed while the cache or its peer is disabled misses,
+       takes an entry of its own and installs nothing. Loads of enabled peers
+       are served as usual. Stores still clear cached copies and acquires
+       still advance their peer's epoch. Lines cached before remain and can
+       hit again once the cache and the peer are enabled. A load routed
+       after the write that enables them again can join the fill of an
+       uncached load routed before it. It is replayed after that fill and,
+       unless the sector has been installed since, misses and sends a
+       request of its own, whose fill can install.
    * - ``rst_n`` reset in mid-traffic
      - See `Reset behaviour`_. Requests in flight are dropped without a
        response.
@@ -674,6 +692,11 @@ Latency is counted from the cycle of the transfer at a port to the cycle of
      - 2.0
      - 2.0
      - ``hits_per_cycle``
+   * - Sector hits a cycle as above, with peers 0, 3, 5 and 7 disabled
+       and the hits to an enabled peer
+     - 2.0
+     - 2.0
+     - ``hits_per_cycle_peers_disabled``
    * - Fills a cycle, link returning a fill every cycle
      - 1.0
      - 1.0
@@ -715,8 +738,8 @@ without parameter overrides.
    * - ``req_uncached``
      - in
      - 1
-     - 1: the cache is disabled for this load, which misses and installs
-       nothing. 0 for invalidations.
+     - 1: the cache is disabled for this load, by CONTROL bit 0 or by its
+       peer's bit, so it misses and installs nothing. 0 for invalidations.
    * - ``req_channel``
      - in
      - 1

@@ -156,8 +156,9 @@ its own resource:
    * - head
      - dispatched when
    * - load
-     - The route holds a credit of its bank. The load carries the CONTROL
-       cache enable as ``req_uncached``.
+     - The route holds a credit of its bank. The load carries
+       ``req_uncached`` set when CONTROL bit 0 or its peer's bit (8 +
+       address [47:45]) is 0 in the dispatch cycle.
    * - store, atomic
      - A bypass slot is free and the route holds a credit of its bank. The
        payload is sent to the slot and the invalidation to the bank in the
@@ -270,10 +271,10 @@ Registers
 ``rmc_regs`` keeps the port handshake in the ``reg_clk`` domain and the
 registers in the ``clk`` domain. The request crosses by a level that a two-stage
 ``rmc_sync`` carries into ``clk``, and the core's acknowledge crosses back the
-same way. Address, write flag and the written CONTROL bit are held in
-``reg_clk`` registers for the whole access, and the read value is held in a
-``clk`` register from the core's access until the next access, so both cross
-as qualified data.
+same way. Address, write flag and the written CONTROL bits (0 and 15 to 8) are
+held in ``reg_clk`` registers for the whole access, and the read value is held
+in a ``clk`` register from the core's access until the next access, so both
+cross as qualified data.
 
 The handshake follows these rules:
 

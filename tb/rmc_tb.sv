@@ -251,6 +251,7 @@ module rmc_tb;
       "credits": test_credits();
       "directed_order": test_directed_order();
       "directed_acquire": test_directed_acquire();
+      "peer_enable": test_peer_enable();
       default: model.error($sformatf("unknown test %s", test_name));
     endcase
     drain(20000);

@@ -17,6 +17,11 @@ class rmc_tb_model;
   int accept_order[bit [42:0]];
   int link_order[bit [42:0]];
 
+  // CONTROL as last written, and whether loads accepted now are routed under it
+  bit [31:0] control = CONTROL_RESET;
+  bit control_settled = 1;
+  bit control_doubt = 0;
+
   int epoch[8];
   int serial = 0;
   int errors = 0;
@@ -82,6 +87,8 @@ class rmc_tb_model;
       if ((strict_acquire || txn.strict) && last_acquire_any[peer] > window) window = last_acquire_any[peer];
       txn.window_stamp = window;
       txn.prior_write = last_write.exists(sector) ? last_write[sector] : null;
+      txn.route_known = control_settled;
+      txn.uncached = !caches(peer);
     end else begin
       if (!accept_order.exists(sector)) accept_order[sector] = 0;
       if (!link_order.exists(sector)) link_order[sector] = 0;
@@ -139,6 +146,8 @@ class rmc_tb_model;
       else if (data != txn.fill_data) error($sformatf("%s answered %s, the link completed it with %s", txn.name(), digest(data), digest(txn.fill_data)));
     end else begin
       load_responses++;
+      if (txn.route_known && txn.uncached && !txn.named)
+        error($sformatf("%s, routed with CONTROL at %h, was answered without a link request", txn.name(), control));
       if (txn.named) begin
         if (!txn.fill_sent) error($sformatf("%s answered before the fill that it requested", txn.name()));
         else begin
@@ -170,10 +179,32 @@ class rmc_tb_model;
     last_write.delete();
     foreach (accept_order[sector]) link_order[sector] = accept_order[sector];
     clear_acquires();
+    control = CONTROL_RESET;
+    if (!control_settled) control_doubt = 1;
     load_responses = 0;
     fill_answers = 0;
     link_loads = 0;
     link_fills = 0;
+  endfunction
+
+  function bit caches(int peer);
+    return control[0] && control[8 + peer];
+  endfunction
+
+  // From the request of a CONTROL write to its acknowledge, a load can be routed on either side of it.
+  // That holds for every load still unanswered, since it may wait in its channel's buffer.
+  function void control_write_begin();
+    control_settled = 0;
+    control_doubt = 0;
+    for (int channel = 0; channel < 2; channel++) begin
+      for (int id = 0; id < 256; id++) if (slot[channel][id] != null) slot[channel][id].route_known = 0;
+    end
+  endfunction
+
+  // with a core reset during the write, either may have come last, so nothing is settled until the next write
+  function void control_write_end(bit [31:0] written);
+    control = written & CONTROL_WRITABLE;
+    control_settled = !control_doubt;
   endfunction
 
   // the cache is empty after the sweep, so nothing older than the release can be returned

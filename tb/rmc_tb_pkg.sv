@@ -3,6 +3,10 @@ package rmc_tb_pkg;
   // fill tracking entries of a bank, as the specification gives them
   localparam int MSHR_ENTRIES = 24;
 
+  // CONTROL: bit 0 cache enable, bit 8 + p the cache enable of peer p
+  localparam bit [31:0] CONTROL_RESET = 32'h0000_ff01;
+  localparam bit [31:0] CONTROL_WRITABLE = 32'h0000_ff01;
+
   // bank of an address: the XOR of the 3-bit groups of the line address [47:7]
   function automatic bit [2:0] rmc_tb_bank_of(bit [47:0] addr);
     bit [2:0] hash = 3'd0;

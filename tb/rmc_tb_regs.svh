@@ -10,6 +10,7 @@
       @(posedge reg_clk);
       #(reg_period_ns * 0.2);
     end
+    if (write && address == REG_CONTROL) model.control_write_begin();
     reg_write = write;
     reg_addr = address;
     reg_wdata = data;
@@ -40,6 +41,7 @@
       model.error($sformatf("reg_ack of the access to %h rose %0d reg_clk cycles after reg_req", address, waited));
     if (waited == 1) model.error($sformatf("reg_ack high in the first reg_clk cycle of the access to %h", address));
     value = reg_rdata;
+    if (write && address == REG_CONTROL) model.control_write_end(data);
     if (!write && rmc_tb_unknown(reg_rdata)) model.error($sformatf("register read of %h returned %h", address, reg_rdata));
     #(reg_period_ns * 0.2);
     reg_req = 1'b0;

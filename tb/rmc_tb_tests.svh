@@ -31,13 +31,35 @@
     return count;
   endfunction
 
+  // hits on both channels, each channel on the other half of the banks in every cycle
+  task automatic hit_window(int window, output real rate);
+    rmc_tb_txn stream[$];
+    longint window_start;
+    longint window_end;
+    longint loads_before;
+
+    for (int k = 0; k < 1200; k++) begin
+      stream.push_back(load(0, hit_addr(k % 8, k / 8)));
+      stream.push_back(load(1, hit_addr((k + 4) % 8, k / 8)));
+    end
+    wait_accepted(stream[400]);
+    window_start = cycle + 10;
+    window_end = window_start + window;
+    loads_before = model.link_loads;
+    while (cycle < window_end) step();
+    if (model.link_loads != loads_before) model.error($sformatf("%0d link load requests in the hit window", model.link_loads - loads_before));
+    drain(5000);
+    rate = real'(responses_between(stream, window_start, window_end)) / real'(window);
+  endtask
+
   task automatic test_workload();
     rmc_tb_txn stream[$];
     rmc_tb_txn first;
     longint window_start;
     longint window_end;
-    longint loads_before;
     longint fills_before;
+    real hit_rate;
+    real disabled_rate;
     int hit_latency = 0;
     int fill_latency = 0;
     int window = 600;
@@ -46,21 +68,16 @@
     link.latency_max = 30;
     link.reorder = 1;
     warm_hit_lines();
+    hit_window(window, hit_rate);
+    $display("FIGURE hits_per_cycle %0.3f", hit_rate);
 
-    // hits on both channels, each channel on the other half of the banks in every cycle
-    for (int k = 0; k < 1200; k++) begin
-      stream.push_back(load(0, hit_addr(k % 8, k / 8)));
-      stream.push_back(load(1, hit_addr((k + 4) % 8, k / 8)));
-    end
-    first = stream[400];
-    wait_accepted(first);
-    window_start = cycle + 10;
-    window_end = window_start + window;
-    loads_before = model.link_loads;
-    while (cycle < window_end) step();
-    if (model.link_loads != loads_before) model.error($sformatf("%0d link load requests in the hit window", model.link_loads - loads_before));
-    drain(5000);
-    $display("FIGURE hits_per_cycle %0.3f", real'(responses_between(stream, window_start, window_end)) / real'(window));
+    // the same hits with four other peers disabled
+    reg_store(REG_CONTROL, 32'h0000_5601);
+    hit_window(window, disabled_rate);
+    $display("FIGURE hits_per_cycle_peers_disabled %0.3f", disabled_rate);
+    if (disabled_rate < hit_rate - 0.01)
+      model.error($sformatf("hits of peer 1 at %0.3f a cycle with peers 0, 3, 5 and 7 disabled, %0.3f with all enabled", disabled_rate, hit_rate));
+    reg_store(REG_CONTROL, CONTROL_RESET);
 
     // one miss and one hit per cycle, with the link returning a fill every cycle
     stream.delete();
@@ -111,11 +128,11 @@
   task automatic toggle_cache();
     bit enable = 0;
     while (toggling) begin
-      reg_store(REG_CONTROL, {31'd0, enable});
+      reg_store(REG_CONTROL, {16'd0, 8'(random.next()), 7'd0, enable});
       enable = !enable;
       repeat (random.range(40, 160)) @(posedge reg_clk);
     end
-    reg_store(REG_CONTROL, 32'd1);
+    reg_store(REG_CONTROL, CONTROL_RESET);
   endtask
 
   function automatic rmc_tb_txn random_request(int channel, ref bit [47:0] pool[$], input int loads, input int stores, input int atomics);
@@ -297,7 +314,7 @@
       $display("core reset %0d: ready %0d cycles after release", round, first_ready_cycle[0] - release_cycle);
       drain(5000);
       reg_expect(REG_STATUS, {11'd0, 5'd0, 8'hff, 1'b0, 7'(LINK_CREDITS)});
-      reg_expect(REG_CONTROL, 32'd1);
+      reg_expect(REG_CONTROL, CONTROL_RESET);
       reg_expect(REG_EPOCHS, expected_epochs());
       expect_counters();
     end
@@ -391,7 +408,7 @@
       #(reg_period_ns * 0.1);
       reg_expect(REG_CONTROL, 32'd0, 32'hffff_ffff, 1'b1);
     end
-    reg_store(REG_CONTROL, 32'd1);
+    reg_store(REG_CONTROL, CONTROL_RESET);
 
     // rst_n alone while read A is acknowledged and held: reg_ack and reg_rdata hold until reg_req falls,
     // then read B completes on its own acknowledge with its own data
@@ -407,7 +424,7 @@
       reg_req = 1'b0;
       reg_wait_ack(1'b0, REG_ACK_FALL_LIMIT, waited);
       if (waited > REG_ACK_FALL_LIMIT) model.error($sformatf("reg_ack fell %0d reg_clk cycles after reg_req, across the core reset", waited));
-      reg_expect(REG_CONTROL, 32'd1);
+      reg_expect(REG_CONTROL, CONTROL_RESET);
       wait_ready(2000);
       for (int k = 0; k < 200; k++) void'(random_request(k % 2, pool, 70, 20, 10));
       step(60);
@@ -439,8 +456,8 @@
       reg_wait_ack(1'b0, REG_ACK_FALL_LIMIT, waited);
       if (round == 2) begin
         reg_read(REG_CONTROL, value);
-        if (value > 1) model.error($sformatf("CONTROL reads %h after a write across the core reset", value));
-        reg_store(REG_CONTROL, 32'd1);
+        if (value != 0 && value != CONTROL_RESET) model.error($sformatf("CONTROL reads %h after a write across the core reset", value));
+        reg_store(REG_CONTROL, CONTROL_RESET);
       end
       reg_expect(REG_ID, ID_VALUE);
       wait_ready(2000);
@@ -466,7 +483,7 @@
       #(reg_period_ns * 0.1);
       reg_expect(REG_ID, ID_VALUE, 32'hffff_ffff, 1'b1);
       wait_ready(2000);
-      reg_expect(REG_CONTROL, 32'd1);
+      reg_expect(REG_CONTROL, CONTROL_RESET);
     end
   endtask
 
@@ -492,7 +509,7 @@
 
     // reset values
     reg_expect(REG_ID, ID_VALUE);
-    reg_expect(REG_CONTROL, 32'd1);
+    reg_expect(REG_CONTROL, CONTROL_RESET);
     reg_expect(REG_STATUS, {11'd0, 5'd0, 8'hff, 1'b0, 7'(LINK_CREDITS)});
     reg_expect(REG_OCCUPANCY_LO, 32'd0);
     reg_expect(REG_OCCUPANCY_HI, 32'd0);
@@ -580,7 +597,7 @@
     drain(5000);
     if (model.link_loads != misses_before) model.error("loads of cached lines missed with the cache enabled");
     reg_store(REG_CONTROL, 32'hffff_fffe);
-    reg_expect(REG_CONTROL, 32'd0);
+    reg_expect(REG_CONTROL, 32'h0000_ff00);
     txns.delete();
     misses_before = model.link_loads;
     for (int pass = 0; pass < 2; pass++) begin
@@ -594,7 +611,7 @@
 
     // enabled again: lines fetched while disabled were never installed
     reg_store(REG_CONTROL, 32'hffff_ffff);
-    reg_expect(REG_CONTROL, 32'd1);
+    reg_expect(REG_CONTROL, CONTROL_RESET);
     txns.delete();
     foreach (fresh[i]) txns.push_back(load(i % 2, sector_addr(fresh[i], 0)));
     drain(5000);
@@ -1537,5 +1554,176 @@
       again = load(1, target);
       link.release_at(first, cycle + 2 * offset);
       drain(2000);
+    end
+  endtask
+
+  // the peers' cache enables of CONTROL
+  task automatic test_peer_enable();
+    link.latency_min = 4;
+    link.latency_max = 20;
+    link.reorder = 1;
+    control_field();
+    each_peer();
+    write_in_flight();
+  endtask
+
+  task automatic control_field();
+    bit [31:0] patterns[$] = '{32'h0000_0000, 32'hffff_ffff, 32'hffff_00fe, 32'h5a5a_a5a5, 32'ha5a5_5a5a};
+    bit [7:0] others[$] = '{REG_ID, REG_STATUS, REG_EPOCHS, 8'h24, 8'h84, 8'h05};
+    $display("case control_field");
+    reg_expect(REG_CONTROL, CONTROL_RESET);
+    for (int peer = 0; peer < 8; peer++) begin
+      patterns.push_back(CONTROL_RESET ^ (32'h100 << peer));
+      patterns.push_back((32'h100 << peer) | 32'(peer % 2));
+    end
+    foreach (patterns[i]) begin
+      reg_store(REG_CONTROL, patterns[i]);
+      reg_expect(REG_CONTROL, patterns[i] & CONTROL_WRITABLE);
+    end
+
+    // writes to other addresses leave it alone, also where only an upper address bit differs
+    reg_store(REG_CONTROL, 32'h0000_a501);
+    foreach (others[i]) reg_store(others[i], 32'h0000_0000);
+    reg_expect(REG_CONTROL, 32'h0000_a501);
+
+    // a core reset enables every peer again
+    pulse_core_reset(4);
+    wait_ready(2000);
+    reg_expect(REG_CONTROL, CONTROL_RESET);
+  endtask
+
+  // One peer disabled at a time, with a line of every peer cached: only that peer's loads miss, its fills install
+  // nothing, a store or atomic still clears its sector and an acquire still advances its epoch. Once it is enabled
+  // again, the lines cached before hit.
+  task automatic each_peer();
+    bit [47:0] lines[8];
+    $display("case each_peer");
+    foreach (lines[peer]) begin
+      lines[peer] = new_line(peer, (3 * peer) % 8, 6);
+      for (int sector = 0; sector < 4; sector++) void'(load(sector % 2, sector_addr(lines[peer], sector)));
+    end
+    drain(2000);
+
+    for (int peer = 0; peer < 8; peer++) begin
+      bit [47:0] fresh = new_line(peer, (peer + 5) % 8, 7);
+      int cached = peer % 4;
+      int cleared = (peer + 1) % 4;
+      bit acquired = peer == 6;
+      rmc_tb_txn reads[8];
+      rmc_tb_txn again[3];
+
+      reg_store(REG_CONTROL, CONTROL_RESET & ~(32'h100 << peer));
+      foreach (lines[owner]) reads[owner] = load((owner + peer / 2) % 2, sector_addr(lines[owner], cached));
+      void'(load(peer % 2, sector_addr(fresh, 0)));
+      if (peer % 2 == 1) void'(atomic(1, sector_addr(lines[peer], cleared)));
+      else void'(store(0, sector_addr(lines[peer], cleared)));
+      if (acquired) void'(acquire(1, peer));
+      drain(2000);
+      foreach (reads[owner]) begin
+        if (owner == peer && !reads[owner].named)
+          model.error($sformatf("%s hit with the cache of its peer disabled", reads[owner].name()));
+        if (owner != peer && reads[owner].named)
+          model.error($sformatf("%s missed with only peer %0d disabled", reads[owner].name(), peer));
+      end
+      if (acquired) reg_expect(REG_EPOCHS, expected_epochs());
+
+      reg_store(REG_CONTROL, CONTROL_RESET);
+      again[0] = load(peer % 2, sector_addr(lines[peer], cached));
+      again[1] = load(1 - peer % 2, sector_addr(fresh, 0));
+      again[2] = load(peer % 2, sector_addr(lines[peer], cleared));
+      drain(2000);
+      if (again[0].named != acquired)
+        model.error($sformatf("%s %s once its peer was enabled again", again[0].name(), acquired ? "hit a line older than an acquire" : "missed a line cached before its peer was disabled"));
+      if (!again[1].named) model.error($sformatf("%s hit a sector fetched while its peer was disabled", again[1].name()));
+      if (!again[2].named) model.error($sformatf("%s hit a sector cleared while its peer was disabled", again[2].name()));
+      if (acquired) begin
+        for (int sector = 0; sector < 4; sector++) void'(load(sector % 2, sector_addr(lines[peer], sector)));
+        drain(2000);
+      end
+    end
+  endtask
+
+  // A CONTROL write lands while loads of one peer are past the route and while others queue before it. Past the
+  // route are misses waiting for their fills at the link, which fill every entry of bank 0, and loads parked at
+  // bank 0's input. Queued on channel 1 are loads behind a store that waits for a bypass slot on channel 0. The
+  // loads past the route keep the setting they were routed with and the queued ones take the new one. Round 0
+  // disables the peer, round 1 enables it again.
+  task automatic write_in_flight();
+    $display("case write_in_flight");
+    for (int round = 0; round < 2; round++) begin
+      int peer = round == 0 ? 4 : 2;
+      bit [31:0] disabled = CONTROL_RESET & ~(32'h100 << peer);
+      bit routed_cached = round == 0;
+      bit [47:0] cached[$];
+      rmc_tb_txn flying[$];
+      rmc_tb_txn parked[$];
+      rmc_tb_txn queued[$];
+      rmc_tb_txn later[$];
+      int stalled = 0;
+      int waiting = 0;
+
+      for (int bank = 0; bank < 4; bank++) begin
+        cached.push_back(sector_addr(new_line(peer, bank, 9), 0));
+        void'(load(bank % 2, cached[bank]));
+      end
+      drain(2000);
+      reg_store(REG_CONTROL, routed_cached ? CONTROL_RESET : disabled);
+
+      // misses routed under the old setting, their fills held
+      link.hold = 1;
+      link.withhold_until = cycle + 100000;
+      for (int i = 0; i < 8; i++) flying.push_back(load(i % 2, sector_addr(new_line(peer, i, 10), 0)));
+      for (int i = 1; i < MSHR_ENTRIES; i++) flying.push_back(load(i % 2, sector_addr(new_line(peer, 0, 13 + i % 16), 0)));
+      foreach (flying[i]) wait_named(flying[i]);
+      for (int i = 0; i < 4; i++) parked.push_back(load(i % 2, sector_addr(new_line(peer, 0, 2 + i), 0)));
+      foreach (parked[i]) wait_accepted(parked[i]);
+      step(20);
+      foreach (parked[i]) if (parked[i].named) model.error($sformatf("%s reached the link while bank 0 had no free entry", parked[i].name()));
+
+      // stores take the other credits and fill the bypass table, and the next one stops channel 0
+      for (int i = flying.size(); i < LINK_CREDITS + 12; i++) void'(store(0, sector_addr(new_line(1, i % 8, 11), 0)));
+      for (int waited = 0; waited < 2000 && stalled < 20; waited++) begin
+        longint accepts_before = model.accepts[0];
+        step();
+        if (agent[0].current != null && model.accepts[0] == accepts_before) stalled++;
+        else stalled = 0;
+      end
+      if (stalled < 20) model.error("channel 0 never stalled on the bypass table");
+
+      // new lines, cached lines and the sector of a miss in flight, all behind the store
+      for (int i = 0; i < 4; i++) begin
+        queued.push_back(load(1, sector_addr(new_line(peer, 4 + i, 12), 0)));
+        queued.push_back(load(1, cached[i]));
+      end
+      queued.push_back(load(1, flying[0].addr));
+      step(30);
+      foreach (queued[i]) begin
+        if (queued[i].done || queued[i].named) model.error($sformatf("%s passed an older store of channel 0", queued[i].name()));
+        if (queued[i].accepted) waiting++;
+      end
+      $display("write in flight, round %0d: %0d of %0d queued loads accepted before the write", round, waiting, queued.size());
+
+      reg_store(REG_CONTROL, routed_cached ? disabled : CONTROL_RESET);
+      link.withhold_until = cycle;
+      link.release_all(cycle);
+      drain(5000);
+      for (int i = 1; i < 8; i += 2) begin
+        if (queued[i].named == routed_cached) continue;
+        model.error($sformatf("%s, queued across the write that %s its peer, %s", queued[i].name(), routed_cached ? "disabled" : "enabled",
+                              routed_cached ? "hit" : "missed a cached line"));
+      end
+
+      // A load past the route installed only if it was routed cached. The sector of the first miss is installed in
+      // both rounds, by its own fill or by the queued load that joined it and then missed.
+      reg_store(REG_CONTROL, CONTROL_RESET);
+      foreach (flying[i]) later.push_back(load(i % 2, flying[i].addr));
+      foreach (parked[i]) later.push_back(load(i % 2, parked[i].addr));
+      for (int i = 0; i < 8; i += 2) later.push_back(load(i % 4 / 2, queued[i].addr));
+      drain(2000);
+      foreach (later[i]) begin
+        bit expect_miss = i == 0 ? 0 : i < flying.size() + parked.size() ? !routed_cached : routed_cached;
+        if (later[i].named != expect_miss)
+          model.error($sformatf("%s %s after the write of round %0d", later[i].name(), expect_miss ? "hit a sector that should not have been installed" : "missed", round));
+      end
     end
   endtask

@@ -17,6 +17,10 @@ class rmc_tb_txn;
   rmc_tb_txn prior_write;
   bit strict = 0;
 
+  // CONTROL setting at the bank route, where the bench can tell it
+  bit route_known = 0;
+  bit uncached = 0;
+
   // link side
   bit named = 0;
   bit fill_sent = 0;
