@@ -4,6 +4,7 @@ module rmc_bank_route
   input  logic                          clk,
   input  logic                          rst_n,
   input  logic                          cache_enable,
+  input  logic [PEERS-1:0]              peer_enable,
 
   // heads of the two SM queues
   input  logic [1:0]                    head_valid,
@@ -168,7 +169,8 @@ module rmc_bank_route
   always_ff @(posedge clk) begin
     for (int channel = 0; channel < 2; channel++) begin
       inval_q[channel] <= head_store[channel];
-      uncached_q[channel] <= head_load[channel] && !cache_enable;
+      uncached_q[channel] <= head_load[channel]
+                          && !(cache_enable && peer_enable[head_addr[channel][47:45]]);
       id_q[channel] <= head_id[channel];
       source_q[channel] <= head_addr[channel][47:45];
       tag_q[channel] <= head_addr[channel][44:15];

@@ -16,6 +16,7 @@ module rmc_regs
 
   // configuration and status, on clk
   output logic                        cache_enable,
+  output logic [PEERS-1:0]            peer_enable,
   input  logic [6:0]                  credits,
   input  logic [BANKS-1:0]            sweep_done,
   input  logic [4:0]                  slots_in_use,
@@ -50,6 +51,7 @@ module rmc_regs
   logic        hold_write_q;
   logic [7:0]  hold_addr_q;
   logic        hold_enable_q;
+  logic [PEERS-1:0] hold_peer_disable_q;
   logic [31:0] core_rdata_q;
   logic [31:0] rdata_q;
   logic        core_request;
@@ -86,6 +88,7 @@ module rmc_regs
       hold_write_q <= reg_write;
       hold_addr_q <= reg_addr;
       hold_enable_q <= reg_wdata[0];
+      hold_peer_disable_q <= ~reg_wdata[15:8];
     end
   end
 
@@ -126,6 +129,9 @@ module rmc_regs
 
   // registers
   logic        cache_enable_q;
+  // The peers' enables are kept inverted, as disables that reset to 0,
+  // because the spare flops that carry them have no set.
+  logic [PEERS-1:0] peer_disable_q;
   logic [31:0] hits_q;
   logic [31:0] misses_q;
   logic [31:0] fills_q;
@@ -138,6 +144,7 @@ module rmc_regs
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cache_enable_q <= 1'b1;
+      peer_disable_q <= '0;
       hits_q <= '0;
       misses_q <= '0;
       fills_q <= '0;
@@ -148,6 +155,7 @@ module rmc_regs
     end else begin
       if (core_access && hold_write_q && hold_addr_q == ADDR_CONTROL) begin
         cache_enable_q <= hold_enable_q;
+        peer_disable_q <= hold_peer_disable_q;
       end
       hit_increment_q <= {bank_sent[0] && bank_sent[1], bank_sent[0] ^ bank_sent[1]};
       miss_event_q <= miss_event;
@@ -160,6 +168,7 @@ module rmc_regs
   end
 
   assign cache_enable = cache_enable_q;
+  assign peer_enable = ~peer_disable_q;
 
   // read
   logic [31:0] read_value;
@@ -178,7 +187,7 @@ module rmc_regs
   always_comb begin
     case (hold_addr_q)
       ADDR_ID:           read_value = IDENTITY;
-      ADDR_CONTROL:      read_value = {31'b0, cache_enable_q};
+      ADDR_CONTROL:      read_value = {16'b0, ~peer_disable_q, 7'b0, cache_enable_q};
       ADDR_STATUS:       read_value = {11'b0, slots_in_use, sweep_done, 1'b0, credits};
       ADDR_OCCUPANCY_LO: read_value = occupancy_low;
       ADDR_OCCUPANCY_HI: read_value = occupancy_high;
@@ -199,5 +208,10 @@ module rmc_regs
   // checks
   assert property (@(posedge reg_clk) disable iff (!reg_rst_n) reg_ack |-> !request_q && !pending_q);
   assert property (@(posedge reg_clk) disable iff (!reg_rst_n) start |-> !core_ack_seen);
+
+  // The held access crosses to clk under a maximum delay and no hold check,
+  // so it must not change from the request until the acknowledge is seen.
+  assert property (@(posedge reg_clk) disable iff (!reg_rst_n)
+    pending_q || request_q || core_ack_seen |=> $stable({hold_write_q, hold_addr_q, hold_enable_q, hold_peer_disable_q}));
 
 endmodule

@@ -271,6 +271,7 @@ module rmc_top
 
   // route to the banks
   logic                cache_enable;
+  logic [PEERS-1:0]    peer_enable;
   logic                slot_available;
   logic [INDEX_W-1:0]  slot_next;
   logic                store_issue;
@@ -286,6 +287,7 @@ module rmc_top
     .clk             (clk),
     .rst_n           (core_rst_n),
     .cache_enable    (cache_enable),
+    .peer_enable     (peer_enable),
     .head_valid      (head_valid),
     .head_load       (head_load),
     .head_store      (head_store),
@@ -497,6 +499,7 @@ module rmc_top
     .reg_ack      (reg_ack),
     .reg_rdata    (reg_rdata),
     .cache_enable (cache_enable),
+    .peer_enable  (peer_enable),
     .credits      (credits),
     .sweep_done   (sweep_done_q),
     .slots_in_use (slots_in_use),
