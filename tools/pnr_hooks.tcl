@@ -11,4 +11,10 @@ proc tool_stage_settings {stage} {
     # within reach: -15.6 ps and 10 ends on the same database.
     set_opt_config -close_reachable 1
   }
+  if {$design eq "rmc_top" && $stage eq "eco"} {
+    # The detailed router cures antenna violations with diodes and
+    # repeaters by default, cells that the change list does not name.
+    # Bridges in metal alone add none.
+    lappend ::eco_route_options -bridge_antennas
+  }
 }
