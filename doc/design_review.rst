@@ -468,7 +468,11 @@ plan to the 18 clusters that it now gives.
        has a third cluster, which gives 25 selects over the register port and
        the bank route.
      - ``make check-spares``, and the ECO of the per-peer enable, timed at
-       SS and FF
+       SS and FF. In release 1.4 the six clusters there held the 30 selects
+       that the change needed, but not within reach of both the route and
+       the register port, and four metal-only attempts missed setup by 290
+       to 1373 ps, so release 1.4 is an all-layer change (runs, "Top:
+       release 1.4")
    * - S3
      - The register port's crossing exceptions name its cells. A spare
        ``reg_clk`` flop wired to a spare ``clk`` flop would be timed as a
@@ -477,7 +481,11 @@ plan to the 18 clusters that it now gives.
      - None in the base, whose timing these names cover in full. An ECO that
        adds a crossing names its new registers in the exceptions, with the
        proof or assertion that each needs.
-     - sign-off ``crossings`` and ``exceptions`` of the ECO's run
+     - sign-off ``crossings`` and ``exceptions`` of the ECO's run. Release
+       1.4 holds the peers' enables in ``spare_regs_0_flop_0`` to ``_7``,
+       which its constraints' own file and the ``qualified`` crossing name,
+       and an assertion in the register port holds every held bit stable
+       from the request until the acknowledge is seen
    * - S4
      - The unused write data inputs ``reg_wdata[15:8]`` enter on the west
        edge 140 um from the nearest cluster, and bit 8 wired to a spare
@@ -517,7 +525,9 @@ plan to the 18 clusters that it now gives.
      - minor
      - The ECO lists the spares that it uses, and the check takes that list
        and judges the rest as before.
-     - the ECO's own case of ``make check-spares-case``
+     - ``make check-spares-used-case``: the map of release 1.4 writes the
+       list (``build/flow/rmc_top/eco_used.txt``), and a spare of it with an
+       input back on its tie fails the list's rule alone
    * - S9
      - The plan's text counted ten clusters over the control logic where its
        table and the flow had eleven.

@@ -1446,6 +1446,38 @@ chain 9, and the ``clk`` spares the chains of their places. Chains 0 to 7
 start with a bank's 4,487 flops, and the segments that follow them are sized
 from that figure.
 
+Release 1.4
+~~~~~~~~~~~
+
+Release 1.4 adds the per-peer cache enable (CONTROL[15:8]) to release 1.3's
+routed top. The register port holds the eight write data bits inverted on
+``reg_clk`` (``hold_peer_disable_q``), CONTROL keeps the field inverted on
+``clk`` (``peer_disable_q``, reset 0), the read-back ORs the enables into
+read data [15:8] on an access to CONTROL, and the bank route clears a load's
+cached flag unless both the cache and the load's peer are enabled. The field
+is kept inverted because a spare flop has no set, so CONTROL's reset value of
+0xFF is reached by clearing.
+
+The registers are spare flops: ``spare_regs_0_flop_0`` to ``_7`` on
+``reg_clk`` hold the write data, and ``spare_regs_1_flop_0`` to ``_7`` on
+``clk`` hold the field. They stand on their trees and in their chains as
+placed, so the clock plan, the chains and their balance are as in release
+1.3, and only their D and QN nets change. The constraints' second file
+(``constraints/rmc_top_eco.sdc``) gives the held bits the crossing
+exceptions of the other held bits, and sign-off's ``qualified`` crossing
+names them. The eight ``BUFx4f`` beside the register port's pins take
+``reg_wdata[15:8]``.
+
+The gates could not be placed on spares within reach of both the bank route
+and the register port: the change needs 30 two-way selects where the six
+clusters around them hold 30, the route's select must lie within about
+20 um of it, and four attempts missed setup by 290 to 1373 ps (runs, "Top:
+release 1.4"). Release 1.4 therefore adds 90 new cells, one drive step above
+the spares' cells, each at the middle of its nets, and moves no cell of
+release 1.3: the ECO stage takes the fill out, legalizes the new cells with
+every other cell locked and fills again. The unused spares stay for a later
+change.
+
 Verification
 ------------
 

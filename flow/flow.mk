@@ -25,6 +25,7 @@ endef
 
 # rmc_bank
 BANK := build/flow/rmc_bank
+rmc_bank_FINAL := final
 rmc_bank_RTL := rtl/rmc_pkg.sv rtl/rmc_bank_pkg.sv rtl/rmc_bank.sv rtl/rmc_bank_inq.sv \
   rtl/rmc_bank_lookup.sv rtl/rmc_bank_queue.sv rtl/rmc_bank_scrub.sv rtl/rmc_mshr.sv \
   rtl/rmc_clock_gate.sv rtl/rmc_sram_data.sv rtl/rmc_sram_tag.sv

@@ -115,8 +115,9 @@ def first(items):
 
 
 class Level:
-    def __init__(self, level, path, macros):
+    def __init__(self, level, path, macros, used=()):
         self.level = level
+        self.used = set(used)
         self.path = path
         self.macros = macros
         self.design = read_def(path)
@@ -267,9 +268,29 @@ def check_inventory(check, level):
                f"{len(found) - len(loose)} of {len(found)} spares FIXED" + first(loose))
 
 
+def check_used(check, level):
+    """Spares that an ECO took: each must be of the plan, with no input left on a tie."""
+    name = level.level
+    stray = sorted(n for n in level.used if n not in level.spares or level.spares[n].role not in ("gate", "flop"))
+    idle = []
+    for spare in sorted(level.used - set(stray)):
+        pins = ["D"] if level.spares[spare].role == "flop" else level.pins(spare, "INPUT")
+        idle += [f"{spare}/{pin} on {level.net(spare, pin) or 'no net'}" for pin in pins
+                 if not level.net(spare, pin) or level.is_tie_net(level.net(spare, pin))]
+        if level.spares[spare].role == "gate":
+            for pin in level.pins(spare, "OUTPUT"):
+                net = level.net(spare, pin)
+                if not net or len(level.design.nets.get(net, [])) < 2:
+                    idle.append(f"{spare}/{pin} drives nothing")
+    check.rule(f"spare_used_{name}", not stray and not idle,
+               f"{len(level.used)} spares listed as used"
+               + (f", {len(stray)} no gate or flop of the plan{first(stray)}" if stray else "")
+               + (f", {len(idle)} pins left idle{first(idle)}" if idle else ", each with its inputs and output in use"))
+
+
 def check_gates(check, level):
     name = level.level
-    gates = level.role("gate")
+    gates = [g for g in level.role("gate") if g.name not in level.used]
     inputs = 0
     astray = []
     for gate in gates:
@@ -279,7 +300,7 @@ def check_gates(check, level):
             if net != f"{gate.cluster}_low":
                 astray.append(f"{gate.name}/{pin} on {net or 'no net'}")
     check.rule(f"spare_gate_inputs_{name}", gates and not astray,
-               f"{inputs - len(astray)} of {inputs} inputs of {len(gates)} gates on their cluster's low tie"
+               f"{inputs - len(astray)} of {inputs} inputs of {len(gates)} unused gates on their cluster's low tie"
                + first(astray))
 
     outputs = 0
@@ -292,7 +313,7 @@ def check_gates(check, level):
             if others:
                 loaded.append(f"{gate.name}/{pin} drives {pin_text(others[0])}")
     check.rule(f"spare_gate_outputs_{name}", gates and not loaded,
-               f"{outputs - len(loaded)} of {outputs} outputs of {len(gates)} gates without a load" + first(loaded))
+               f"{outputs - len(loaded)} of {outputs} outputs of {len(gates)} unused gates without a load" + first(loaded))
 
 
 def check_ties(check, level):
@@ -329,15 +350,15 @@ def check_flops(check, level):
 
     wrong = []
     for flop in flops + asyncs:
-        tied = {"D": f"{flop.cluster}_low"}
+        tied = {} if flop.name in level.used else {"D": f"{flop.cluster}_low"}
         if flop.role == "async":
             tied.update({"SETN": f"{flop.cluster}_high", "RESETN": f"{flop.cluster}_high"})
         astray = [f"{flop.name}/{pin} on {level.net(flop.name, pin) or 'no net'}"
                   for pin, net in tied.items() if level.net(flop.name, pin) != net]
         wrong += astray[:1]
     check.rule(f"spare_flop_inputs_{name}", flops and not wrong,
-               f"{len(flops) + len(asyncs) - len(wrong)} of {len(flops) + len(asyncs)} flops with D on tie_lo,"
-               f" and SETN and RESETN on tie_hi where asynchronous" + first(wrong))
+               f"{len(flops) + len(asyncs) - len(wrong)} of {len(flops) + len(asyncs)} flops with D on tie_lo"
+               f" where unused, and SETN and RESETN on tie_hi where asynchronous" + first(wrong))
 
     wrong = []
     clocks = Counter()
@@ -361,13 +382,15 @@ def check_flops(check, level):
         if level.scan_source(level.net(flop.name, "SI")) is None:
             faults.append(f"{flop.name}/SI on {level.net(flop.name, 'SI') or 'no net'}, not stitched")
         sinks, others = level.scan_sinks(flop.name)
+        if flop.name in level.used:
+            others = []
         if len(sinks) != 1 or others:
             faults.append(f"{flop.name}/QN reaches {len(sinks)} scan inputs"
                           + (f" and {pin_text(others[0])}" if others else ""))
         wrong += faults[:1]
     check.rule(f"spare_scan_chain_{name}", flops and not wrong,
                f"{len(flops) - len(wrong)} of {len(flops)} scan flops with SE from {SCAN_ENABLE},"
-               f" SI from the chain and QN to one scan input" + first(wrong))
+               f" SI from the chain and QN to one scan input (and the logic, where used)" + first(wrong))
 
     loaded = []
     for flop in asyncs:
@@ -401,14 +424,14 @@ def report_level(level):
     for region in names:
         cells = [n for (r, _), members in by_region.items() if r == region for n in members]
         clusters = len({k for r, k in by_region if r == region})
-        rows.append([f"``{region}``", clusters, len(cells),
+        rows.append([f"``{region}``", clusters, len(cells), sum(n in level.used for n in cells),
                      sum(level.master(n).startswith(SCAN_FLOP + "_") for n in cells),
                      sum(level.master(n).startswith(ASYNC_FLOP + "_") for n in cells),
                      f"{level.area(cells):.2f}"])
     rows.append(["total", sum(r[1] for r in rows), sum(r[2] for r in rows), sum(r[3] for r in rows),
-                 sum(r[4] for r in rows), f"{level.area(level.found):.2f}"])
+                 sum(r[4] for r in rows), sum(r[5] for r in rows), f"{level.area(level.found):.2f}"])
     lines += table("Spare clusters by region",
-                   ["region", "clusters", "cells", "scan flops", "asynchronous flops", "area (um2)"], rows)
+                   ["region", "clusters", "cells", "used", "scan flops", "asynchronous flops", "area (um2)"], rows)
 
     total = len(level.cells)
     masters = Counter(level.master(n) for n in level.found)
@@ -421,7 +444,7 @@ def report_level(level):
 
 
 def write_report(path, levels):
-    final = all(Path(level.path).stem == "final" for level in levels)
+    final = all(Path(level.path).stem in ("final", "eco") for level in levels)
     kind = ("final " if final else "") + ("layouts" if len(levels) > 1 else "layout")
     whole = "both levels" if len(levels) > 1 else f"the {levels[0].level}"
     files = " and ".join(f"``{level.path}``" for level in levels)
@@ -432,17 +455,30 @@ def write_report(path, levels):
     Path(path).write_text("\n".join(lines))
 
 
+def read_used(path):
+    names = []
+    for line in Path(path).read_text().splitlines():
+        line = line.split("#")[0].strip()
+        if line:
+            names.append(line)
+    if not names:
+        raise SystemExit(f"no spare named in {path}")
+    return names
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--bank-def")
     parser.add_argument("--top-def")
     parser.add_argument("--lef", nargs="+", required=True, help="the kit's LEFs, the SRAMs' and the bank's abstract")
+    parser.add_argument("--top-used", help="the spares of the top that an ECO took, one a line")
     parser.add_argument("--report")
     args = parser.parse_args()
 
     check = Checker()
     paths = [(level, path) for level, path in (("bank", args.bank_def), ("top", args.top_def)) if path]
-    missing = [p for p in [p for _, p in paths] + args.lef if not Path(p).is_file()]
+    missing = [p for p in [p for _, p in paths] + args.lef + ([args.top_used] if args.top_used else [])
+               if not Path(p).is_file()]
     if not paths or missing:
         print(f"FAIL spare_inputs: {'no ' + missing[0] if missing else 'neither --bank-def nor --top-def given'}")
         print("check_spares: FAIL (1 rules failed)")
@@ -451,9 +487,12 @@ def main():
     levels = []
     try:
         macros, _ = read_lef(args.lef)
+        used = {"top": read_used(args.top_used) if args.top_used else []}
         for level, path in paths:
-            levels.append(Level(level, path, macros))
+            levels.append(Level(level, path, macros, used.get(level, [])))
             check_read(check, levels[-1])
+            if levels[-1].used:
+                check_used(check, levels[-1])
             check_inventory(check, levels[-1])
             check_gates(check, levels[-1])
             check_ties(check, levels[-1])

@@ -16,8 +16,8 @@ check_view = $(CHECKS)/views/$(1)_$(check_stage)
 check_netlist = $(or $(check_signoff),$(check_flow),$(check_view)).v
 check_spef = $(if $(check_signoff),build/signoff/$(1)/parasitics/$(2),$(or $(check_flow),$(check_view))).spef
 check_signoff = $(if $(filter signoff,$(check_stage)),build/signoff/$(1)/layout/final)
-check_flow = $(if $(filter flow,$(check_stage)),build/flow/$(1)/final)
-check_def = build/flow/$(1)/$(if $(filter signoff flow,$(check_stage)),final,$(check_stage)).def
+check_flow = $(if $(filter flow,$(check_stage)),build/flow/$(1)/$($(1)_FINAL))
+check_def = build/flow/$(1)/$(if $(filter signoff flow,$(check_stage)),$($(1)_FINAL),$(check_stage)).def
 check_report = build/signoff/$(1)/report.json
 
 CHECK_KIT_LEF := $(PLATFORM_DIR)/lef
@@ -30,7 +30,8 @@ CHECK_LIBERTY = $(shell printf 'source flow/common/kit.tcl\nputs [concat {*}[lma
 
 .PHONY: checks check-cases check-views
 checks: check-flat-timing check-flat-timing-flow check-layout-targets check-scan-shift check-ir-split check-spares
-check-cases: check-flat-timing-case check-layout-targets-case check-scan-shift-case check-ir-split-case check-spares-case
+check-cases: check-flat-timing-case check-layout-targets-case check-scan-shift-case check-ir-split-case check-spares-case \
+  check-spares-used-case
 
 # netlist and parasitics of a flow stage, written again when its database is newer
 check-views:
@@ -55,7 +56,7 @@ define flat_timing
 	  corner=$${session#*_}; \
 	  echo "flat timing: $$session"; \
 	  rm -rf $(1)/$$session; \
-	  FLAT_MODE=$${session%_*} FLAT_CORNER=$$corner FLAT_OUT=$(1)/$$session FLAT_SDC=constraints/rmc_top.sdc FLAT_EXTRA_SDC=$(2) \
+	  FLAT_MODE=$${session%_*} FLAT_CORNER=$$corner FLAT_OUT=$(1)/$$session FLAT_SDC=$(rmc_top_SDC) FLAT_EXTRA_SDC="$(rmc_top_EXTRA_SDC) $(2)" \
 	    FLAT_TOP_NETLIST=$(call check_netlist,rmc_top) FLAT_BANK_NETLIST=$(call check_netlist,rmc_bank) \
 	    FLAT_TOP_SPEF=$(call check_spef,rmc_top,$$corner) FLAT_BANK_SPEF=$(call check_spef,rmc_bank,$$corner) \
 	    $(PNR_RUN) scripts/flat_timing.tcl > $(1)/$$session.log 2>&1 || { tail -20 $(1)/$$session.log; exit 1; }; \
@@ -105,10 +106,13 @@ check-layout-targets-case:
 # spare cells of both levels against the plan, with their inventory
 CHECK_SPARES = python3 scripts/check_spares.py --lef $(CHECK_LEFS) $(CHECK_BANK_LEF)
 
-.PHONY: check-spares check-spares-case spare-inventory
+.PHONY: check-spares check-spares-case check-spares-used-case spare-inventory
+# The spares that the ECO took are listed from its map.
+check_used = $(if $(filter %/eco.def,$(call check_def,rmc_top)),--top-used build/flow/rmc_top/eco_used.txt)
+
 check-spares:
 	@mkdir -p $(CHECKS)
-	$(CHECK_SPARES) --bank-def $(call check_def,rmc_bank) --top-def $(call check_def,rmc_top) \
+	$(CHECK_SPARES) --bank-def $(call check_def,rmc_bank) --top-def $(call check_def,rmc_top) $(check_used) \
 	  --report $(CHECKS)/spare_inventory.rst
 
 # A gate input moved off its tie onto another net and a spare left PLACED in
@@ -116,12 +120,23 @@ check-spares:
 check-spares-case:
 	@mkdir -p $(CHECKS)/cases
 	sed -f tests/cases/spares_moved_input.sed $(call check_def,rmc_top) > $(CHECKS)/cases/spares_moved_input.def
-	! $(CHECK_SPARES) --top-def $(CHECKS)/cases/spares_moved_input.def > $(CHECKS)/cases/spares_moved_input.txt
+	! $(CHECK_SPARES) --top-def $(CHECKS)/cases/spares_moved_input.def $(check_used) > $(CHECKS)/cases/spares_moved_input.txt
 	cat $(CHECKS)/cases/spares_moved_input.txt
 	grep -q "^FAIL spare_gate_inputs_top: .* spare_epoch_0_nand2_0/A on rst_n$$" $(CHECKS)/cases/spares_moved_input.txt
 	grep -q "^FAIL spare_fixed_top: .* spare_spine_3_buf4_0 PLACED$$" $(CHECKS)/cases/spares_moved_input.txt
 	test `grep -c "^FAIL" $(CHECKS)/cases/spares_moved_input.txt` -eq 2
 	rm $(CHECKS)/cases/spares_moved_input.def
+
+# A spare of the ECO's list with an input back on its tie must fail the list's
+# rule alone.
+check-spares-used-case:
+	@mkdir -p $(CHECKS)/cases
+	sed -f tests/cases/spares_used_idle.sed $(call check_def,rmc_top) > $(CHECKS)/cases/spares_used_idle.def
+	! $(CHECK_SPARES) --top-def $(CHECKS)/cases/spares_used_idle.def $(check_used) > $(CHECKS)/cases/spares_used_idle.txt
+	cat $(CHECKS)/cases/spares_used_idle.txt
+	grep -q "^FAIL spare_used_top: .* spare_port_0_buf4_7/A on spare_port_0_low" $(CHECKS)/cases/spares_used_idle.txt
+	test `grep -c "^FAIL" $(CHECKS)/cases/spares_used_idle.txt` -eq 1
+	rm $(CHECKS)/cases/spares_used_idle.def
 
 spare-inventory: check-spares
 	cp $(CHECKS)/spare_inventory.rst runs/spare_inventory.rst

@@ -124,8 +124,8 @@ set ::clock_tree_built 1
 copy_renamed $::env(FLAT_SDC) $out/renamed.sdc {g_bank\\?\[([0-9]+)\\?\]\.u_bank}
 copy_renamed $out/renamed.sdc $out/rmc_top.sdc {g_bank\*\.u_bank} {g_bank_*_u_bank}
 read_sdc $out/rmc_top.sdc
-if {[info exists ::env(FLAT_EXTRA_SDC)] && $::env(FLAT_EXTRA_SDC) ne ""} {
-  read_sdc $::env(FLAT_EXTRA_SDC)
+foreach file $::env(FLAT_EXTRA_SDC) {
+  read_sdc $file
 }
 set_propagated_clock [all_clocks]
 

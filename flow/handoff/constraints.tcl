@@ -7,7 +7,10 @@ source flow/common/setup.tcl
 source flow/$design/setup.tcl
 
 read_timing_views
-read_db $flow_out/final.odb
+read_db $flow_out/$::env(FLOW_FINAL).odb
 read_sdc $flow_sdc
-read_spef $flow_out/final.spef
+foreach file $::env(FLOW_EXTRA_SDC) {
+  read_sdc $file
+}
+read_spef $flow_out/$::env(FLOW_FINAL).spef
 write_sdc $::env(VIEW_SDC)

@@ -16,13 +16,14 @@ handoff_copy = mkdir -p $(@D) && { cmp -s $(1) $@ || { echo "cp $(1) $@"; cp $(1
 # one session of a view script, logged in the work folder:
 # $(call handoff_session,level,script,log,environment)
 handoff_session = mkdir -p $(@D) $(HANDOFF_WORK) && \
-  $(4) FLOW_DESIGN=$(1) FLOW_OUT=build/flow/$(1) FLOW_SDC=$($(1)_SDC) FLOW_FLAVOURS="$($(1)_FLAVOURS)" \
+  $(4) FLOW_DESIGN=$(1) FLOW_OUT=build/flow/$(1) FLOW_SDC=$($(1)_SDC) FLOW_EXTRA_SDC="$($(1)_EXTRA_SDC)" \
+  FLOW_FLAVOURS="$($(1)_FLAVOURS)" FLOW_FINAL=$($(1)_FINAL) \
   $(PNR_RUN) $(2) > $(HANDOFF_WORK)/$(3).log 2>&1 || { tail -30 $(HANDOFF_WORK)/$(3).log; exit 1; }
 
 # Parasitics come from the closing whole sign-off run, which must have judged
 # this final layout: its report holds no check left out and the hash of the
 # same DEF.
-handoff_spef = run=build/signoff/$(1); def=build/flow/$(1)/final.def; \
+handoff_spef = run=build/signoff/$(1); def=build/flow/$(1)/$($(1)_FINAL).def; \
   grep -q '"not_run": \[\]' $$run/report.json && \
   grep -q "\"$$def\": \"`sha256sum $$def | cut -c1-64`\"" $$run/report.json \
   || { echo "handoff: $$run is no whole sign-off run of $$def"; exit 1; }; \
@@ -31,23 +32,23 @@ handoff_spef = run=build/signoff/$(1); def=build/flow/$(1)/final.def; \
 # views of either level
 define handoff_level
 $(HANDOFF)/$(1)/$(1).gds: FORCE
-	@$$(call handoff_copy,build/flow/$(1)/final.gds)
+	@$$(call handoff_copy,build/flow/$(1)/$$($(1)_FINAL).gds)
 
 $(HANDOFF)/$(1)/$(1).v: FORCE
-	@$$(call handoff_copy,build/flow/$(1)/final.v)
+	@$$(call handoff_copy,build/flow/$(1)/$$($(1)_FINAL).v)
 
 $(HANDOFF)/$(1)/$(1).def: FORCE
-	@$$(call handoff_copy,build/flow/$(1)/final.def)
+	@$$(call handoff_copy,build/flow/$(1)/$$($(1)_FINAL).def)
 
 $(HANDOFF)/$(1)/$(1).odb: FORCE
-	@$$(call handoff_copy,build/flow/$(1)/final.odb)
+	@$$(call handoff_copy,build/flow/$(1)/$$($(1)_FINAL).odb)
 
 $(HANDOFF)/$(1)/$(1)_%.spef: FORCE
 	@$$(call handoff_spef,$(1),$$*)
 
 # each mode's constraints as the timer resolves them
 $(HANDOFF_WORK)/$(1)_constraints.sum: FORCE
-	$$(call content_sum,build/flow/$(1)/final.odb build/flow/$(1)/final.spef $($(1)_SDC) \
+	$$(call content_sum,build/flow/$(1)/$$($(1)_FINAL).odb build/flow/$(1)/$$($(1)_FINAL).spef $($(1)_SDC) $($(1)_EXTRA_SDC) \
 	  $(FLOW_COMMON) flow/$(1)/setup.tcl flow/handoff/constraints.tcl $(2))
 
 $(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF_WORK)/$(1)_constraints.sum
@@ -68,7 +69,7 @@ $(HANDOFF)/rmc_bank/rmc_bank_%.lib: FORCE
 
 # the top's abstract, with its supply pins at the bumps
 $(HANDOFF_WORK)/rmc_top_abstract.sum: FORCE
-	$(call content_sum,$(TOP)/final.odb $(TOP)/bumps.csv $(FLOW_COMMON) flow/rmc_top/setup.tcl flow/rmc_top/abstract.tcl)
+	$(call content_sum,$(TOP)/$(rmc_top_FINAL).odb $(TOP)/bumps.csv $(FLOW_COMMON) flow/rmc_top/setup.tcl flow/rmc_top/abstract.tcl)
 
 $(HANDOFF)/rmc_top/rmc_top.lef: $(HANDOFF_WORK)/rmc_top_abstract.sum
 	$(call handoff_session,rmc_top,flow/rmc_top/abstract.tcl,rmc_top_abstract,VIEW_LEF=$@)
@@ -76,7 +77,7 @@ $(HANDOFF)/rmc_top/rmc_top.lef: $(HANDOFF_WORK)/rmc_top_abstract.sum
 # the top's timing views, one corner a session, each with the insertion at
 # its port registers
 $(HANDOFF_WORK)/rmc_top_views.sum: FORCE
-	$(call content_sum,$(TOP)/final.odb $(TOP)/final.spef $(BANK_VIEW_LIBS) $(TOP_SETUP) \
+	$(call content_sum,$(TOP)/$(rmc_top_FINAL).odb $(TOP)/$(rmc_top_FINAL).spef $(BANK_VIEW_LIBS) $(TOP_SETUP) \
 	  flow/rmc_top/clock.tcl flow/rmc_top/views.tcl)
 
 $(HANDOFF)/rmc_top/rmc_top_%.lib: $(HANDOFF_WORK)/rmc_top_views.sum

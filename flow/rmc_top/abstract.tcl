@@ -1,7 +1,7 @@
 source flow/common/setup.tcl
 source flow/rmc_top/setup.tcl
 
-read_db $flow_out/final.odb
+read_db $flow_out/$::env(FLOW_FINAL).odb
 set block [ord::get_db_block]
 
 # supply pins at the bumps

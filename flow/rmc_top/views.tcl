@@ -12,7 +12,7 @@ set view_work $::env(VIEW_WORK)
 file mkdir $view_out $view_work
 
 read_timing_views
-read_db $flow_out/final.odb
+read_db $flow_out/$::env(FLOW_FINAL).odb
 
 # constraints without the driving cells
 # The driving cell of the SDC on the clock ports would count into every arc,
@@ -27,10 +27,13 @@ set file [open $view_sdc w]
 puts -nonewline $file $text
 close $file
 read_sdc $view_sdc
+foreach file $::env(FLOW_EXTRA_SDC) {
+  read_sdc $file
+}
 foreach port $free_ports {
   unset_case_analysis [get_ports $port]
 }
-read_spef $flow_out/final.spef
+read_spef $flow_out/$::env(FLOW_FINAL).spef
 report_clock_figures
 
 # insertion at the port registers
