@@ -801,3 +801,66 @@ through an SRAM rests on a typical-only view. Each run has its record.
      - 0
      - 7,924.6
      - Release runs
+   * - top, trial 37: release 1.4 on spares, nearest free spare (ECO stage on release 1.3's final database)
+     - ECO stage, router's estimate
+     - -1,372.6
+     - -16,500
+     - +9.3
+     - 
+     - 0
+     - 7,924.6
+     - Top: release 1.4, the per-peer cache enable
+   * - top, trial 38: spares placed by net length, local select copies, write data repeaters
+     - ECO stage, router's estimate
+     - -572.3
+     - -5,813.0
+     - +9.3
+     - 
+     - 0
+     - 7,924.6
+     - Top: release 1.4, the per-peer cache enable
+   * - top, trial 39: as 38, the route's spares held to the three clusters around it
+     - ECO stage, router's estimate
+     - -403.3
+     - -3,168.1
+     - +9.3
+     - 
+     - 0
+     - 7,924.6
+     - Top: release 1.4, the per-peer cache enable
+   * - top, trial 40: as 39, wide selects in halves, cache enable ahead of the select
+     - ECO stage, router's estimate
+     - -631.0
+     - -7,686.7
+     - +9.3
+     - 
+     - 0
+     - 7,924.6
+     - Top: release 1.4, the per-peer cache enable
+   * - top, trial 41: all-layer, 100 new cells, selects in halves (326 ps slew on ``_37684_``)
+     - ECO stage, router's estimate
+     - -0.7
+     - -0.7
+     - +9.3
+     - 
+     - 0
+     - 
+     - Top: release 1.4, the per-peer cache enable
+   * - top, trial 42: all-layer, 90 new cells (``equiv`` and ``rtl`` fail at ``core_rdata_q[10:12]``)
+     - ECO stage, router's estimate
+     - -0.7
+     - -0.7
+     - +9.3
+     - 
+     - 0
+     - 
+     - Top: release 1.4, the per-peer cache enable
+   * - top, trial 43: all-layer, 90 new cells, read value found by its gate
+     - ECO stage, router's estimate
+     - -0.7
+     - -0.7
+     - +9.3
+     - 
+     - 0
+     - 
+     - Top: release 1.4, the per-peer cache enable
