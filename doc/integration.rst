@@ -10,7 +10,11 @@ ports and their rules are specified in :doc:`interface`, and the design and
 its budgets in :doc:`plan`.
 
 Both levels pass sign-off, and flat timing over both levels meets every
-rule of the plan, in the closing run of commit bd47be9 (release 1.2).
+rule of the plan, in the closing run of commit 3c3d753 (release 1.4). The
+clock figures below are from the closing run of commit bd47be9 (release
+1.2). Release 1.4 sets CONTROL's reset value to 0x0000FF01: software
+written for earlier releases, which wrote 0x00000001 to enable the cache,
+must write 0x0000FF01, or every peer's caching stays disabled.
 
 Outline and orientation
 -----------------------

@@ -864,3 +864,48 @@ through an SRAM rests on a typical-only view. Each run has its record.
      - 0
      - 
      - Top: release 1.4, the per-peer cache enable
+   * - bank, closing ``make signoff`` (3c3d753), release 1.4, bank unchanged
+     - sign-off, SIGNOFF PASS
+     - +55.9
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 3,079.0
+     - Top: release 1.4, the per-peer cache enable
+   * - top, closing ``make signoff`` (3c3d753), release 1.4, all-layer ECO
+     - sign-off, SIGNOFF PASS
+     - +18.1
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 7,932.0
+     - Top: release 1.4, the per-peer cache enable
+   * - both levels flat, closing run of 3c3d753, sign-off's extraction and the flow's
+     - flat timing, every rule passes
+     - +18.1
+     - 0
+     - +8.6
+     - 
+     - 
+     - 
+     - Flat timing of the closing run
+   * - bank, release bars (3c3d753)
+     - ``--release``, SIGNOFF PASS
+     - +55.9
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 3,079.0
+     - Release runs
+   * - top, release bars (3c3d753)
+     - ``--release``, SIGNOFF PASS
+     - +18.1
+     - 0
+     - +9.1
+     - 0
+     - 0
+     - 7,932.0
+     - Release runs

@@ -1,6 +1,40 @@
 Release runs
 ============
 
+Release 1.4
+-----------
+
+Release 1.4 is release 1.3 with the per-peer cache enable of CONTROL[15:8],
+made on release 1.3's routed top as an all-layer ECO that moves no cell of
+the base (run record "Top: release 1.4, the per-peer cache enable"). The
+bank does not change. The closing run (``make signoff
+SIGNOFF_RECORD=--record`` on a clean checkout of commit 3c3d753, with an empty
+``build/`` and the lock folder beside it) rebuilt release 1.3's base from
+committed files, applied the ECO stage, gave SIGNOFF PASS at ``rmc_bank``
+(28 checks) and ``rmc_top`` (31 checks, ``frozen`` among them), passed every
+project check and returned 0 in 84 minutes; its figures are committed in
+``runs/signoff.csv``. The release bars were then run on that checkout and its
+build folder, one run a level::
+
+   signoff run signoff/rmc_bank.toml --release -j 4 --out build/release/rmc_bank
+   signoff run signoff/rmc_top.toml --release -j 8 --out build/release/rmc_top
+
+``rmc_bank`` passed in 18 minutes, started once the bank's sign-off had
+recorded its figures, beside the top's whole sign-off of the closing run::
+
+   SIGNOFF PASS rmc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``rmc_top`` passed in 62 minutes, started once the closing run had recorded
+its figures::
+
+   SIGNOFF PASS rmc_top: 32 passed; not applicable: antenna, faults
+
+``lock`` was judged at both levels and passed, and each run's ``record``
+check passed against ``runs/signoff.csv``. ``frozen`` judged the top's
+change against release 1.3's final layout as an all-layer change that moves
+no base cell: cells added 90, removed, resized and moved 0, nets rerouted
+614. ``signoff/pending`` is empty.
+
 Release 1.3
 -----------
 

@@ -122,3 +122,55 @@ slew, so the all-layer mapping drives each select once. In trial 42
 synthesis took the access into an OAI21 for those three bits, whose read
 value is the ``B`` input, and the map had changed ``A1``. The map now finds
 the read value by the gate and takes the access into the read-back's select.
+
+Closing run
+-----------
+
+The closing run of release 1.4 (``make signoff SIGNOFF_RECORD=--record`` on
+a clean checkout of commit 3c3d753, empty ``build/``, 84 minutes) built the
+base again and made the same change: its map, change list and ECO stage
+gave the figures of trial 43. Sign-off of the top judged it:
+
+.. list-table:: Sign-off of the top's ECO stage, closing run of 3c3d753
+   :header-rows: 1
+
+   * - item
+     - figure
+   * - ``frozen``: ports, clock tree, placement, pins, pin order, outline,
+       V7 to M9
+     - 0 changes each
+   * - ``frozen``: cells added, removed, resized, moved
+     - 90, 0, 0, 0
+   * - ``frozen``: nets rerouted
+     - 614
+   * - ``equiv``, ``rtl``
+     - 10,166 registers' next states and 923 outputs proved equal to the
+       synthesized release 1.4 RTL and to the RTL
+   * - ``crossings``
+     - the held data's qualified crossing entry, which names the eight spare
+       flops of the held bits: 378 crossings, none unlisted
+   * - setup at SS, ``func``
+     - +18.1 ps, ``g_port[0].u_sm_port.read_pointer`` to
+       ``u_route.credit_q[14]``
+   * - setup at SS, ``shift``
+     - +147.3 ps, ``u_regs.hold_addr_q[0]`` to ``u_regs.core_rdata_q[11]``
+       under its 1 ns maximum delay
+   * - hold at FF
+     - +9.1 ps, ``spare_epoch_0_flop_0`` to ``spare_epoch_0_flop_3`` (scan)
+   * - worst slew
+     - 266.4 ps at ``eco_write_or_reset_0_cell/A`` (limit 320)
+
+The worst functional path is a path of release 1.3 that the change does not
+touch, 6.6 ps below its +24.7 ps there. Its start and final DEF, compared net
+by net on the path, differ in one net: ``_14366_``, the output of the
+``OAI22xp5`` ``_27186_`` into the hold buffer ``hold42638``, which the
+incremental router rerouted (16 lines of wire in the start, 55 in the final
+layout). No other net of the path changed. The worst shift path is the
+CONTROL read-back of bit 11 through the new read select, against +205.0 ps
+on the read path of release 1.3.
+
+``spare_flop_clocks_top`` finds the 70 spare flops on their planned clocks
+(61 on ``clk``, 9 on ``reg_clk``) and ``spare_scan_chain_top`` the 68 scan
+spares in their chains, the 16 used among them. ``check-scan-shift`` shifts
+every chain in 5,113 to 5,115 cycles (``clk``) and 55 (``reg_clk``), as in
+release 1.3, since the used flops kept their places in the chains.

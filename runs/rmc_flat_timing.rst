@@ -3,8 +3,9 @@ Flat timing of the closing run
 
 Both levels were timed flat with extracted parasitics, the top's netlist with
 the eight copies of the bank's and each copy's parasitics read under its
-instance, by the project's checks in the closing run of release 1.3 (a clean
-checkout of commit 053f6f9, with the spare cells of both levels)::
+instance, by the project's checks in the closing run of release 1.4 (a clean
+checkout of commit 3c3d753: release 1.3's base with the ECO stage of the
+per-peer cache enable)::
 
    make signoff          # its checks step runs both of these
    make check-flat-timing
@@ -13,7 +14,7 @@ checkout of commit 053f6f9, with the spare cells of both levels)::
 ``check-flat-timing`` reads the netlists and parasitics that the two whole
 sign-off runs wrote (``build/signoff/LEVEL/layout`` and ``parasitics``).
 ``check-flat-timing-flow`` reads the top's netlist and parasitics from its
-flow instead (``build/flow/rmc_top/final.v`` and ``final.spef``) and the
+flow instead (``build/flow/rmc_top/eco.v`` and ``eco.spef``, the ECO stage's) and the
 bank's from sign-off. The top's flow now extracts its final layout as
 sign-off does (run record "Top: a clock tree that both extractions read
 alike"), so the two checks read the same figures: every slack and every
@@ -30,7 +31,7 @@ clock arrival over both levels.
      - Setup TNS
      - Hold WNS
    * - func, SS
-     - +25.6
+     - +18.1
      - 0
      - +24.8
    * - func, FF
@@ -38,17 +39,20 @@ clock arrival over both levels.
      - 0
      - +8.6
    * - shift, SS
-     - +205.0
+     - +140.4
      - 0
      - +24.8
    * - shift, FF
-     - +596.1
+     - +569.1
      - 0
      - +8.6
 
-The worst setup path at SS runs from the link fill inputs to
-``u_link_rx.port_data_q``. The worst hold path at FF runs to the scan input
-of ``u_inq.g_entry[5].stored[35]`` inside banks 4 and 6. No driver with a
+The worst setup path at SS runs from ``g_port[0].u_sm_port.read_pointer`` to
+``u_route.credit_q[14]``, a path of release 1.3 whose net ``_14366_`` the
+ECO stage's router rerouted (run record "Top: release 1.4, the per-peer cache
+enable"); in shift mode it is the CONTROL read-back of bit 11 under its 1 ns
+maximum delay. The worst hold path at FF runs to the scan input
+of ``u_inq.g_entry[5].stored[35]`` inside the banks (reported in bank 0). No driver with a
 load is left without parasitics in any session. The spare cells' unconnected
 outputs have no wire and are not counted.
 
@@ -102,14 +106,15 @@ outputs have no wire and are not counted.
      - 537.4 to 548.5
 
 The pin is read at the first cells inside each bank. At FF, with the late
-derate, the pins read 238.2 to 243.9 ps.
+derate, the pins read 238.2 to 243.9 ps in the closing run of release 1.3;
+that figure was not read again in this run.
 
 The top's 10,140 ``clk`` flops, 61 spare flops among them, see ``clk`` at
 539.0 to 552.5 ps (mean
 544.6 ps, 545 within 20). The insertion from the block pin is 552.5 ps
 (``u_epoch.uncovered_q[229]``), against the limit of 595 ps. The skew over
-both levels, common path credited, is 90.5 ps against 100 ps, and 16.2 ps on
-late arrivals alone. ``reg_clk`` reaches its 58 flops at 141.9 to 143.3 ps
+both levels, common path credited, is 90.5 ps against 100 ps, and 16.3 ps on
+late arrivals alone. ``reg_clk`` reaches its 58 flops at 142.5 to 143.9 ps
 against the plan's 200 ps within 20 (``flat_reg_clk_ps``).
 
 .. list-table:: Clock figures that a rule judges, on the two extractions (ps)
@@ -136,16 +141,16 @@ against the plan's 200 ps within 20 (``flat_reg_clk_ps``).
      - 539.0 to 552.5
      - 0.0
    * - ``flat_insertion_ps``
-     - 552.5 (``clk``), 143.3 (``reg_clk``)
-     - 552.5, 143.3
+     - 552.5 (``clk``), 143.9 (``reg_clk``)
+     - 552.5, 143.9
      - 0.0
    * - ``flat_skew_ps``
      - 90.5
      - 90.5
      - 0.0
    * - ``flat_reg_clk_ps``
-     - 141.9 to 143.3
-     - 141.9 to 143.3
+     - 142.5 to 143.9
+     - 142.5 to 143.9
      - 0.0
 
 Every rule passes on both extractions, and ``signoff/pending`` is empty.
@@ -167,6 +172,11 @@ wire of the top is now drawn at the minimum width.
 
 Earlier closing runs
 --------------------
+
+The closing run of commit 053f6f9 (release 1.3, the base of release 1.4)
+read on both extractions setup +25.6 ps at the link fill inputs, hold at FF
++8.6 ps, shift setup +205.0 ps, and the same ``clk`` figures as release 1.4,
+with ``reg_clk`` at 141.9 to 143.3 ps.
 
 The closing run of commit bd47be9 (release 1.2, no spare cells) read on
 both extractions setup +25.1 ps, hold at FF +10.5 ps, bank pins 321.3 to

@@ -2,11 +2,12 @@ Hand-off views of the closing run
 =================================
 
 The hand-off views were built from the closing run's databases (a clean
-checkout of commit 053f6f9, release 1.3, after its ``make signoff``)::
+checkout of commit 3c3d753, release 1.4, after its ``make signoff``)::
 
    make handoff budgets
 
-Each level's folder under ``build/handoff`` holds the final GDS, DEF,
+Each level's folder under ``build/handoff`` holds the final GDS, DEF
+(the top's from its ECO stage, the bank's from its final stage),
 database and netlist, the LEF, Liberty at the slow, typical and fast corners,
 SPEF at SS and FF copied from that level's whole sign-off run, and the SDC of
 both modes as the timer resolves them on the final layout. The top's LEF
@@ -15,17 +16,20 @@ corner a session with that corner's bank views, from the SDC without its
 driving cells. ``build/handoff/budgets`` holds the bank's budget set.
 
 The top's slow view was checked against the port budgets, with the mean
-clock insertion of the same session (524.2 ps late and 441.4 ps early for
-``clk``, 135.6 and 118.8 ps for ``reg_clk``)::
+clock insertion of the same session (524.3 ps late and 441.4 ps early for
+``clk``, 136.1 and 119.3 ps for ``reg_clk``)::
 
-   PASS port_budget_sm_inputs: 696 ports, worst sm_req0_opcode[0], setup arc -0.0 ps against 45.8 (1000 - 400 - 524.2 - 30), margin +45.8 ps
-   PASS port_budget_sm_outputs: 532 ports, worst sm_rsp0_data[240], clock-to-output arc 893.1 ps against 1011.3 (1000 + 441.4 - 400 - 30), margin +118.3 ps
-   PASS port_budget_link_inputs: 276 ports, worst link_fill_data[184], setup arc -95.7 ps against -54.2 (1000 - 500 - 524.2 - 30), margin +41.4 ps
-   PASS port_budget_link_outputs: 358 ports, worst link_req_wdata[178], clock-to-output arc 833.1 ps against 911.3 (1000 + 441.4 - 500 - 30), margin +78.2 ps
-   PASS port_budget_reg_inputs: 11 ports, worst reg_req, setup arc 471.7 ps against 2584.4 (5000 - 2250 - 135.6 - 30), margin +2112.7 ps
-   PASS port_budget_reg_outputs: 33 ports, worst reg_ack, clock-to-output arc 935.6 ps against 2838.8 (5000 + 118.8 - 2250 - 30), margin +1903.2 ps
+   PASS port_budget_sm_inputs: 696 ports, worst sm_req0_opcode[0], setup arc -0.0 ps against 45.7 (1000 - 400 - 524.3 - 30), margin +45.7 ps
+   PASS port_budget_sm_outputs: 532 ports, worst sm_rsp0_data[240], clock-to-output arc 893.0 ps against 1011.4 (1000 + 441.4 - 400 - 30), margin +118.3 ps
+   PASS port_budget_link_inputs: 276 ports, worst link_fill_data[184], setup arc -95.7 ps against -54.3 (1000 - 500 - 524.3 - 30), margin +41.4 ps
+   PASS port_budget_link_outputs: 358 ports, worst link_req_wdata[178], clock-to-output arc 833.2 ps against 911.4 (1000 + 441.4 - 500 - 30), margin +78.2 ps
+   PASS port_budget_reg_inputs: 19 ports, worst reg_req, setup arc 629.9 ps against 2583.9 (5000 - 2250 - 136.1 - 30), margin +1953.9 ps
+   PASS port_budget_reg_outputs: 33 ports, worst reg_ack, clock-to-output arc 937.5 ps against 2839.3 (5000 + 119.3 - 2250 - 30), margin +1901.8 ps
 
-The link inputs keep the least margin. The views of release 1.2 (commit
+The link inputs keep the least margin. The register inputs count 19 ports
+now that ``reg_wdata[15:8]`` is read. The views of release 1.3 (commit
+053f6f9) gave the same margins at the SM and link ports, and the register
+inputs +2112.7 ps. The views of release 1.2 (commit
 bd47be9) gave the link inputs +40.1 ps, the link outputs +69.6 ps and the SM
 inputs +62.2 ps, and those of release 1.1 (commit b7add0c) the link inputs
 +49.0 ps, with the clock 45 ps earlier at the top flops. The port registers were not moved
@@ -33,7 +37,7 @@ to their edges (run record "Top: a clock tree that both extractions read
 alike", trial 15), so the flow still holds the SM and link outputs' budgets
 80 ps tighter.
 
-The 31 unread ``reg_wdata`` bits have no arc. Hold arcs were not checked. The
+The 23 unread ``reg_wdata`` bits have no arc. Hold arcs were not checked. The
 view's arcs rest on the flow's final parasitics, which the flow now extracts
 as sign-off does. The top's
 Liberty also leaves out the exceptions that name pins inside the block, such

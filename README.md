@@ -11,27 +11,27 @@ peer's epoch so that older lines miss. The block is built in ASAP7 at 1.0 GHz.
 
 ![routed top](runs/rmc_top_route.png)
 
-The picture is the routed top of the closing run (commit 053f6f9) with the
-eight banks as their abstracts (314.93 x 633.96 um) and its 18 clusters of
+The picture is the routed top of release 1.4's closing run (commit 3c3d753,
+the layout of the top's ECO stage) with the eight banks as their abstracts (314.93 x 633.96 um) and its 18 clusters of
 spare cells ringed. The routed bank, with its four clusters, is in
 `runs/rmc_bank_route.png`.
 
 ## Targets
 
-Figures come from one `make signoff` on a clean checkout of commit 053f6f9
-with an empty `build/` (the closing run, `runs/rmc_flat_timing.rst`): the
-whole sign-off of each level and the project's checks on its results. Flat
-timing reads sign-off's parasitics. The top's flow extracts its final layout
-as sign-off does, so `make check-flat-timing-flow` reads the same figures, to
-0.1 ps. Every path through an SRAM is an estimate, because the SRAM views are
+Figures come from one `make signoff` on a clean checkout of commit 3c3d753
+with an empty `build/` (the closing run of release 1.4,
+`runs/rmc_flat_timing.rst`): the whole sign-off of each level and the
+project's checks on its results. Flat timing reads sign-off's parasitics.
+The top's flow extracts its ECO stage's layout as sign-off does, so
+`make check-flat-timing-flow` reads the same figures, to 0.1 ps. Every path through an SRAM is an estimate, because the SRAM views are
 typical only.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.0 GHz | bank +55.9 ps, top +24.7 ps | sign-off of each level |
-| core clock, flat over both levels, SS / FF | 1.0 GHz | setup +26 ps / +152 ps, hold +25 ps / +9 ps | `make check-flat-timing` |
+| core clock, setup at SS with 5% OCV | 1.0 GHz | bank +55.9 ps, top +18.1 ps | sign-off of each level |
+| core clock, flat over both levels, SS / FF | 1.0 GHz | setup +18 ps / +152 ps, hold +25 ps / +9 ps | `make check-flat-timing` |
 | register port clock, asynchronous | 200 MHz | met (top func mode) | sign-off of the top |
-| scan shift | 100 MHz | setup +5.44 ns (bank), +205.0 ps (top), +205 ps flat | sign-off, flat timing |
+| scan shift | 100 MHz | setup +5.44 ns (bank), +147.3 ps (top), +140 ps flat, on the CONTROL read-back under its 1 ns maximum delay | sign-off, flat timing |
 | hold at SS and FF | no violation | bank +7.7 ps, top +9.1 ps | sign-off of each level |
 | uncertainty, port budgets, drivers, loads | 30/8 ps; SM 400 ps, link 500 ps, register port 2.25 ns | held by the SDC of both modes | sign-off `sdc` |
 | clock insertion, block pin to any flop or SRAM | at most 595 ps | 552.5 ps | flat timing |
@@ -39,24 +39,25 @@ typical only.
 | bank clock pins (plan) | 325 ps within 10 | 322.3 to 324.5 ps | flat timing |
 | partition clock budget (plan) | 220 ps within 15 | 219.1 ps, skew 11.4 ps alone; 213.8 to 225.2 ps in place | bank sign-off, flat timing |
 | top flops (plan) | 545 ps within 20 | 539.0 to 552.5 ps | flat timing |
-| `reg_clk` tree (plan) | at most 200 ps, flops within 20 ps | 141.9 to 143.3 ps | flat timing |
+| `reg_clk` tree (plan) | at most 200 ps, flops within 20 ps | 142.5 to 143.9 ps | flat timing |
 | hold buffers | under 10% of cell area | bank 3.9%, top 6.5%, whole 4.6% | `make check-layout-targets` |
-| SLVT share | at most 28% of cells | bank 2.7%, top 16.7%, whole 6.4% | `make check-layout-targets` |
+| SLVT share | at most 28% of cells | bank 2.7%, top 16.6%, whole 6.4% | `make check-layout-targets` |
 | partition utilization | 54% | 53.9% at the floorplan (53.99% with the spares counted, plan), 59.4% routed | bank flow, bank sign-off |
 | channels between partitions | at most 12 um | 10.15 um | `make check-layout-targets` |
 | outline | bank 16,000 um2, top 200,000 um2 | 15,972 um2, 199,652 um2 | sign-off `goals` |
 | routing layers | banks M1-M6, top to M7, M8-M9 power | held | sign-off `routing` of each level |
 | static IR drop per rail | 3% (bank 1.0%, top 2.0%) | VDD 2.53% (0.80% + 1.73%), VSS 2.60% (0.81% + 1.79%) | sign-off `ir`, `make check-ir-split` |
-| power on the workload | | bank 52.3 mW, top 437.3 mW | sign-off `power` |
+| power on the workload | | bank 52.4 mW, top 437.3 mW | sign-off `power` |
 | scan chains (plan) | no clk chain over 10% above their mean | nine clk chains of 5,113 to 5,115 flops, 5,115 shift cycles a pattern | `make check-scan-shift` |
 | hit latency, uncontended | at most 9 cycles | 9 | testbench workload |
 | fill to response, uncontended | at most 7 cycles | 3 | testbench workload |
 | sector hits per cycle, bank-spread | 2 | 2.000 | testbench workload |
+| sector hits per cycle, peers 0, 3, 5 and 7 disabled, hits to enabled peers (release 1.4) | 2 ("Cordelia-RMC ports and registers", "Latency and throughput") | 2.000 | testbench workload |
 | fills per cycle | 1 | 1.000 | testbench workload |
 | mutants caught, all and control | 85% and 70% | bank 90% and 90%, top 96.7% and 95% | sign-off `mutants` |
-| cells | bank 22,000, top 16,000 planned | bank 16,678 (24 fill tracking entries), top 22,900 | sign-off `size` |
+| cells | bank 22,000, top 16,000 planned | bank 16,678 (24 fill tracking entries), top 23,014 | sign-off `size` |
 | one partition netlist | eight instances | one bank netlist, GDS and view set placed eight times | top flow |
-| spare cells (plan) | bank within 54%, top 1 to 2% of its cells | bank 4 clusters, 92 cells and 4 ties (8.98 um2); top 18 clusters, 456 cells (2.0%) and 20 ties (53.9 um2); all FIXED, tied and unloaded | `make check-spares` |
+| spare cells (plan) | bank within 54%, top 1 to 2% of its cells | bank 4 clusters, 92 cells and 4 ties (8.98 um2); top 18 clusters, 456 cells (2.0%) and 20 ties (53.9 um2); all FIXED; 24 used by release 1.4, the rest tied and unloaded | `make check-spares` |
 
 ## Status
 
@@ -65,30 +66,59 @@ reason from a report, a review or a failing test, named in its commit message.
 Both levels reach the coverage bars (top 100% of lines and 99.3% of branches,
 bank 100% and 99.4%), and CI runs coverage and mutants on both.
 
-The block is signed off at commit 053f6f9: the closing `make signoff` gave
-SIGNOFF PASS at `rmc_bank` (28 checks) and `rmc_top` (30 checks), every
-project check passed (`check-flat-timing`, `check-flat-timing-flow`,
-`check-layout-targets`, `check-scan-shift`, `check-ir-split`,
-`check-spares`), and make returned 0. `signoff/pending` is empty.
+Release 1.4 is closed at commit 3c3d753: its closing `make signoff` gave
+SIGNOFF PASS at `rmc_bank` (28 checks) and `rmc_top` (31 checks, `frozen`
+among them), every project check passed (`check-flat-timing`,
+`check-flat-timing-flow`, `check-layout-targets`, `check-scan-shift`,
+`check-ir-split`, `check-spares`), and make returned 0. `signoff run
+--release` passed at both levels on that checkout ("Releases" below).
+`signoff/pending` is empty.
 
 Closed:
 
-- `rmc_bank` and `rmc_top`: SIGNOFF PASS in the closing run, recorded in
-  `runs/signoff.csv`, with the `lock` check judged at both levels.
-- Spare cells in both levels, so that a functional change after tape-out
-  needs metal and via layers only (plan, "Spare cells"; review S1 to S9 in
-  `doc/design_review.rst`). Each level's placement stage places them after
-  global placement, FIXED, with every input tied and no output loaded, and
-  they stay, by cell and count, through every later stage
-  (`runs/rmc_spares.rst`). `make check-spares` checks the inventory of both
-  final layouts and was seen to fail on its case:
+- The per-peer cache enable of CONTROL[15:8] (release 1.4): specification,
+  register map, reference model and the bench's run `peer_enable`, RTL of
+  the register port and the bank route, and the change to release 1.3's
+  routed top. **Release 1.4 is an all-layer ECO, not a metal-only one.**
+  Four metal-only mappings onto the spare cells missed setup by 290 to
+  1,373 ps (`runs/rmc_eco.rst`): the change needs about 90 gates, 30 of them
+  two-way selects, within about 20 to 35 um of their flops and the route,
+  and the clusters around them hold neither enough selects nor selects near
+  enough. The release therefore takes the 16 spare flops of the register
+  port's two clusters and 8 spare buffers beside its pins, and adds 90 new
+  cells, each placed at the middle of its nets with every cell of the base
+  locked. `frozen`, started from release 1.3's final layout of the top,
+  judged it as such: ports, clock tree, placement, pins, pin order, outline
+  and V7 to M9 unchanged; cells added 90, removed 0, resized 0, moved 0;
+  nets rerouted 614. `equiv` proves the ECO's layout equal to the
+  synthesized release 1.4 RTL and `rtl` to the RTL. The bank does not
+  change: its final layout, netlist and views are those of release 1.3.
+- Spares used and left per region of the top (`runs/spare_inventory.rst`;
+  cells counted with their ties): register port 16 of 64 used (all 16 of its
+  flops), its pins 8 of 30 (buffers), and none of the bank route's 78, the
+  link's 78, the SM ports' 52, the epochs' 26, the bypass table's 52 and the
+  spine's 96. Each bank keeps all 92 of its spares. `check-spares` takes the
+  ECO's list of used spares and fails on a used spare left on its tie
+  (`tests/cases/spares_used_idle.sed`).
+- The base is rebuilt from committed files: the top's flow takes the RTL
+  back through `eco/per_peer_enable.patch` and builds release 1.3 from it
+  (its synthesized, final and extracted top identical to release 1.3's),
+  `flow/rmc_top/eco_map.py` maps the change from that base's netlist and
+  DEF (`runs/rmc_eco_map.rst`, its output), and the ECO stage
+  (`flow/rmc_top/eco.tcl`) applies it to the base's final database.
+- The held bits' crossing: the register port's qualified crossing names the
+  eight spare flops that hold the peers' enables, and an assertion in the RTL
+  keeps every held bit stable from the request until its acknowledge is seen
+  (review finding S3).
+- Spare cells in both levels (plan, "Spare cells"; review S1 to S9 in
+  `doc/design_review.rst`), placed after global placement, FIXED, with every
+  input tied and no output loaded where unused (`runs/rmc_spares.rst`).
 
   | Level | Clusters | Spare cells | Scan flops among them | Ties | Area |
   |---|---|---|---|---|---|
   | `rmc_bank`, each of eight | 4 (fill tracking 2, lookup 2) | 92 | 8 | 4 | 8.98 um2 |
-  | `rmc_top` | 18 (register port 2 and its pins 1, bank route 3, link 3, SM ports 2, epochs 1, bypass table 2, spine 4) | 456 | 68, and 2 with an asynchronous clear | 20 | 53.9 um2 |
+  | `rmc_top` | 18 (register port 2 and its pins 1, bank route 3, link 3, SM ports 2, epochs 1, bypass table 2, spine 4) | 456, 24 used | 68, 16 used, and 2 with an asynchronous clear | 20 | 53.9 um2 |
 
-  The full inventory by region and cell is `runs/spare_inventory.rst`.
 - Flat timing over both levels on sign-off's extraction: setup and hold in
   both modes at SS and FF, the plan's clock windows at the bank pins, bank
   sinks and top flops, the insertion, the skew over both levels and the
@@ -102,7 +132,7 @@ Closed:
   sign-off does (`runs/rmc_top_clock_tree.rst`).
 - The hand-off views (`make handoff`) and the bank's budget set
   (`make budgets`), with the top's port arcs checked against the port
-  budgets (`runs/rmc_handoff.rst`), built from the closing run.
+  budgets (`runs/rmc_handoff.rst`), built from release 1.4's closing run.
 
 Not adopted, with their trials recorded in `runs/rmc_top_clock_tree.rst`:
 the SM and link port registers bounded to their edges (the placement's setup
@@ -112,25 +142,46 @@ south band's west end (the whole placement moved).
 
 Open, and listed weaknesses:
 
-- The per-peer cache enable of CONTROL, planned as release 1.4, a
-  metal-only ECO on release 1.3's base, is not started.
-- The register port's crossing exceptions name its cells, so an ECO that
-  adds a held bit must name it there, with its proof or assertion (review
-  finding S3).
+- Release 1.4 is not metal-only, as issue 17 first asked: it adds 90 cells
+  in the base layers (run record "Top: release 1.4, the per-peer cache
+  enable"). A mask set of release 1.3 cannot take it by its metal masks
+  alone.
+- CONTROL's reset value changes from 0x00000001 to 0x0000FF01, and a write
+  of 0x00000001, which enabled the cache in release 1.3, now disables it for
+  every peer: software written for release 1.3 must write 0x0000FF01
+  (`doc/integration.rst`). The block's ID register does not tell the
+  releases apart.
+- The top's worst functional setup path fell from +24.7 ps to +18.1 ps: a
+  base net on it (`_14366_`) was rerouted by the ECO stage's router, which
+  reroutes nets beside the touched ones where it needs their tracks.
+- The register port's spare flops are all used, so a later change there
+  needs new cells or flops from another cluster.
 - The bank's four clusters stand in the middle of its south band; the
   response queue and the fill staging registers lie beyond an xp33 gate's
   reach and need a spare repeater (S7).
-- `make check-spares` judges every spare as unused; an ECO must give it the
-  list of the spares that it uses (S8).
 - `make top-gds` alone does not remake the bank's timing views, and trials
   30 to 33 ran on stale views; `make signoff` builds them first
   (`runs/rmc_spares.rst`).
+- Mutants: the top's survivors are u_epoch's `quad_largest` compare and
+  u_regs' `start` condition of the held enable (sign-off `mutants`), and the
+  bank keeps three (27 of 30).
 
 None of the locked limits misstates the requirements.
 
 ## Releases
 
-Release 1.3 is commit 053f6f9, and it is the base of any metal-only change:
+Release 1.4 is commit 3c3d753: release 1.3 with the per-peer cache enable of
+CONTROL[15:8], made as an all-layer ECO on release 1.3's routed top that
+moves no base cell (cells added 90, removed, resized and moved 0; nets
+rerouted 614). Its `make signoff SIGNOFF_RECORD=--record` ran on a clean
+checkout with an empty `build/`, beside the lock folder so that `lock` was
+judged, rebuilt release 1.3's base, applied the ECO stage and returned 0 in
+84 minutes with SIGNOFF PASS at both levels and every project check passing
+(the targets table above). `signoff run --release` then passed on that
+checkout: `rmc_bank` with 29 checks in 18 minutes and `rmc_top` with 32 in
+62 (`runs/release.rst`). The bank is unchanged from release 1.3.
+
+Release 1.3 is commit 053f6f9, the base of release 1.4:
 both levels hold the spare cells above in their base layers. Its
 `make signoff SIGNOFF_RECORD=--record` ran on a clean checkout with an empty
 `build/`, beside the lock folder so that `lock` was judged, and returned 0
