@@ -496,9 +496,10 @@ Parameters
 
 ``LINK_CREDITS`` (32) is the link request credit count after reset. At that
 count the link layer must return each credit within 30 cycles of its request
-to sustain one request a cycle. The banks are built with ``MSHR_ENTRIES`` of
-24, so a link tag names fill tracking entries 0 to 23. The block is built
-with its default parameters, and a change to either needs a new netlist.
+for the block to sustain the request rates of :doc:`interface` ("Link request
+channel"). The banks are built with ``MSHR_ENTRIES`` of 24, so a link tag
+names fill tracking entries 0 to 23. The block is built with its default
+parameters, and a change to either needs a new netlist.
 
 Hand-off
 --------

@@ -93,7 +93,9 @@ Once raised, ``valid`` stays high with every field stable until the transfer.
 ignored for loads and acquires.
 
 An ID is not reused on a channel until the response to its previous request on
-that channel has been returned. The block relies on this and does not check it.
+that channel has been returned. It can be offered again from the cycle in which
+that response is delivered, and an ``rst_n`` reset frees the IDs of the
+requests that it drops. The block relies on this and does not check it.
 
 .. list-table:: Opcodes
    :header-rows: 1
@@ -234,7 +236,8 @@ one. The link layer returns each credit by a one-cycle pulse of
 ``link_req_credit`` and never returns more credits than it has taken. A credit
 pulse can come in any cycle after the request that it answers, including the
 cycle right after it. A credit returned in cycle t can be spent by a request
-in cycle t+2. The block sustains one request a cycle when the link layer
+in cycle t+2. The block sustains one request a cycle with load misses in the
+stream, and about 0.89 with stores and atomics alone, when the link layer
 returns every credit within 30 cycles of its request.
 
 Load requests on the link are load misses of the banks (including repeated
@@ -339,7 +342,8 @@ Register port
      - 32
      - Read data, valid while ``reg_ack`` is high after a read.
 
-Every port of this group is timed on ``reg_clk``. An access follows the four
+Every port of this group is timed on ``reg_clk``, which may stop while
+``reg_req`` and ``reg_ack`` are low. An access follows the four
 phases: the master raises ``reg_req`` with ``reg_write``, ``reg_addr`` and
 ``reg_wdata`` stable, the block raises ``reg_ack``, the master lowers
 ``reg_req``, and the block lowers ``reg_ack``. The master holds its fields
@@ -365,9 +369,10 @@ before ``reg_ack`` rises, and a read samples its register there.
 Register map
 ~~~~~~~~~~~~
 
-Reads of unmapped addresses return 0. Writes to read-only or unmapped
-addresses are ignored. The registers live in the ``clk`` domain and reset with
-``rst_n``.
+Reads of unmapped addresses return 0. ``reg_addr`` is decoded in full, so an
+address that the table does not list is unmapped. Writes to read-only or
+unmapped addresses are ignored. The registers live in the ``clk`` domain and
+reset with ``rst_n``.
 
 .. list-table::
    :header-rows: 1
@@ -593,9 +598,11 @@ checker must accept both.
      - The miss is sent without taking a way. Its fill answers the requester
        and installs nothing.
    * - Link credits exhausted
-     - ``link_req_valid`` stays low. Misses and stores wait in the banks'
-       miss streams in order, hits continue, and sending resumes with the
-       next credit.
+     - ``link_req_valid`` stays low. Misses and stores wait in order in the
+       top's request queue and in each bank's four-entry miss queue. Hits
+       continue in every bank whose miss queue has room. A bank whose miss
+       queue is full stops at its next miss or store, with the lookups
+       behind it, until sending resumes with the next credit.
    * - Cache disabled (CONTROL bit 0 = 0), or a load's peer disabled (its
        bit in CONTROL [15:8] = 0)
      - Every load routed while the cache or its peer is disabled misses,

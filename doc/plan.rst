@@ -192,8 +192,8 @@ bank can release the slot. A slot is used from dispatch until the link
 request of its store is sent, and is free again in the cycle after that.
 With no waiting, a slot lives about 9 cycles (the invalidation through the
 bank, the spine hold register, the grant, the request queue and the link
-request register), so eight slots keep up with close to one store a cycle,
-the most that the link takes. Eight slots hold about 2,800 flops.
+request register), so eight slots carry about eight stores in nine cycles
+against the link's one request a cycle. Eight slots hold about 2,800 flops.
 
 Epochs and the wrap guard
 ~~~~~~~~~~~~~~~~~~~~~~~~~
