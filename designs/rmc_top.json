@@ -74,7 +74,9 @@
       "+test=credits",
       "+test=directed_order",
       "+test=directed_acquire",
-      "+test=peer_enable"
+      "+test=peer_enable",
+      "+test=store_passes_load",
+      "+test=port_reset"
     ]
   },
   "spec": "doc/plan.rst",

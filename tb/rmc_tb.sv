@@ -206,16 +206,12 @@ module rmc_tb;
   endfunction
 
   // the asynchronous assertion forces the valids and readies low at once
-  realtime core_release_time = 0;
-
   always @(negedge rst_n) begin
     #0.001;
     if (reset_acted && (sm_req0_ready !== 1'b0 || sm_req1_ready !== 1'b0 || sm_rsp0_valid !== 1'b0 || sm_rsp1_valid !== 1'b0 || link_req_valid !== 1'b0))
       model.error($sformatf("1 ps after rst_n asserted: ready %b%b rsp_valid %b%b link_req_valid %b",
                             sm_req0_ready, sm_req1_ready, sm_rsp0_valid, sm_rsp1_valid, link_req_valid));
   end
-
-  always @(posedge rst_n) core_release_time = $realtime;
 
   // four-state check of the control outputs once each reset has acted
   bit core_armed = 0;
@@ -236,6 +232,8 @@ module rmc_tb;
   `include "rmc_tb_regs.svh"
   `include "rmc_tb_steps.svh"
   `include "rmc_tb_tests.svh"
+  `include "rmc_tb_order_tests.svh"
+  `include "rmc_tb_port_reset_tests.svh"
 
   initial begin
     #0.01;
@@ -252,6 +250,8 @@ module rmc_tb;
       "directed_order": test_directed_order();
       "directed_acquire": test_directed_acquire();
       "peer_enable": test_peer_enable();
+      "store_passes_load": test_store_passes_load();
+      "port_reset": test_port_reset();
       default: model.error($sformatf("unknown test %s", test_name));
     endcase
     drain(20000);

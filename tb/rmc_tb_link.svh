@@ -19,6 +19,10 @@ class rmc_tb_link;
   int credit_delay_min = 1;
   int credit_delay_max = 1;
 
+  // Credits beyond this many in the block are kept back (0: none), so a run can see a
+  // link layer with fewer buffers than the block's LINK_CREDITS.
+  int credit_limit = 0;
+
   // fills and completions
   int latency_min = 8;
   int latency_max = 8;
@@ -91,6 +95,7 @@ class rmc_tb_link;
       if (miss_open.exists(tag[16:9]))
         model.error($sformatf("link load miss reuses tag %h of bank %0d entry %0d before its fill", tag, tag[16:14], tag[13:9]));
       miss_open[tag[16:9]] = 1;
+      model.load_request(txn, when_cycle);
       model.link_loads++;
       sector_loads[sector] = sector_loads.exists(sector) ? sector_loads[sector] + 1 : 1;
       response.data = model.memory.current(sector);
@@ -104,6 +109,8 @@ class rmc_tb_link;
         model.error($sformatf("%s reached the link as write %0d to its sector, accepted as write %0d",
                               txn.name(), model.link_order[txn.sector()], txn.sector_order));
       if (txn.sector_order + 1 > model.link_order[txn.sector()]) model.link_order[txn.sector()] = txn.sector_order + 1;
+      if (!model.linked_write.exists(txn.sector()) || model.linked_write[txn.sector()].accept_stamp < txn.accept_stamp)
+        model.linked_write[txn.sector()] = txn;
       old = model.memory.current(txn.sector());
       if (txn.opcode == 3'b001) begin
         txn.version = model.memory.write(txn.sector(), rmc_tb_memory::merge(old, txn.wdata, txn.mask), stamp);
@@ -125,6 +132,7 @@ class rmc_tb_link;
       last_fill_cycle = when_cycle;
       if (!driven.tag[17]) begin
         miss_open.delete(driven.tag[16:9]);
+        model.load_fill_cycle[driven.txn.sector()] = when_cycle;
         model.link_fills++;
       end
     end
@@ -150,7 +158,7 @@ class rmc_tb_link;
       if (driven.late) driven.data = model.memory.current(driven.txn.sector());
     end
 
-    if (when_cycle >= withhold_until && credit_due.size() > 0 && credit_due[0] <= when_cycle) begin
+    if (when_cycle >= withhold_until && credit_due.size() > 0 && credit_due[0] <= when_cycle && !limited()) begin
       credit_driven = 1;
       void'(credit_due.pop_front());
     end
@@ -218,7 +226,11 @@ class rmc_tb_link;
     return count;
   endfunction
 
+  function bit limited();
+    return credit_limit > 0 && design_credits >= credit_limit;
+  endfunction
+
   function bit idle();
-    return pending.size() == 0 && driven == null && credit_due.size() == 0;
+    return pending.size() == 0 && driven == null && (credit_due.size() == 0 || limited());
   endfunction
 endclass

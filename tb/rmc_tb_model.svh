@@ -17,6 +17,10 @@ class rmc_tb_model;
   int accept_order[bit [42:0]];
   int link_order[bit [42:0]];
 
+  // per-sector link order of loads against stores and atomics
+  rmc_tb_txn linked_write[bit [42:0]];
+  longint load_fill_cycle[bit [42:0]];
+
   // CONTROL as last written, and whether loads accepted now are routed under it
   bit [31:0] control = CONTROL_RESET;
   bit control_settled = 1;
@@ -96,6 +100,23 @@ class rmc_tb_model;
       accept_order[sector] = accept_order[sector] + 1;
       last_write[sector] = txn;
     end
+  endfunction
+
+  // A load's link request follows that of every older store or atomic to its sector, and its first one precedes
+  // that of every younger one. The only exception is a load replayed after joining another load's fill as a
+  // secondary target, which needs that fill to have come in after the load was accepted.
+  function void load_request(rmc_tb_txn txn, longint when_cycle);
+    bit [42:0] sector = txn.sector();
+    rmc_tb_txn write;
+
+    if (txn.prior_write != null && !txn.prior_write.named)
+      error($sformatf("%s sent its link request at cycle %0d before %s, accepted ahead of it", txn.name(), when_cycle, txn.prior_write.name()));
+    if (!linked_write.exists(sector)) return;
+    write = linked_write[sector];
+    if (write.accept_stamp < txn.accept_stamp) return;
+    if (load_fill_cycle.exists(sector) && load_fill_cycle[sector] >= txn.accept_cycle) return;
+    error($sformatf("%s, accepted at cycle %0d, sent its first link request at cycle %0d, after %s, accepted at cycle %0d, reached the link at cycle %0d",
+                    txn.name(), txn.accept_cycle, when_cycle, write.name(), write.accept_cycle, write.link_cycle));
   endfunction
 
   // a load may return any version from its window start to its response

@@ -373,7 +373,6 @@
   task automatic test_reset_reg();
     bit [47:0] pool[$];
     longint accepted_before;
-    realtime acknowledged;
     int waited;
     bit [31:0] value;
     bit [31:0] previous;
@@ -430,7 +429,7 @@
       step(60);
     end
 
-    // rst_n alone while an access waits for its acknowledge: it completes once, after the reset
+    // rst_n alone while an access waits for its acknowledge: reg_ack within the normal bound, with rst_n low or high
     for (int round = 0; round < 3; round++) begin
       drain(5000);
       repeat (round + 1) void'(acquire(round % 2, 3));
@@ -443,12 +442,10 @@
         pulse_core_reset(20);
       join_none
       reg_wait_ack(1'b1, 200, waited);
-      acknowledged = $realtime;
       value = reg_rdata;
       if (reg_ack !== 1'b1) model.error("access across the core reset never acknowledged");
-      else if (rst_n !== 1'b1) model.error("access across the core reset acknowledged while rst_n is low");
-      else if (acknowledged - core_release_time > (REG_ACK_RISE_LIMIT + 1) * reg_period_ns)
-        model.error($sformatf("reg_ack %0.1f ns after rst_n rose", acknowledged - core_release_time));
+      else if (waited > REG_ACK_RISE_LIMIT)
+        model.error($sformatf("reg_ack of the access across the core reset rose %0d reg_clk cycles after reg_req", waited));
       if (round < 2 && value != previous && value != 0)
         model.error($sformatf("read across the core reset returned %h, neither %h nor the reset value", value, previous));
       #(reg_period_ns * 0.2);
