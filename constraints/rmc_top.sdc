@@ -122,6 +122,10 @@ set_false_path -hold -from [get_ports rst_n]
 set_max_delay $register_period -ignore_clock_latency -from [get_ports reg_rst_n]
 set_false_path -hold -from [get_ports reg_rst_n]
 
+# reg_rst_n also clears the register port's handshake on clk through a third
+# synchronizer, which is held to a clk period.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports reg_rst_n] -to [get_clocks clk]
+
 # register port crossings
 # The request and the held access cross from reg_clk to clk, and the core's
 # acknowledge and read data cross back. The request and acknowledge enter

@@ -1,9 +1,9 @@
 Design review
 =============
 
-The plan was reviewed by reviewers who had no part in it, working concrete
-cases through it and recomputing its budgets. A second review of the revised
-plan found four more faults (R1 to R4). Every fault below is fixed in
+The plan was checked by working concrete cases through it and recomputing
+its budgets. A second review of the revised plan found four more faults (R1
+to R4). Every fault below is fixed in
 :doc:`plan` and :doc:`interface` unless its row says otherwise. Testbench runs
 are named as the bench prints them on its ``test`` line, and directed cases
 as on their ``case`` line.
@@ -534,3 +534,41 @@ plan to the 18 clusters that it now gives.
      - minor
      - The text is written from the present table (thirteen).
      - ``make spare-inventory`` against the plan
+
+Faults found in release 1.4
+---------------------------
+
+Two faults of the top's RTL were found by cases worked through the plan and
+then run in the testbench. Both are fixed in release 1.5 (D1 and D2).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 36 10 30 18
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - D1
+     - Load L of a cached sector waits on channel 0 behind a request that
+       cannot leave, and channel 1 then accepts a store W to that sector.
+       Nothing held W, so its invalidation cleared the sector, L missed and
+       its first link request followed W's, against the acceptance order.
+     - serious
+     - A store or atomic head is also held while the other channel's buffer
+       holds any older request.
+     - run ``store_passes_load`` (cases ``full_bank`` and ``full_table``),
+       and the model's check of every load's link request in every run
+   * - D2
+     - ``rst_n`` asserts after the core has acknowledged a register access
+       and before ``reg_ack`` rises. The core reset cleared the acknowledge
+       and the request's synchronizer but not the ``reg_clk`` side, so the
+       core made the access again and rewrote the read data while the
+       ``reg_clk`` side could be loading it.
+     - serious
+     - The ``clk`` side of the handshake is reset by ``reg_rst_n`` through
+       its own synchronizer on ``clk``, so ``rst_n`` no longer reaches the
+       handshake.
+     - run ``port_reset``, and the register port's assertions on the read
+       data's crossing

@@ -295,8 +295,9 @@ Resets
 ------
 
 Both resets are active low. Each may be asserted in any cycle, without a
-clock edge, and is released inside the block through its own two-stage
-synchronizer, so its release need not meet a clock edge either.
+clock edge, and is released inside the block through a two-stage synchronizer
+on each clock whose flops it resets, so its release need not meet a clock edge
+either.
 
 .. list-table::
    :header-rows: 1
@@ -314,17 +315,20 @@ synchronizer, so its release need not meet a clock edge either.
        ``sm_req0_ready``, ``sm_req1_ready``, ``sm_rsp0_valid``,
        ``sm_rsp1_valid`` and ``link_req_valid`` are low from the asserting
        edge.
-     - The ``reg_clk`` side of the register port, and the ``clk`` read data
-       register, so an acknowledged read keeps its data.
+     - The register port's handshake on both clocks, and the ``clk`` read
+       data register, so an access in progress completes exactly once and an
+       acknowledged read keeps its data.
    * - ``reg_rst_n``
-     - ``u_register_reset``, on ``reg_clk``
-     - The ``reg_clk`` side of the register port (pending access, request,
-       acknowledge and the acknowledge's synchronizer). ``reg_ack`` is low
-       from the asserting edge.
-     - The registers, all ``clk`` logic and SM and link traffic, and
+     - ``u_register_reset``, on ``reg_clk``, and ``u_handshake_reset``, on
+       ``clk``
+     - The register port's handshake: on ``reg_clk`` the pending access,
+       request, acknowledge and the acknowledge's synchronizer, on ``clk``
+       the request's synchronizer and the core's acknowledge. ``reg_ack`` is
+       low from the asserting edge.
+     - The registers, all other ``clk`` logic and SM and link traffic, and
        ``reg_rdata``.
 
-Apart from the four synchronizer stages, every flop that is reset resets
+Apart from the six synchronizer stages, every flop that is reset resets
 synchronously, so each clock must run while its reset is low. The chip must
 hold each reset low for at least 4 cycles of its clock. The testbench's reset
 runs (``reset_core`` and ``reset_reg``) apply both resets at that length, and
@@ -336,7 +340,7 @@ tags, and ``ready`` rises from the 37th rising edge of ``clk`` (at most 40).
 reset its own side of the link channels with it, and must not send a fill or
 a credit after the reset for a request made before it. The two resets can be
 applied and released in either order, and each alone leaves the other domain
-working, as :doc:`interface` states. ``test_mode`` bypasses both
+working, as :doc:`interface` states. ``test_mode`` bypasses the three
 synchronizers, so in scan the resets follow their pins.
 
 Power
@@ -417,9 +421,9 @@ Scan
 ----
 
 The block has ten scan chains and 46,088 scan flops, the 132 spare flops of
-the banks and the top among them. Only the four synchronizer stages, two in
-each reset synchronizer, and the top's two spare flops with an asynchronous
-clear are outside the chains.
+the banks and the top among them. Only the six synchronizer stages, two in
+each of the three reset synchronizers, and the top's two spare flops with an
+asynchronous clear are outside the chains.
 Each chain runs within one clock domain.
 
 .. list-table:: Scan chains

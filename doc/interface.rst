@@ -41,8 +41,10 @@ Clocks and resets
      - Register port reset, active low, asserted asynchronously.
 
 Each reset passes through its own ``rmc_reset_sync`` (two stages, asynchronous
-assertion, synchronous deassertion), which ``test_mode`` bypasses. Inside the
-block all other flops reset synchronously from these synchronized resets.
+assertion, synchronous deassertion), and ``reg_rst_n`` through a second one on
+``clk`` for the ``clk`` side of the register port's handshake. ``test_mode``
+bypasses all three. Inside the block all other flops reset synchronously from
+these synchronized resets.
 
 SM request channels
 -------------------
@@ -462,7 +464,7 @@ Test ports
    * - ``test_mode``
      - in
      - 1
-     - Test mode. Bypasses both reset synchronizers.
+     - Test mode. Bypasses the three reset synchronizers.
    * - ``scan_in``
      - in
      - 10
@@ -593,7 +595,8 @@ checker must accept both.
        request of that bank, while the bank's free entries do not outnumber
        the loads in its lookup pipeline. Replays and the scrubber continue,
        so entries are freed. Once the bank's request credits are spent, the
-       channels that send to it stop at that request. Nothing is lost.
+       channels that send to it stop at that request, and the other channel
+       at its next store or atomic. Nothing is lost.
    * - Every way of the set held by fills in flight
      - The miss is sent without taking a way. Its fill answers the requester
        and installs nothing.
@@ -641,26 +644,27 @@ layer sends no fill after the reset for a request made before it. After the
 reset the cache is empty, every epoch is 0, the registers hold their reset
 values and the block holds ``LINK_CREDITS`` credits.
 
-The register port stays usable. ``reg_ack`` does not change at the assertion of
-``rst_n``: an acknowledge that is high stays high until ``reg_req`` falls, with
-``reg_rdata`` unchanged, because the read data register is not reset. An access
-that has not been acknowledged when ``rst_n`` asserts is made after the core
-leaves reset, and ``reg_ack`` rises at most 10 ``reg_clk`` cycles after
-``rst_n`` rises (4 in simulation). This lag replaces the normal bound. Such an access completes
-exactly once. A read returns either the value before the reset or the value
-after it. A write either is lost or takes effect after the reset. The next
-access is made normally.
+The register port stays usable, because its handshake is not reset by
+``rst_n``. ``reg_ack`` does not change at the assertion of ``rst_n``: an
+acknowledge that is high stays high until ``reg_req`` falls, with
+``reg_rdata`` unchanged, because the read data register is not reset. An
+access that has not been acknowledged when ``rst_n`` asserts is made exactly
+once, whether the core is in reset or not, and ``reg_ack`` rises within the
+normal bound, also while ``rst_n`` is still low. A read returns either the
+value before the reset or the value after it. A write made before the core
+leaves reset is lost, and one made after it takes effect before ``reg_ack``
+rises. The next access is made normally.
 
 ``reg_rst_n`` alone
 ~~~~~~~~~~~~~~~~~~~
 
 From the asserting edge of ``reg_rst_n``, ``reg_ack`` is low and stays low while
-``reg_rst_n`` is low. The handshake is dropped. An access that was in progress
-in the ``clk`` domain completes there without effect on the port, so a write
-may or may not take effect. After the deassertion the port is idle, and a
-``reg_req`` that is high in the first ``reg_clk`` cycle, or later, starts a new
-access, whose ``reg_ack`` comes within the normal bound. SM and link traffic is
-not affected, and the registers keep their values.
+``reg_rst_n`` is low. The handshake is dropped in both clock domains, and a
+write that was in progress may or may not take effect. After the deassertion
+the port is idle, and a ``reg_req`` that is high in the first ``reg_clk``
+cycle, or later, starts a new access, whose ``reg_ack`` comes within the normal
+bound. SM and link traffic is not affected, and the registers keep their
+values.
 
 Both resets
 ~~~~~~~~~~~
@@ -904,8 +908,10 @@ pipeline for an entry.
 
 Requests of one channel reach their banks in order. A request reaches its
 bank only after every older store or atomic of the other channel has been sent
-to its own bank and every older acquire has been taken. Apart from that, loads
-of the two channels can reach a bank out of acceptance order.
+to its own bank and every older acquire has been taken. A store or atomic
+reaches its bank only after every older request of the other channel has been
+sent or taken. Apart from that, loads of the two channels can reach a bank out
+of acceptance order.
 
 ``miss_*`` and ``rsp_*`` are valid/ready outputs. Once the bank raises
 ``miss_valid`` or ``rsp_valid``, it keeps the offer and its fields unchanged

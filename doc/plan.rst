@@ -144,10 +144,12 @@ Dispatch
 
 The bank route takes the head of each channel's buffer. A channel's requests
 leave in order. The head of a channel is held while the other channel's buffer
-holds an older store, atomic or acquire, including in the cycle in which that
-request leaves, so no request passes an older ordering request of the other
-channel. Loads of the two channels can pass one another. Each head then needs
-its own resource:
+holds an older store, atomic or acquire, and a store or atomic head is held
+while that buffer holds any older request. Both holds include the cycle in
+which that request leaves, so no request passes an older store, atomic or
+acquire of the other channel, and no store or atomic passes an older load.
+Loads of the two channels can pass one another. Each head then needs its own
+resource:
 
 .. list-table::
    :header-rows: 1
@@ -280,8 +282,10 @@ The handshake follows these rules:
 
 - ``reg_ack`` is a ``reg_clk`` register. It rises with the read value captured
   into ``reg_rdata`` and stays high until ``reg_req`` is seen low.
-- The internal request is withdrawn as soon as the core's acknowledge is seen,
-  so the core never makes an access twice for one acknowledged request.
+- The internal request is withdrawn as soon as the core's acknowledge is seen.
+- The core makes the access once for each request and keeps its acknowledge
+  high until the request falls. The read value therefore does not change from
+  the access until the ``reg_clk`` side has loaded it.
 - A new internal request starts only after the core's acknowledge has been
   seen low.
 - The ``clk`` read data register and ``reg_rdata`` are not reset.
@@ -626,11 +630,14 @@ These rules together give the ordering in :doc:`interface`:
      - Requests to one sector reach the link in the bank's order, so a load
        accepted after a store sees that store or a later one.
    * - A channel's head is held while the other channel's buffer holds an
-       older store, atomic or acquire. Order across channels is acceptance
-       order, channel 0 first within a cycle.
+       older store, atomic or acquire, and a store or atomic head while it
+       holds any older request. Order across channels is acceptance order,
+       channel 0 first within a cycle.
      - A store that waits for a bypass slot, or an acquire held by the
        guard, would otherwise be passed by a later load of the other channel,
-       which would hit the old copy.
+       which would hit the old copy. A store would otherwise pass an older
+       load of its sector that waits behind another request, and clear the
+       copy that the load should hit.
    * - An acquire marks stale every miss of its source between the tag read
        and the allocation of its entry, replays included.
      - Acquires landing while a miss waits would leave its entry clean, and
@@ -685,28 +692,30 @@ resets synchronously from the synchronized reset, which drives the banks'
 ports' ``ready`` rises from the 37th rising edge of ``clk`` after ``rst_n``
 rises.
 
-The register port's ``reg_clk`` side is not reset by ``rst_n``. An acknowledge
-already given stays high until ``reg_req`` falls. An access still waiting for
-the core is made once the core leaves reset, because its internal request is
-still high. In simulation such a read was acknowledged 4 ``reg_clk`` cycles
-after ``rst_n`` rose. The ``clk`` read data register is not reset, so the data
-of an acknowledge that is still high does not change.
+The register port's handshake is not reset by ``rst_n`` on either clock, so
+``rst_n`` neither withdraws an acknowledge nor delays an access. An
+acknowledge already given stays high until ``reg_req`` falls. An access that
+is still waiting is made once, when its request reaches the core, and a write
+made while the core is in reset is lost because the registers' reset takes
+priority. The ``clk`` read data register is not reset, so the data of an
+acknowledge that is still high does not change.
 
 ``reg_rst_n``
 ~~~~~~~~~~~~~
 
-``reg_rst_n`` resets only the ``reg_clk`` side of the register port. Its
-synchronizer output forces ``reg_ack`` low from the asserting edge and clears
-the internal request. The ``clk`` side sees the request fall, finishes any
-access it has started and drops its acknowledge. After the release, the
+``reg_rst_n`` resets only the register port's handshake, through its own
+synchronizer on each clock: ``u_register_reset`` on ``reg_clk`` and
+``u_handshake_reset`` on ``clk``. The first forces ``reg_ack`` low from the
+asserting edge and clears the internal request, and the second clears the
+request's synchronizer and the core's acknowledge. After the release, the
 ``reg_clk`` side starts a new access only once it has seen that acknowledge
 low, so an old acknowledge can never complete a new access.
 
 Test mode
 ~~~~~~~~~
 
-``test_mode`` bypasses both reset synchronizers, so the resets follow their
-pins directly during scan.
+``test_mode`` bypasses the three reset synchronizers, so the resets follow
+their pins directly during scan.
 
 Latency and throughput
 ----------------------
@@ -1291,11 +1300,11 @@ clusters of one mix, drawn from the cells that the netlists use most:
      - 1, register port clusters only
      - a synchronizer stage with an asynchronous clear
 
-Every RTL register but the two reset synchronizers' stages resets
+Every RTL register but the three reset synchronizers' stages resets
 synchronously and maps to the scan flop, so the clusters' flops are scan
 flops, and a reset is built from a spare ``nor2`` or ``nand2`` ahead of D.
 The reset synchronizers are the only flops with an asynchronous clear, and
-both are in the top, so only the top's register port clusters carry that
+all three are in the top, so only the top's register port clusters carry that
 kind. Each cluster has its own ``TIELOx1`` that ties every gate input and
 every flop's D, and the register port clusters a ``TIEHIx1`` that holds the
 asynchronous flop's clear and set inactive. No spare input floats, and no

@@ -78,6 +78,8 @@ module rmc_bank_route
   // what each head may do
   // A head waits while the other queue holds an older store, atomic or
   // acquire, so that it can't pass it on the way to a bank or the epochs.
+  // A store or atomic head also waits while the other queue holds any older
+  // entry, so that it can't pass an older load of its sector.
   logic [1:0] ordered;
   logic [1:0] blocked;
   logic [1:0] needs_bank;
@@ -88,7 +90,8 @@ module rmc_bank_route
 
   always_comb begin
     for (int channel = 0; channel < 2; channel++) begin
-      blocked[channel] = (head_older[channel] != 0 && head_valid[1 - channel] && ordered[1 - channel])
+      blocked[channel] = (head_older[channel] != 0 && head_valid[1 - channel]
+                          && (ordered[1 - channel] || head_store[channel]))
                       || (head_older[channel] == 2 && second_ordered[1 - channel]);
       possible[channel] = 1'b0;
       if (head_load[channel]) begin
@@ -196,8 +199,11 @@ module rmc_bank_route
 
   // checks
   // A head never leaves while an older store, atomic or acquire waits at the
-  // other head, not even in the cycle in which that one leaves.
+  // other head, not even in the cycle in which that one leaves, and a store
+  // or atomic never leaves while an older entry waits in the other queue.
   assert property (@(posedge clk) disable iff (!rst_n) (issue & ~head_valid) == 2'b00);
+  assert property (@(posedge clk) disable iff (!rst_n) issue[0] && head_store[0] |-> head_older[0] == 0);
+  assert property (@(posedge clk) disable iff (!rst_n) issue[1] && head_store[1] |-> head_older[1] == 0);
   assert property (@(posedge clk) disable iff (!rst_n) issue[0] |-> !(head_older[0] != 0 && ordered[1]));
   assert property (@(posedge clk) disable iff (!rst_n) issue[1] |-> !(head_older[1] != 0 && ordered[0]));
   assert property (@(posedge clk) disable iff (!rst_n) store_issue |-> slot_available);

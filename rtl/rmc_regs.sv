@@ -5,6 +5,8 @@ module rmc_regs
   input  logic                        rst_n,
   input  logic                        reg_clk,
   input  logic                        reg_rst_n,
+  // reg_rst_n synchronized to clk, for the clk side of the handshake
+  input  logic                        handshake_rst_n,
 
   // register port, on reg_clk
   input  logic                        reg_req,
@@ -59,8 +61,7 @@ module rmc_regs
   logic        core_access;
 
   // A new access waits for the core's acknowledge of the last one to fall,
-  // and reg_ack stays high until reg_req falls, so a core reset that drops
-  // the acknowledge early can never complete a later access.
+  // and reg_ack stays high until reg_req falls.
   assign start = reg_req && !ack_q && !pending_q && !request_q && !core_ack_seen;
 
   always_ff @(posedge reg_clk) begin
@@ -110,9 +111,14 @@ module rmc_regs
   );
 
   // core side, on clk
+  // The handshake is reset with reg_rst_n, not with rst_n, so that a core
+  // reset cannot take back an acknowledge that the reg_clk side may have
+  // caught and have the access made again. The acknowledge stays high until
+  // the request falls, so the read data does not change until the reg_clk
+  // side has loaded it.
   rmc_sync u_request_sync (
     .clk   (clk),
-    .rst_n (rst_n),
+    .rst_n (handshake_rst_n),
     .d     (request_q),
     .q     (core_request)
   );
@@ -120,7 +126,7 @@ module rmc_regs
   assign core_access = core_request && !core_ack_q;
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!handshake_rst_n) begin
       core_ack_q <= 1'b0;
     end else begin
       core_ack_q <= core_request;
@@ -208,6 +214,13 @@ module rmc_regs
   // checks
   assert property (@(posedge reg_clk) disable iff (!reg_rst_n) reg_ack |-> !request_q && !pending_q);
   assert property (@(posedge reg_clk) disable iff (!reg_rst_n) start |-> !core_ack_seen);
+
+  // The read data crosses to reg_clk under a maximum delay and no hold
+  // check: it does not change while the core's acknowledge is high, and the
+  // reg_clk side loads it only while that acknowledge is still high, two
+  // reg_clk edges after the synchronizer first took it.
+  assert property (@(posedge clk) disable iff (!handshake_rst_n) core_ack_q |=> $stable(core_rdata_q));
+  assert property (@(posedge reg_clk) disable iff (!reg_rst_n) request_q && core_ack_seen |-> core_ack_q);
 
   // The held access crosses to clk under a maximum delay and no hold check,
   // so it must not change from the request until the acknowledge is seen.

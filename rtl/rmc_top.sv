@@ -62,8 +62,11 @@ module rmc_top
 );
 
   // resets
+  // reg_rst_n is also synchronized to clk, for the clk side of the register
+  // port's handshake, which rst_n does not reset.
   logic core_rst_n;
   logic register_rst_n;
+  logic handshake_rst_n;
 
   rmc_reset_sync u_core_reset (
     .clk        (clk),
@@ -77,6 +80,13 @@ module rmc_top
     .rst_n      (reg_rst_n),
     .test_mode  (test_mode),
     .rst_sync_n (register_rst_n)
+  );
+
+  rmc_reset_sync u_handshake_reset (
+    .clk        (clk),
+    .rst_n      (reg_rst_n),
+    .test_mode  (test_mode),
+    .rst_sync_n (handshake_rst_n)
   );
 
   // bank signals
@@ -492,6 +502,7 @@ module rmc_top
     .rst_n        (core_rst_n),
     .reg_clk      (reg_clk),
     .reg_rst_n    (register_rst_n),
+    .handshake_rst_n (handshake_rst_n),
     .reg_req      (reg_req),
     .reg_write    (reg_write),
     .reg_addr     (reg_addr),

@@ -41,9 +41,9 @@ sdc = ["constraints/rmc_top.sdc", "constraints/rmc_top_eco.sdc"]
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n"]
-to = ["u_core_reset.*", "u_register_reset.*"]
+to = ["u_core_reset.*", "u_register_reset.*", "u_handshake_reset.*"]
 modes = ["func"]
-reason = "asynchronous resets, each asserted at once and released through its own synchronizer"
+reason = "asynchronous resets, each asserted at once and released through a synchronizer of its own on each clock that it resets"
 
 [[crossing]]
 scheme = "other"
