@@ -525,9 +525,9 @@ plan to the 18 clusters that it now gives.
      - minor
      - The ECO lists the spares that it uses, and the check takes that list
        and judges the rest as before.
-     - ``make check-spares-used-case``: the map of release 1.4 writes the
-       list (``build/flow/rmc_top/eco_used.txt``), and a spare of it with an
-       input back on its tie fails the list's rule alone
+     - ``make check-spares-used-case`` at commit b0d5f4b: the map of release
+       1.4 writes the list (``build/flow/rmc_top/eco_used.txt``), and a spare
+       of it with an input back on its tie fails the list's rule alone
    * - S9
      - The plan's text counted ten clusters over the control logic where its
        table and the flow had eleven.

@@ -1455,36 +1455,29 @@ chain 9, and the ``clk`` spares the chains of their places. Chains 0 to 7
 start with a bank's 4,487 flops, and the segments that follow them are sized
 from that figure.
 
-Release 1.4
-~~~~~~~~~~~
+Releases 1.4 and 1.5
+~~~~~~~~~~~~~~~~~~~~
 
-Release 1.4 adds the per-peer cache enable (CONTROL[15:8]) to release 1.3's
-routed top. The register port holds the eight write data bits inverted on
-``reg_clk`` (``hold_peer_disable_q``), CONTROL keeps the field inverted on
-``clk`` (``peer_disable_q``, reset 0), the read-back ORs the enables into
-read data [15:8] on an access to CONTROL, and the bank route clears a load's
-cached flag unless both the cache and the load's peer are enabled. The field
-is kept inverted because a spare flop has no set, so CONTROL's reset value of
-0xFF is reached by clearing.
+Release 1.4 added the per-peer cache enable (CONTROL[15:8]) to release 1.3's
+routed top as an all-layer ECO. The register port holds the eight write data
+bits inverted on ``reg_clk`` (``hold_peer_disable_q``), CONTROL keeps the
+field inverted on ``clk`` (``peer_disable_q``, reset 0), the read-back puts
+the enables into read data [15:8] on an access to CONTROL, and the bank
+route clears a load's cached flag unless both the cache and the load's peer
+are enabled. The field is inverted because the spare flops that carried it
+in release 1.4 have no set. The spares could not take the gates within
+reach of both the bank route and the register port, and four metal-only
+attempts missed setup by 290 to 1373 ps (runs, "Top: release 1.4"), so the
+ECO added 90 new cells and moved no cell of release 1.3. Its change map,
+ECO stage, second constraints file and patch (``flow/rmc_top/eco_map.py``,
+``flow/rmc_top/eco.tcl``, ``constraints/rmc_top_eco.sdc`` and
+``eco/per_peer_enable.patch``) build it at commit b0d5f4b and are not part
+of the build from release 1.5 on.
 
-The registers are spare flops: ``spare_regs_0_flop_0`` to ``_7`` on
-``reg_clk`` hold the write data, and ``spare_regs_1_flop_0`` to ``_7`` on
-``clk`` hold the field. They stand on their trees and in their chains as
-placed, so the clock plan, the chains and their balance are as in release
-1.3, and only their D and QN nets change. The constraints' second file
-(``constraints/rmc_top_eco.sdc``) gives the held bits the crossing
-exceptions of the other held bits, and sign-off's ``qualified`` crossing
-names them. The eight ``BUFx4f`` beside the register port's pins take
-``reg_wdata[15:8]``.
-
-The gates could not be placed on spares within reach of both the bank route
-and the register port: the change needs 30 two-way selects where the six
-clusters around them hold 30, the route's select must lie within about
-20 um of it, and four attempts missed setup by 290 to 1373 ps (runs, "Top:
-release 1.4"). Release 1.4 therefore adds 90 new cells, one drive step above
-the spares' cells, each at the middle of its nets, and moves no cell of
-release 1.3: the ECO stage takes the fill out, legalizes the new cells with
-every other cell locked and fills again. The unused spares stay for a later
+Release 1.5 lays out the top again from its RTL, with the per-peer enable
+and the fixes of findings D1 and D2 of :doc:`design_review`. The enables are
+synthesized flops, which the register port's crossing exceptions cover by
+name, and every spare cell of the top is unused again. The bank does not
 change.
 
 Verification
@@ -1493,6 +1486,6 @@ Verification
 The protocol of acquires, fills, stores and scrubbing is model-checked before
 the bank RTL is written, with one model of the messages and one of the bank
 pipeline, described with their limits in :doc:`protocol_model`. The reference
-model and the self-checking testbench are written from :doc:`interface` by an
-engineer other than the RTL's author. Each finding of the design review has
+model and the self-checking testbench are written from :doc:`interface`, not
+from the RTL. Each finding of the design review has
 its own test or run, listed in :doc:`design_review`.

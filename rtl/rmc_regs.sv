@@ -135,8 +135,8 @@ module rmc_regs
 
   // registers
   logic        cache_enable_q;
-  // The peers' enables are kept inverted, as disables that reset to 0,
-  // because the spare flops that carry them have no set.
+  // The peers' enables are kept inverted, as disables that reset to 0, as
+  // release 1.4 needed for the spare flops without a set that carried them.
   logic [PEERS-1:0] peer_disable_q;
   logic [31:0] hits_q;
   logic [31:0] misses_q;

@@ -6,7 +6,9 @@ top of release 1.3. The RTL change is ``eco/per_peer_enable.patch``: eight
 held write data bits in the register port (``hold_peer_disable_q``), the
 field itself (``peer_disable_q``, kept inverted so that it resets to 0), its
 read-back, and the bank route's select of the load's peer. The bank does not
-change.
+change. The flow described here is that of commit b0d5f4b. Release 1.5
+lays out the top again from its RTL, and these stages are not part of its
+build.
 
 The base is built from committed files. The flow takes the present RTL back
 through the patch into ``build/flow/rmc_top/base_rtl`` and builds release 1.3

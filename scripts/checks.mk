@@ -30,8 +30,7 @@ CHECK_LIBERTY = $(shell printf 'source flow/common/kit.tcl\nputs [concat {*}[lma
 
 .PHONY: checks check-cases check-views
 checks: check-flat-timing check-flat-timing-flow check-layout-targets check-scan-shift check-ir-split check-spares
-check-cases: check-flat-timing-case check-layout-targets-case check-scan-shift-case check-ir-split-case check-spares-case \
-  check-spares-used-case
+check-cases: check-flat-timing-case check-layout-targets-case check-scan-shift-case check-ir-split-case check-spares-case
 
 # netlist and parasitics of a flow stage, written again when its database is newer
 check-views:
@@ -127,8 +126,8 @@ check-spares-case:
 	test `grep -c "^FAIL" $(CHECKS)/cases/spares_moved_input.txt` -eq 2
 	rm $(CHECKS)/cases/spares_moved_input.def
 
-# A spare of the ECO's list with an input back on its tie must fail the list's
-# rule alone.
+# A spare of an ECO's list of used spares with an input back on its tie must
+# fail the list's rule alone. Only a top made by an ECO has such a list.
 check-spares-used-case:
 	@mkdir -p $(CHECKS)/cases
 	sed -f tests/cases/spares_used_idle.sed $(call check_def,rmc_top) > $(CHECKS)/cases/spares_used_idle.def

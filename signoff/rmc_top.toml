@@ -2,17 +2,9 @@ include = ["signoff/rmc_top.limits.toml", "signoff/rmc_top.bumps.toml"]
 design = "designs/rmc_top.json"
 
 [files]
-synth = "build/flow/rmc_top_eco/synth.v"
-def = "build/flow/rmc_top/eco.def"
-gds = "build/flow/rmc_top/eco.gds"
-
-# Release 1.4 adds its cells and wires to release 1.3's final layout, and
-# moves no cell of it.
-[frozen]
-start = "build/flow/rmc_top/final.def"
-keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
-layers = ["V7", "M8", "V8", "M9"]
-reason = "the per-peer cache enable of release 1.4 goes into the routed top of release 1.3 as an all-layer change, which adds cells and wires and leaves the power grid's layers as they were"
+synth = "build/flow/rmc_top/synth.v"
+def = "build/flow/rmc_top/final.def"
+gds = "build/flow/rmc_top/final.gds"
 
 [[macro]]
 name = "fakeram_256x128"
@@ -31,11 +23,11 @@ lib = { slow = "build/flow/rmc_bank/views/rmc_bank_slow.lib", typical = "build/f
 # modes
 [[mode]]
 name = "func"
-sdc = ["constraints/rmc_top.sdc", "constraints/rmc_top_eco.sdc"]
+sdc = ["constraints/rmc_top.sdc"]
 
 [[mode]]
 name = "shift"
-sdc = ["constraints/rmc_top.sdc", "constraints/rmc_top_eco.sdc"]
+sdc = ["constraints/rmc_top.sdc"]
 
 # asynchronous inputs
 [[crossing]]
@@ -59,10 +51,9 @@ reason = "four-phase request and acknowledge between reg_clk and clk"
 
 [[crossing]]
 scheme = "qualified"
-from = ["u_regs.hold_write_q", "u_regs.hold_addr_q", "u_regs.hold_enable_q", "u_regs.core_rdata_q",
-  "spare_regs_0_flop_0", "spare_regs_0_flop_1", "spare_regs_0_flop_2", "spare_regs_0_flop_3",
-  "spare_regs_0_flop_4", "spare_regs_0_flop_5", "spare_regs_0_flop_6", "spare_regs_0_flop_7"]
-reason = "held by the handshake while the other domain reads them; the spare flops hold the peers' enables (hold_peer_disable_q) since release 1.4"
+from = ["u_regs.hold_write_q", "u_regs.hold_addr_q", "u_regs.hold_enable_q", "u_regs.hold_peer_disable_q",
+  "u_regs.core_rdata_q"]
+reason = "held by the handshake while the other domain reads them"
 
 # register port
 [[allow]]
