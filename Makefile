@@ -28,7 +28,7 @@ CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_CORES := 7
 
 CI_STEPS := ci-top-function ci-bank-function ci-bank-flow ci-bank-early top-synth ci-top-early \
-  check-floorplan xcheck xcheck-bad
+  check-floorplan xcheck xcheck-bad port-reset-bad order-bad
 
 .PHONY: test ci-top-function ci-bank-function ci-bank-early ci-top-early
 test:

@@ -74,9 +74,7 @@
       "+test=credits",
       "+test=directed_order",
       "+test=directed_acquire",
-      "+test=peer_enable",
-      "+test=store_passes_load",
-      "+test=port_reset"
+      "+test=peer_enable"
     ]
   },
   "spec": "doc/plan.rst",

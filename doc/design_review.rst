@@ -558,8 +558,9 @@ then run in the testbench. Both are fixed in release 1.5 (D1 and D2).
      - serious
      - A store or atomic head is also held while the other channel's buffer
        holds any older request.
-     - run ``store_passes_load`` (cases ``full_bank`` and ``full_table``),
-       and the model's check of every load's link request in every run
+     - run ``directed_order``, cases ``full_bank`` and ``full_table``, the
+       model's check of every load's link request in every run, and
+       ``make order-bad``
    * - D2
      - ``rst_n`` asserts after the core has acknowledged a register access
        and before ``reg_ack`` rises. The core reset cleared the acknowledge
@@ -570,5 +571,6 @@ then run in the testbench. Both are fixed in release 1.5 (D1 and D2).
      - The ``clk`` side of the handshake is reset by ``reg_rst_n`` through
        its own synchronizer on ``clk``, so ``rst_n`` no longer reaches the
        handshake.
-     - run ``port_reset``, and the register port's assertions on the read
-       data's crossing
+     - run ``reset_reg``, its sweep of ``rst_n`` over the handshake, with
+       the register port's assertions on the acknowledge and the read data,
+       and ``make port-reset-bad``

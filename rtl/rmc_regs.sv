@@ -215,11 +215,13 @@ module rmc_regs
   assert property (@(posedge reg_clk) disable iff (!reg_rst_n) reg_ack |-> !request_q && !pending_q);
   assert property (@(posedge reg_clk) disable iff (!reg_rst_n) start |-> !core_ack_seen);
 
-  // The read data crosses to reg_clk under a maximum delay and no hold
-  // check: it does not change while the core's acknowledge is high, and the
-  // reg_clk side loads it only while that acknowledge is still high, two
-  // reg_clk edges after the synchronizer first took it.
-  assert property (@(posedge clk) disable iff (!handshake_rst_n) core_ack_q |=> $stable(core_rdata_q));
+  // The core's acknowledge does not fall while the request is high, so the
+  // core makes an access once for each request. The read data crosses to
+  // reg_clk under a maximum delay and no hold check, so it must not change
+  // from the access until the request falls with the load of rdata_q, two
+  // reg_clk edges after the synchronizer first took the acknowledge.
+  assert property (@(posedge clk) disable iff (!handshake_rst_n) core_ack_q && request_q |=> core_ack_q);
+  assert property (@(posedge clk) disable iff (!handshake_rst_n) core_ack_q && request_q |=> $stable(core_rdata_q));
   assert property (@(posedge reg_clk) disable iff (!reg_rst_n) request_q && core_ack_seen |-> core_ack_q);
 
   // The held access crosses to clk under a maximum delay and no hold check,

@@ -250,8 +250,6 @@ module rmc_tb;
       "directed_order": test_directed_order();
       "directed_acquire": test_directed_acquire();
       "peer_enable": test_peer_enable();
-      "store_passes_load": test_store_passes_load();
-      "port_reset": test_port_reset();
       default: model.error($sformatf("unknown test %s", test_name));
     endcase
     drain(20000);

@@ -482,6 +482,8 @@
       wait_ready(2000);
       reg_expect(REG_CONTROL, CONTROL_RESET);
     end
+
+    test_port_reset();
   endtask
 
   // every register, and the cache enable
@@ -668,7 +670,7 @@
     end
   endtask
 
-  // design review findings 1 and 2, and a store waiting for a full bypass table
+  // design review findings 1 and 2, a store waiting for a full bypass table, and stores behind older loads
   task automatic test_directed_order();
     link.latency_min = 3;
     link.latency_max = 12;
@@ -683,6 +685,8 @@
     neighbour_installs();
     rotation();
     clear_behind();
+    link.reorder = 0;
+    test_store_passes_load();
   endtask
 
   // a store clears a cached sector while the load of it follows one to four lookups behind in the bank, with the

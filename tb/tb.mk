@@ -12,8 +12,7 @@ TB_PERIOD_NS = 1.0
 # one entry a run, a comma standing for each space between plusargs
 TB_RUNS = test=workload test=random,seed=1 test=random,seed=2 test=random,seed=3 test=storm \
   test=reset_core,seed=4 test=reset_reg,seed=5 test=registers test=credits \
-  test=directed_order test=directed_acquire test=peer_enable \
-  test=store_passes_load test=port_reset
+  test=directed_order test=directed_acquire test=peer_enable
 
 tb_plusargs = $$(echo "+$(1)" | sed 's/,/ +/g') +period_ns=$(TB_PERIOD_NS)
 
