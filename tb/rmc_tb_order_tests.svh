@@ -142,3 +142,54 @@
     expect_first(cached, write);
     drain(3000);
   endtask
+
+  // Every fill tracking entry of a bank waits for a held fill. Each fill is let go in turn, offset cycles after
+  // a store to its sector is accepted on either channel, and a load of the sector follows once both are done.
+  // In one offset the store's invalidation is in the decide stage in the install cycle, which must keep the
+  // fill out, and the offsets around it leave room for the pipeline to move by a few cycles.
+  task automatic store_at_install();
+    $display("case store_at_install");
+    link.latency_min = 4;
+    link.latency_max = 4;
+    for (int round = 0; round < 14; round++) begin
+      int offset = round / 2;
+      int store_channel = round % 2;
+      int bank = round % 8;
+      int base = random.below(32);
+      rmc_tb_txn misses[$];
+      rmc_tb_txn by_entry[MSHR_ENTRIES];
+
+      // one line a set, so every miss takes a way
+      link.hold = 1;
+      for (int i = 0; i < MSHR_ENTRIES; i++) misses.push_back(load(i % 2, sector_addr(new_line(4, bank, (base + i) % 32), random.below(4))));
+      foreach (misses[i]) wait_named(misses[i]);
+      link.hold = 0;
+      foreach (misses[i]) begin
+        rmc_tb_response response = link.find(misses[i]);
+        if (response != null) by_entry[response.tag[13:9]] = misses[i];
+      end
+
+      for (int entry = 0; entry < MSHR_ENTRIES; entry++) begin
+        rmc_tb_txn miss = by_entry[entry];
+        rmc_tb_txn write;
+        rmc_tb_txn later;
+        if (miss == null) begin
+          model.error($sformatf("no load of bank %0d waits in fill tracking entry %0d", bank, entry));
+          continue;
+        end
+        link.release_at(miss, cycle + 1 + offset);
+        write = store(store_channel, miss.addr);
+        wait_txn(miss, 200);
+        wait_txn(write, 200);
+        if (miss.fill_cycle - write.accept_cycle != offset)
+          model.error($sformatf("%s filled %0d cycles after %s was accepted, %0d planned", miss.name(), miss.fill_cycle - write.accept_cycle, write.name(), offset));
+        step(2);
+        later = load(1 - store_channel, miss.addr);
+        wait_txn(later, 200);
+        if (!later.named)
+          model.error($sformatf("%s hit, though %s cleared the sector while the fill of entry %0d came in %0d cycles after it",
+                                later.name(), write.name(), entry, offset));
+      end
+      drain(2000);
+    end
+  endtask

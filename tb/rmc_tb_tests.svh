@@ -687,6 +687,7 @@
     clear_behind();
     link.reorder = 0;
     test_store_passes_load();
+    store_at_install();
   endtask
 
   // a store clears a cached sector while the load of it follows one to four lookups behind in the bank, with the
