@@ -10,9 +10,9 @@ ports and their rules are specified in :doc:`interface`, and the design and
 its budgets in :doc:`plan`.
 
 Both levels pass sign-off, and flat timing over both levels meets every
-rule of the plan, in the closing run of commit 3c3d753 (release 1.4). The
+rule of the plan, in the closing run of commit 1b32ba3 (release 1.5). The
 clock figures below are from the closing run of commit bd47be9 (release
-1.2). Release 1.4 sets CONTROL's reset value to 0x0000FF01: software
+1.2). Since release 1.4 CONTROL's reset value is 0x0000FF01: software
 written for earlier releases, which wrote 0x00000001 to enable the cache,
 must write 0x0000FF01, or every peer's caching stays disabled.
 
@@ -420,7 +420,7 @@ the widest that the kit's rules allow, fed at the bumps above.
 Scan
 ----
 
-The block has ten scan chains and 46,088 scan flops, the 132 spare flops of
+The block has ten scan chains and 46,104 scan flops, the 132 spare flops of
 the banks and the top among them. Only the six synchronizer stages, two in
 each of the three reset synchronizers, and the top's two spare flops with an
 asynchronous clear are outside the chains.
@@ -436,8 +436,8 @@ Each chain runs within one clock domain.
      - flops
    * - 0 to 7
      - ``clk``
-     - the 4,487 flops of bank k, then 628 top flops (chain k)
-     - 5,115 each
+     - the 4,487 flops of bank k, then 629 top flops (chain k)
+     - 5,116 each
    * - 8
      - ``clk``
      - the other top ``clk`` flops
@@ -445,11 +445,11 @@ Each chain runs within one clock domain.
    * - 9
      - ``reg_clk``
      - the top's ``reg_clk`` flops
-     - 55
+     - 63
 
 In scan shift ``scan_en`` and ``test_mode`` are 1, and in functional operation
 both are 0. ``scan_en`` is also the test enable of every clock gate. A pattern
-takes 5,115 shift cycles, 51.2 us at 100 MHz. The order of the top's flops on
+takes 5,116 shift cycles, 51.2 us at 100 MHz. The order of the top's flops on
 each chain is set by placement and must be read from the hand-off netlist.
 Every link inverts, because the scan flops have only ``QN``.
 

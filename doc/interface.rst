@@ -474,8 +474,8 @@ Test ports
      - 10
      - Chain outputs.
 
-Chain k (0 to 7) runs through bank k and then 622 of the top's ``clk`` flops,
-chain 8 holds the other 5,101 ``clk`` flops and chain 9 the 47 ``reg_clk``
+Chain k (0 to 7) runs through bank k and then 629 of the top's ``clk`` flops,
+chain 8 holds the other 5,113 ``clk`` flops and chain 9 the 63 ``reg_clk``
 flops. In functional operation ``scan_en`` and
 ``test_mode`` are 0. The RTL ties ``scan_out`` low, and the chains are stitched
 in the netlist.

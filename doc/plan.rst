@@ -1235,7 +1235,7 @@ Every flop is a scan flop except the reset synchronizer stages. ASAP7 scan
 flops have no asynchronous reset, so every flop but those stages resets
 synchronously. Chains are stitched by location, each within one clock domain,
 and none ends on a synchronizer's first stage. Chain k (0 to 7) runs through
-bank k and then through a segment of 628 top ``clk`` flops to ``scan_out[k]``,
+bank k and then through a segment of 629 top ``clk`` flops to ``scan_out[k]``,
 chain 8 through the other 5,113 top ``clk`` flops and chain 9 through the
 ``reg_clk`` flops. The segments make the nine ``clk`` chains equal, because
 the longest sets the shift cycles of every pattern. They follow the bank's

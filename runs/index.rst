@@ -909,3 +909,84 @@ through an SRAM rests on a typical-only view. Each run has its record.
      - 0
      - 7,932.0
      - Release runs
+   * - top, trial 44: laid out again from the RTL, access held off in the core reset
+     - final, flow's budgets; sign-off subset
+     - -12.3
+     - -19.4
+     - +10.8
+     - 
+     - 
+     - 
+     - Top: release 1.5, store ordering and the register port across rst_n
+   * - top, trial 44, sign-off's timing checks
+     - sign-off ``--only`` (11 checks pass)
+     - +14.0
+     - 0
+     - +10.8
+     - 
+     - 
+     - 
+     - Top: release 1.5, store ordering and the register port across rst_n
+   * - top, trial 45: RTL of 221719d
+     - final, flow's budgets
+     - -23.9
+     - -67.4
+     - +10.9
+     - 
+     - 
+     - 
+     - Top: release 1.5, store ordering and the register port across rst_n
+   * - top, trial 45, sign-off's slack and electrical
+     - sign-off ``--only`` (2 checks pass)
+     - +12.2
+     - 0
+     - +10.9
+     - 
+     - 
+     - 
+     - Top: release 1.5, store ordering and the register port across rst_n
+   * - bank, closing ``make signoff`` (1b32ba3), release 1.5, bank unchanged
+     - sign-off, SIGNOFF PASS
+     - +55.9
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 3,079.0
+     - Top: release 1.5, store ordering and the register port across rst_n
+   * - top, closing ``make signoff`` (1b32ba3), release 1.5
+     - sign-off, SIGNOFF PASS
+     - +12.2
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 7,985.8
+     - Top: release 1.5, store ordering and the register port across rst_n
+   * - both levels flat, closing run of 1b32ba3, sign-off's extraction and the flow's
+     - flat timing, every rule passes
+     - +11.6
+     - 0
+     - +8.6
+     - 
+     - 
+     - 
+     - Flat timing of the closing run
+   * - bank, release bars (1b32ba3)
+     - ``--release``, SIGNOFF PASS
+     - +55.9
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 3,079.0
+     - Release runs
+   * - top, release bars (1b32ba3)
+     - ``--release``, SIGNOFF PASS
+     - +12.2
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 7,985.8
+     - Release runs

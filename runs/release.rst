@@ -1,6 +1,40 @@
 Release runs
 ============
 
+Release 1.5
+-----------
+
+Release 1.5 mends the two faults D1 and D2 of the top's RTL and lays out the
+top again from its RTL, with the per-peer cache enable of release 1.4 (run
+record "Top: release 1.5, store ordering and the register port across
+rst_n"). The bank's layout is that of release 1.3. The closing run (``make
+signoff SIGNOFF_RECORD=--record`` on a clean checkout of commit 1b32ba3,
+with an empty ``build/`` and the lock folder beside it) gave SIGNOFF PASS at
+``rmc_bank`` (28 checks) and ``rmc_top`` (30 checks), passed every project
+check and returned 0 in 78 minutes; its figures are committed in
+``runs/signoff.csv``. The release bars were then run on that checkout and
+its build folder, one run a level::
+
+   signoff run signoff/rmc_bank.toml --release -j 4 --out build/release/rmc_bank
+   signoff run signoff/rmc_top.toml --release -j 8 --out build/release/rmc_top
+
+``rmc_bank`` passed in 18 minutes, started once the bank's sign-off had
+recorded its figures, beside the top's whole sign-off of the closing run::
+
+   SIGNOFF PASS rmc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``rmc_top`` passed in 63 minutes, started once the closing run had recorded
+its figures::
+
+   SIGNOFF PASS rmc_top: 31 passed; not applicable: frozen, antenna, faults
+
+``lock`` was judged at both levels and passed, and each run's ``record``
+check passed against ``runs/signoff.csv``. ``frozen`` has nothing to judge,
+since no layout is kept from release 1.4. ``signoff/pending`` is empty.
+Commit 2681009 then adds a bench case for two of the bank's surviving
+mutants and changes no design file; CI's function checks of both levels
+pass on it.
+
 Release 1.4
 -----------
 

@@ -3,9 +3,8 @@ Flat timing of the closing run
 
 Both levels were timed flat with extracted parasitics, the top's netlist with
 the eight copies of the bank's and each copy's parasitics read under its
-instance, by the project's checks in the closing run of release 1.4 (a clean
-checkout of commit 3c3d753: release 1.3's base with the ECO stage of the
-per-peer cache enable)::
+instance, by the project's checks in the closing run of release 1.5 (a clean
+checkout of commit 1b32ba3, the top laid out again from its RTL)::
 
    make signoff          # its checks step runs both of these
    make check-flat-timing
@@ -14,14 +13,14 @@ per-peer cache enable)::
 ``check-flat-timing`` reads the netlists and parasitics that the two whole
 sign-off runs wrote (``build/signoff/LEVEL/layout`` and ``parasitics``).
 ``check-flat-timing-flow`` reads the top's netlist and parasitics from its
-flow instead (``build/flow/rmc_top/eco.v`` and ``eco.spef``, the ECO stage's) and the
-bank's from sign-off. The top's flow now extracts its final layout as
-sign-off does (run record "Top: a clock tree that both extractions read
-alike"), so the two checks read the same figures: every slack and every
-clock figure below agrees to 0.1 ps. Both use the top's SDC of each mode.
-Setup is at SS and hold at FF and SS, with 5% derates and 30/8 ps of
-uncertainty, and the port budgets count from the register nearest the mean
-clock arrival over both levels.
+flow instead (``build/flow/rmc_top/final.v`` and ``final.spef``) and the
+bank's from sign-off. The top's flow extracts its final layout as sign-off
+does (run record "Top: a clock tree that both extractions read alike"), and
+the two checks printed the same figures: every slack and every clock figure
+below is read on both. Both use the top's SDC of each mode. Setup is at SS
+and hold at FF and SS, with 5% derates and 30/8 ps of uncertainty, and the
+port budgets count from the register nearest the mean clock arrival over
+both levels.
 
 .. list-table:: Worst slack per mode and corner, both extractions (ps)
    :header-rows: 1
@@ -31,30 +30,30 @@ clock arrival over both levels.
      - Setup TNS
      - Hold WNS
    * - func, SS
-     - +18.1
+     - +11.6
      - 0
-     - +24.8
+     - +22.2
    * - func, FF
-     - +152.0
+     - +146.7
      - 0
      - +8.6
    * - shift, SS
-     - +140.4
+     - +240.6
      - 0
-     - +24.8
+     - +22.2
    * - shift, FF
-     - +569.1
+     - +635.7
      - 0
      - +8.6
 
-The worst setup path at SS runs from ``g_port[0].u_sm_port.read_pointer`` to
-``u_route.credit_q[14]``, a path of release 1.3 whose net ``_14366_`` the
-ECO stage's router rerouted (run record "Top: release 1.4, the per-peer cache
-enable"); in shift mode it is the CONTROL read-back of bit 11 under its 1 ns
-maximum delay. The worst hold path at FF runs to the scan input
-of ``u_inq.g_entry[5].stored[35]`` inside the banks (reported in bank 0). No driver with a
-load is left without parasitics in any session. The spare cells' unconnected
-outputs have no wire and are not counted.
+The worst setup path at SS runs from ``link_req_credit`` to
+``u_link_tx.credit_q[5]``, as in sign-off of the top alone (+12.2 ps); in
+shift mode it is the register port's read from ``u_regs.hold_addr_q[0]``
+to ``u_regs.core_rdata_q[15]`` under its 1 ns maximum delay. The worst hold
+path at FF runs to the scan input of ``u_inq.g_entry[5].stored[35]`` inside
+the banks (reported in bank 2). No driver with a load is left without
+parasitics in any session. The spare cells' unconnected outputs have no wire
+and are not counted.
 
 .. list-table:: ``clk`` at SS with the late derate, per bank, both extractions (ps)
    :header-rows: 1
@@ -65,93 +64,77 @@ outputs have no wire and are not counted.
      - Pin to SRAMs
      - Flops and SRAMs (545 within 25)
    * - 0
-     - 323.1
+     - 324.2
+     - 213.9 to 225.0
+     - 216.8 to 224.5
+     - 538.1 to 549.2
+   * - 1
+     - 323.5
      - 214.2 to 225.2
      - 217.0 to 224.7
-     - 537.3 to 548.3
-   * - 1
-     - 322.7
-     - 214.0 to 225.0
-     - 216.8 to 224.5
-     - 536.6 to 547.7
+     - 537.6 to 548.6
    * - 2
-     - 324.5
-     - 214.0 to 225.1
-     - 216.8 to 224.5
-     - 538.5 to 549.6
+     - 322.6
+     - 214.1 to 225.2
+     - 217.0 to 224.7
+     - 536.8 to 547.8
    * - 3
-     - 323.4
-     - 213.8 to 224.9
-     - 216.7 to 224.4
-     - 537.2 to 548.3
-   * - 4
      - 322.3
+     - 213.8 to 224.8
+     - 216.6 to 224.3
+     - 536.1 to 547.2
+   * - 4
+     - 323.9
      - 213.9 to 224.9
      - 216.7 to 224.4
-     - 536.2 to 547.2
+     - 537.7 to 548.8
    * - 5
-     - 322.9
-     - 214.1 to 225.1
-     - 216.9 to 224.6
-     - 537.0 to 548.0
-   * - 6
-     - 324.2
-     - 213.8 to 224.9
-     - 216.7 to 224.4
-     - 538.1 to 549.1
-   * - 7
-     - 323.5
+     - 323.1
      - 214.0 to 225.0
      - 216.8 to 224.5
-     - 537.4 to 548.5
+     - 537.0 to 548.1
+   * - 6
+     - 322.0
+     - 213.9 to 224.9
+     - 216.7 to 224.4
+     - 535.9 to 546.9
+   * - 7
+     - 322.7
+     - 214.2 to 225.2
+     - 217.0 to 224.7
+     - 536.9 to 547.9
 
 The pin is read at the first cells inside each bank. At FF, with the late
 derate, the pins read 238.2 to 243.9 ps in the closing run of release 1.3;
 that figure was not read again in this run.
 
-The top's 10,140 ``clk`` flops, 61 spare flops among them, see ``clk`` at
-539.0 to 552.5 ps (mean
-544.6 ps, 545 within 20). The insertion from the block pin is 552.5 ps
-(``u_epoch.uncovered_q[229]``), against the limit of 595 ps. The skew over
-both levels, common path credited, is 90.5 ps against 100 ps, and 16.3 ps on
-late arrivals alone. ``reg_clk`` reaches its 58 flops at 142.5 to 143.9 ps
-against the plan's 200 ps within 20 (``flat_reg_clk_ps``).
+The top's 10,150 ``clk`` flops, 61 spare flops among them, see ``clk`` at
+537.1 to 552.6 ps (mean 544.9 ps, 545 within 20). The insertion from the
+block pin is 552.6 ps (``spare_spine_3_flop_0``), against the limit of
+595 ps. The skew over both levels, common path credited, is 90.9 ps against
+100 ps, and 16.7 ps on late arrivals alone. ``reg_clk`` reaches its 66 flops
+at 148.6 to 150.3 ps against the plan's 200 ps within 20
+(``flat_reg_clk_ps``).
 
-.. list-table:: Clock figures that a rule judges, on the two extractions (ps)
+.. list-table:: Clock figures that a rule judges, on both extractions (ps)
    :header-rows: 1
 
    * - Rule
-     - Sign-off's
-     - Flow's
-     - Difference
+     - Figure
    * - ``flat_bank_pin_ps``
-     - 322.3 to 324.5
-     - 322.3 to 324.5
-     - 0.0
+     - 322.0 to 324.2
    * - ``flat_bank_latency_ps``
      - 213.8 to 225.2
-     - 213.8 to 225.2
-     - 0.0
    * - ``flat_bank_sinks_ps``
-     - 536.2 to 549.6
-     - 536.2 to 549.6
-     - 0.0
+     - 535.9 to 549.2
    * - ``flat_top_flops_ps``
-     - 539.0 to 552.5
-     - 539.0 to 552.5
-     - 0.0
+     - 537.1 to 552.6
    * - ``flat_insertion_ps``
-     - 552.5 (``clk``), 143.9 (``reg_clk``)
-     - 552.5, 143.9
-     - 0.0
+     - 552.6 (``clk``), 150.3 (``reg_clk``)
    * - ``flat_skew_ps``
-     - 90.5
-     - 90.5
-     - 0.0
+     - 90.9
    * - ``flat_reg_clk_ps``
-     - 142.5 to 143.9
-     - 142.5 to 143.9
-     - 0.0
+     - 148.6 to 150.3
 
 Every rule passes on both extractions, and ``signoff/pending`` is empty.
 
@@ -172,6 +155,12 @@ wire of the top is now drawn at the minimum width.
 
 Earlier closing runs
 --------------------
+
+The closing run of commit 3c3d753 (release 1.4, the ECO on release 1.3's
+top) read on both extractions setup +18.1 ps, from
+``g_port[0].u_sm_port.read_pointer`` to ``u_route.credit_q[14]``, hold at FF
++8.6 ps, shift setup +140.4 ps, top flops 539.0 to 552.5 ps, skew 90.5 ps
+and ``reg_clk`` at 142.5 to 143.9 ps.
 
 The closing run of commit 053f6f9 (release 1.3, the base of release 1.4)
 read on both extractions setup +25.6 ps at the link fill inputs, hold at FF

@@ -11,53 +11,54 @@ peer's epoch so that older lines miss. The block is built in ASAP7 at 1.0 GHz.
 
 ![routed top](runs/rmc_top_route.png)
 
-The picture is the routed top of release 1.4's closing run (commit 3c3d753,
-the layout of the top's ECO stage) with the eight banks as their abstracts (314.93 x 633.96 um) and its 18 clusters of
+The picture is the routed top of release 1.5's closing run (commit 1b32ba3)
+with the eight banks as their abstracts (314.93 x 633.96 um) and its 18 clusters of
 spare cells ringed. The routed bank, with its four clusters, is in
 `runs/rmc_bank_route.png`.
 
 ## Targets
 
-Figures come from one `make signoff` on a clean checkout of commit 3c3d753
-with an empty `build/` (the closing run of release 1.4,
+Figures come from one `make signoff` on a clean checkout of commit 1b32ba3
+with an empty `build/` (the closing run of release 1.5,
 `runs/rmc_flat_timing.rst`): the whole sign-off of each level and the
 project's checks on its results. Flat timing reads sign-off's parasitics.
-The top's flow extracts its ECO stage's layout as sign-off does, so
-`make check-flat-timing-flow` reads the same figures, to 0.1 ps. Every path through an SRAM is an estimate, because the SRAM views are
+The top's flow extracts its final layout as sign-off does, so
+`make check-flat-timing-flow` reads the same figures. Every path through an SRAM is an estimate, because the SRAM views are
 typical only.
 
 | Target | Specification | Measured | Source |
 |---|---|---|---|
-| core clock, setup at SS with 5% OCV | 1.0 GHz | bank +55.9 ps, top +18.1 ps | sign-off of each level |
-| core clock, flat over both levels, SS / FF | 1.0 GHz | setup +18 ps / +152 ps, hold +25 ps / +9 ps | `make check-flat-timing` |
+| core clock, setup at SS with 5% OCV | 1.0 GHz | bank +55.9 ps, top +12.2 ps | sign-off of each level |
+| core clock, flat over both levels, SS / FF | 1.0 GHz | setup +12 ps / +147 ps, hold +22 ps / +9 ps | `make check-flat-timing` |
 | register port clock, asynchronous | 200 MHz | met (top func mode) | sign-off of the top |
-| scan shift | 100 MHz | setup +5.44 ns (bank), +147.3 ps (top), +140 ps flat, on the CONTROL read-back under its 1 ns maximum delay | sign-off, flat timing |
-| hold at SS and FF | no violation | bank +7.7 ps, top +9.1 ps | sign-off of each level |
+| scan shift | 100 MHz | setup +5.44 ns (bank), +240.5 ps (top), +241 ps flat, on the register port's read under its 1 ns maximum delay | sign-off, flat timing |
+| hold at SS and FF | no violation | bank +7.7 ps, top +10.9 ps | sign-off of each level |
 | uncertainty, port budgets, drivers, loads | 30/8 ps; SM 400 ps, link 500 ps, register port 2.25 ns | held by the SDC of both modes | sign-off `sdc` |
-| clock insertion, block pin to any flop or SRAM | at most 595 ps | 552.5 ps | flat timing |
-| skew over both levels | at most 100 ps | 90.5 ps | flat timing |
-| bank clock pins (plan) | 325 ps within 10 | 322.3 to 324.5 ps | flat timing |
+| clock insertion, block pin to any flop or SRAM | at most 595 ps | 552.6 ps | flat timing |
+| skew over both levels | at most 100 ps | 90.9 ps | flat timing |
+| bank clock pins (plan) | 325 ps within 10 | 322.0 to 324.2 ps | flat timing |
 | partition clock budget (plan) | 220 ps within 15 | 219.1 ps, skew 11.4 ps alone; 213.8 to 225.2 ps in place | bank sign-off, flat timing |
-| top flops (plan) | 545 ps within 20 | 539.0 to 552.5 ps | flat timing |
-| `reg_clk` tree (plan) | at most 200 ps, flops within 20 ps | 142.5 to 143.9 ps | flat timing |
-| hold buffers | under 10% of cell area | bank 3.9%, top 6.5%, whole 4.6% | `make check-layout-targets` |
-| SLVT share | at most 28% of cells | bank 2.7%, top 16.6%, whole 6.4% | `make check-layout-targets` |
+| top flops (plan) | 545 ps within 20 | 537.1 to 552.6 ps | flat timing |
+| `reg_clk` tree (plan) | at most 200 ps, flops within 20 ps | 148.6 to 150.3 ps | flat timing |
+| hold buffers | under 10% of cell area | bank 3.9%, top 6.7%, whole 4.6% | `make check-layout-targets` |
+| SLVT share | at most 28% of cells | bank 2.7%, top 18.4%, whole 6.9% | `make check-layout-targets` |
 | partition utilization | 54% | 53.9% at the floorplan (53.99% with the spares counted, plan), 59.4% routed | bank flow, bank sign-off |
 | channels between partitions | at most 12 um | 10.15 um | `make check-layout-targets` |
 | outline | bank 16,000 um2, top 200,000 um2 | 15,972 um2, 199,652 um2 | sign-off `goals` |
 | routing layers | banks M1-M6, top to M7, M8-M9 power | held | sign-off `routing` of each level |
 | static IR drop per rail | 3% (bank 1.0%, top 2.0%) | VDD 2.53% (0.80% + 1.73%), VSS 2.60% (0.81% + 1.79%) | sign-off `ir`, `make check-ir-split` |
-| power on the workload | | bank 52.4 mW, top 437.3 mW | sign-off `power` |
-| scan chains (plan) | no clk chain over 10% above their mean | nine clk chains of 5,113 to 5,115 flops, 5,115 shift cycles a pattern | `make check-scan-shift` |
+| power on the workload | | bank 52.4 mW, top 437.7 mW | sign-off `power` |
+| scan chains (plan) | no clk chain over 10% above their mean | nine clk chains of 5,113 to 5,116 flops, 5,116 shift cycles a pattern | `make check-scan-shift` |
 | hit latency, uncontended | at most 9 cycles | 9 | testbench workload |
 | fill to response, uncontended | at most 7 cycles | 3 | testbench workload |
 | sector hits per cycle, bank-spread | 2 | 2.000 | testbench workload |
 | sector hits per cycle, peers 0, 3, 5 and 7 disabled, hits to enabled peers (release 1.4) | 2 ("Cordelia-RMC ports and registers", "Latency and throughput") | 2.000 | testbench workload |
 | fills per cycle | 1 | 1.000 | testbench workload |
-| mutants caught, all and control | 85% and 70% | bank 90% and 90%, top 96.7% and 95% | sign-off `mutants` |
-| cells | bank 22,000, top 16,000 planned | bank 16,678 (24 fill tracking entries), top 23,014 | sign-off `size` |
+| register access across an `rst_n` reset | `reg_ack` at most 10 `reg_clk` cycles after `reg_req` | 6 | testbench `reset_reg` |
+| mutants caught, all and control | 85% and 70% | bank 86.7% and 90% (90% and 95% in CI at commit 2681009), top 96.7% and 95% | sign-off `mutants`, CI |
+| cells | bank 22,000, top 16,000 planned | bank 16,678 (24 fill tracking entries), top 22,966 | sign-off `size` |
 | one partition netlist | eight instances | one bank netlist, GDS and view set placed eight times | top flow |
-| spare cells (plan) | bank within 54%, top 1 to 2% of its cells | bank 4 clusters, 92 cells and 4 ties (8.98 um2); top 18 clusters, 456 cells (2.0%) and 20 ties (53.9 um2); all FIXED; 24 used by release 1.4, the rest tied and unloaded | `make check-spares` |
+| spare cells (plan) | bank within 54%, top 1 to 2% of its cells | bank 4 clusters, 92 cells and 4 ties (8.98 um2); top 18 clusters, 456 cells (2.0%) and 20 ties (53.9 um2); all FIXED, tied and unloaded; none used | `make check-spares` |
 
 ## Status
 
@@ -66,58 +67,55 @@ reason from a report, a review or a failing test, named in its commit message.
 Both levels reach the coverage bars (top 100% of lines and 99.3% of branches,
 bank 100% and 99.4%), and CI runs coverage and mutants on both.
 
-Release 1.4 is closed at commit 3c3d753: its closing `make signoff` gave
-SIGNOFF PASS at `rmc_bank` (28 checks) and `rmc_top` (31 checks, `frozen`
-among them), every project check passed (`check-flat-timing`,
-`check-flat-timing-flow`, `check-layout-targets`, `check-scan-shift`,
-`check-ir-split`, `check-spares`), and make returned 0. `signoff run
---release` passed at both levels on that checkout ("Releases" below).
-`signoff/pending` is empty.
+Release 1.5 is closed at commit 1b32ba3: its closing `make signoff` gave
+SIGNOFF PASS at `rmc_bank` (28 checks) and `rmc_top` (30 checks), every
+project check passed (`check-flat-timing`, `check-flat-timing-flow`,
+`check-layout-targets`, `check-scan-shift`, `check-ir-split`,
+`check-spares`), and make returned 0. `signoff run --release` passed at
+both levels on that checkout ("Releases" below). `signoff/pending` is empty.
+Commit 2681009 follows with one testbench case and no design change, and CI
+passes on it.
 
 Closed:
 
-- The per-peer cache enable of CONTROL[15:8] (release 1.4): specification,
-  register map, reference model and the bench's run `peer_enable`, RTL of
-  the register port and the bank route, and the change to release 1.3's
-  routed top. **Release 1.4 is an all-layer ECO, not a metal-only one.**
-  Four metal-only mappings onto the spare cells missed setup by 290 to
-  1,373 ps (`runs/rmc_eco.rst`): the change needs about 90 gates, 30 of them
-  two-way selects, within about 20 to 35 um of their flops and the route,
-  and the clusters around them hold neither enough selects nor selects near
-  enough. The release therefore takes the 16 spare flops of the register
-  port's two clusters and 8 spare buffers beside its pins, and adds 90 new
-  cells, each placed at the middle of its nets with every cell of the base
-  locked. `frozen`, started from release 1.3's final layout of the top,
-  judged it as such: ports, clock tree, placement, pins, pin order, outline
-  and V7 to M9 unchanged; cells added 90, removed 0, resized 0, moved 0;
-  nets rerouted 614. `equiv` proves the ECO's layout equal to the
-  synthesized release 1.4 RTL and `rtl` to the RTL. The bank does not
-  change: its final layout, netlist and views are those of release 1.3.
-- Spares used and left per region of the top (`runs/spare_inventory.rst`;
-  cells counted with their ties): register port 16 of 64 used (all 16 of its
-  flops), its pins 8 of 30 (buffers), and none of the bank route's 78, the
-  link's 78, the SM ports' 52, the epochs' 26, the bypass table's 52 and the
-  spine's 96. Each bank keeps all 92 of its spares. `check-spares` takes the
-  ECO's list of used spares and fails on a used spare left on its tie
-  (`tests/cases/spares_used_idle.sed`).
-- The base is rebuilt from committed files: the top's flow takes the RTL
-  back through `eco/per_peer_enable.patch` and builds release 1.3 from it
-  (its synthesized, final and extracted top identical to release 1.3's),
-  `flow/rmc_top/eco_map.py` maps the change from that base's netlist and
-  DEF (`runs/rmc_eco_map.rst`, its output), and the ECO stage
-  (`flow/rmc_top/eco.tcl`) applies it to the base's final database.
-- The held bits' crossing: the register port's qualified crossing names the
-  eight spare flops that hold the peers' enables, and an assertion in the RTL
-  keeps every held bit stable from the request until its acknowledge is seen
-  (review finding S3).
+- A younger store or atomic no longer reaches the link ahead of an older
+  load of its sector on the other channel (design review D1): a store or
+  atomic head is held while the other channel's buffer holds any older
+  request. The model checks every load's link request in every run, run
+  `directed_order` builds both shapes of the fault with either channel pair,
+  stores and atomics, and one or 32 link credits, and `make order-bad` shows
+  the check failing on a route without the hold (`runs/rmc_release_1_5.rst`).
+- A register access across an `rst_n` reset is made once (design review
+  D2): the `clk` side of the register port's handshake is reset by
+  `reg_rst_n` through its own synchronizer on `clk` (`u_handshake_reset`),
+  so `rst_n` no longer reaches the handshake, and the read data does not
+  change from the access until the `reg_clk` side has loaded it, as the
+  crossing's 1 ns maximum delay without a hold check assumes. Assertions in
+  the register port state both. Run `reset_reg` sweeps `rst_n` over an
+  access at four `reg_clk` phases and 4, 5, 6 and 20 cycles: `reg_ack` comes
+  within 6 `reg_clk` cycles of `reg_req` (bound 10), also while `rst_n` is
+  still low, and `make port-reset-bad` shows the assertions failing on the
+  old handshake.
+- Release 1.5 lays out the top again from its RTL, the per-peer cache enable
+  of release 1.4 included, so no spare cell is used and the top's
+  constraints need no second file. The ECO of release 1.4 (its change map
+  `flow/rmc_top/eco_map.py`, ECO stage `flow/rmc_top/eco.tcl`, constraints
+  `constraints/rmc_top_eco.sdc` and patch `eco/per_peer_enable.patch`) stays
+  in the tree as its record and runs at commit b0d5f4b; it is not part of
+  the build or CI. The bank does not change.
+- The documents state what the block does where the interface was silent or
+  said more: ID reuse, the full decode of `reg_addr`, a stopped `reg_clk`,
+  the link request rate of a stream of stores (about 0.89 a cycle) and a full
+  miss queue with the link credits spent.
 - Spare cells in both levels (plan, "Spare cells"; review S1 to S9 in
   `doc/design_review.rst`), placed after global placement, FIXED, with every
-  input tied and no output loaded where unused (`runs/rmc_spares.rst`).
+  input tied and no output loaded (`runs/rmc_spares.rst`,
+  `runs/spare_inventory.rst`).
 
   | Level | Clusters | Spare cells | Scan flops among them | Ties | Area |
   |---|---|---|---|---|---|
   | `rmc_bank`, each of eight | 4 (fill tracking 2, lookup 2) | 92 | 8 | 4 | 8.98 um2 |
-  | `rmc_top` | 18 (register port 2 and its pins 1, bank route 3, link 3, SM ports 2, epochs 1, bypass table 2, spine 4) | 456, 24 used | 68, 16 used, and 2 with an asynchronous clear | 20 | 53.9 um2 |
+  | `rmc_top` | 18 (register port 2 and its pins 1, bank route 3, link 3, SM ports 2, epochs 1, bypass table 2, spine 4) | 456 | 68, and 2 with an asynchronous clear | 20 | 53.9 um2 |
 
 - Flat timing over both levels on sign-off's extraction: setup and hold in
   both modes at SS and FF, the plan's clock windows at the bank pins, bank
@@ -132,7 +130,7 @@ Closed:
   sign-off does (`runs/rmc_top_clock_tree.rst`).
 - The hand-off views (`make handoff`) and the bank's budget set
   (`make budgets`), with the top's port arcs checked against the port
-  budgets (`runs/rmc_handoff.rst`), built from release 1.4's closing run.
+  budgets (`runs/rmc_handoff.rst`), built from release 1.5's closing run.
 
 Not adopted, with their trials recorded in `runs/rmc_top_clock_tree.rst`:
 the SM and link port registers bounded to their edges (the placement's setup
@@ -142,20 +140,20 @@ south band's west end (the whole placement moved).
 
 Open, and listed weaknesses:
 
-- Release 1.4 is not metal-only, as issue 17 first asked: it adds 90 cells
-  in the base layers (run record "Top: release 1.4, the per-peer cache
-  enable"). A mask set of release 1.3 cannot take it by its metal masks
-  alone.
-- CONTROL's reset value changes from 0x00000001 to 0x0000FF01, and a write
-  of 0x00000001, which enabled the cache in release 1.3, now disables it for
-  every peer: software written for release 1.3 must write 0x0000FF01
+- Release 1.5 is a new layout of the top in every mask, not a change to
+  release 1.4's masks. The top's setup margin at SS is +12.2 ps, against
+  +18.1 ps in release 1.4 and +24.7 ps in release 1.3, at `link_req_credit`
+  into the link's credit count.
+- CONTROL's reset value is 0x0000FF01 since release 1.4, and a write of
+  0x00000001, which enabled the cache in release 1.3, disables it for every
+  peer: software written for release 1.3 must write 0x0000FF01
   (`doc/integration.rst`). The block's ID register does not tell the
   releases apart.
-- The top's worst functional setup path fell from +24.7 ps to +18.1 ps: a
-  base net on it (`_14366_`) was rerouted by the ECO stage's router, which
-  reroutes nets beside the touched ones where it needs their tracks.
-- The register port's spare flops are all used, so a later change there
-  needs new cells or flops from another cluster.
+- A register access made while the core is in reset reads the registers'
+  reset values, and its write is lost; the interface states this.
+- The model's check of a load's link request exempts every load that saw
+  another load's fill of its sector arrive after its acceptance, which is
+  wider than the interface's exception for a replayed secondary target.
 - The bank's four clusters stand in the middle of its south band; the
   response queue and the fill staging registers lie beyond an xp33 gate's
   reach and need a spare repeater (S7).
@@ -163,12 +161,27 @@ Open, and listed weaknesses:
   30 to 33 ran on stale views; `make signoff` builds them first
   (`runs/rmc_spares.rst`).
 - Mutants: the top's survivors are u_epoch's `quad_largest` compare and
-  u_regs' `start` condition of the held enable (sign-off `mutants`), and the
-  bank keeps three (27 of 30).
+  u_regs' `start` condition of the held write data (sign-off `mutants`).
+  The bank's closing run left four of 30 (86.7%) and two of 20 in control
+  logic; commit 2681009 adds the case `store_at_install`, which catches two
+  of them (a fill installed in the cycle of its sector's invalidation, in
+  fill tracking entries 9 and 3), and CI's mutant run of the bank then
+  leaves three of 30 (90%) and one of 20 (95%). That case catches them at
+  only two store-to-fill offsets, which differ by bank.
 
 None of the locked limits misstates the requirements.
 
 ## Releases
+
+Release 1.5 is commit 1b32ba3: the two RTL faults D1 and D2 mended, and the
+top laid out again from its RTL with release 1.4's per-peer cache enable.
+Its `make signoff SIGNOFF_RECORD=--record` ran on a clean checkout with an
+empty `build/`, beside the lock folder so that `lock` was judged, and
+returned 0 in 78 minutes with SIGNOFF PASS at both levels and every project
+check passing (the targets table above, figures committed in
+`runs/signoff.csv`). `signoff run --release` then passed on that checkout at
+`rmc_bank` with 29 checks in 18 minutes and `rmc_top` with 31 in 63
+(`runs/release.rst`). The bank's layout is that of release 1.3.
 
 Release 1.4 is commit 3c3d753: release 1.3 with the per-peer cache enable of
 CONTROL[15:8], made as an all-layer ECO on release 1.3's routed top that
@@ -227,7 +240,7 @@ bench build and the protocol models.
 | Command | What it does |
 |---|---|
 | `make signoff` | both levels from an empty `build/` to GDS, the whole sign-off of each (`build/signoff/rmc_bank`, `build/signoff/rmc_top`) and the project's checks, with every verdict printed; about 80 minutes on 15 cores; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
-| `make test` | the CI checks: both levels' lock, design, bench, coverage and mutant checks, the bank from synthesis through placement with its checks and equivalence, the early sign-off of both levels, the floorplan check and the four-state check |
+| `make test` | the CI checks: both levels' lock, design, bench, coverage and mutant checks, the bank from synthesis through placement with its checks and equivalence, the early sign-off of both levels, the floorplan check, the four-state check and the bad-input cases of the four-state check, the store ordering and the register port's reset |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF at SS and FF from sign-off's extraction, SDC of both modes, final database; then the top's port arcs against the port budgets |
 | `make budgets` | the bank's budget set in `build/handoff/budgets/` (see `doc/budgets.rst`) |
 | `make checks` | the project's own checks on the sign-off runs: flat timing at SS and FF on sign-off's parasitics and on the flow's final parasitics of the top, layout targets, scan shift through every chain, IR-drop split, spare cells |
