@@ -154,10 +154,20 @@
     end
 
     // outcome, and the next access
+    // An acknowledge that rises while rst_n is low is for an access that the core made before the reset, so a read
+    // returns the value before it and a write is undone by it. With rst_n asserted within one reg_clk cycle of
+    // reg_req, the request cannot have reached the core, so the access waits for the reset to end: reg_ack stays low
+    // while rst_n is low, a read returns the value after the reset and a write takes effect.
+    if (port_ack_rst_low && offset_ns <= reg_period_ns)
+      model.error($sformatf("%s: reg_ack rose while rst_n was low, for an access not made before the reset", name));
     if (!write) begin
       if (value === prior) port_before++;
       else if (value === cleared) port_after++;
       else model.error($sformatf("%s: returned %h, neither the value before the reset %h nor after it %h", name, value, prior, cleared));
+      if (port_ack_rst_low && value !== prior)
+        model.error($sformatf("%s: acknowledged while rst_n was low with %h, not the value before the reset %h", name, value, prior));
+      if (offset_ns <= reg_period_ns && value !== cleared)
+        model.error($sformatf("%s: returned %h, not the value after the reset %h", name, value, cleared));
       reg_read(address, value);
       if (value !== cleared) model.error($sformatf("%s: the next access read %h, expected %h", name, value, cleared));
     end else begin
@@ -166,6 +176,10 @@
       else if (value == CONTROL_RESET) port_lost++;
       else model.error($sformatf("%s: CONTROL reads %h after the access, neither lost %h nor written %h",
                                  name, value, CONTROL_RESET, PORT_WRITE_CONTROL));
+      if (port_ack_rst_low && value != CONTROL_RESET)
+        model.error($sformatf("%s: acknowledged while rst_n was low, and CONTROL reads %h after the reset", name, value));
+      if (offset_ns <= reg_period_ns && value != PORT_WRITE_CONTROL)
+        model.error($sformatf("%s: CONTROL reads %h after the reset, not the write %h", name, value, PORT_WRITE_CONTROL));
     end
     if (address == REG_CONTROL) port_control = value;
 
@@ -227,4 +241,129 @@
     $display("port reset: largest lag from rst_n rising to reg_ack rising %0.3f ns, %0d reg_clk edges",
              port_release_lag_ns, port_release_lag_edges);
     $display("FIGURE reg_ack_rise_across_reset_cycles %0d", most);
+  endtask
+
+  // An access whose request reaches the core only while rst_n holds it in reset: reg_req raised while rst_n is low,
+  // or one reg_clk cycle before rst_n asserts. rst_n alone is held low for 20 and 100 cycles, at four phases of
+  // reg_clk against clk. reg_ack stays low until rst_n has risen, a write to CONTROL reads back after the reset and
+  // a read of HITS returns the value after the reset, 0 with no traffic since.
+  localparam bit [31:0] HOLD_WRITE_CONTROL = 32'h0000_b200;
+
+  int hold_cases = 0;
+  int hold_failed_cases = 0;
+  realtime hold_lag_most_ns = -1;
+  int hold_lag_most_edges = -1;
+  realtime hold_wait_most_ns = 0;
+
+  // kinds: 0 reads HITS, 2 writes CONTROL; timings: 0 reg_req one reg_clk cycle before rst_n, 1 reg_req while rst_n is low
+  task automatic hold_case(int kind, int timing, int length, int phase_ps);
+    bit write = kind == 2;
+    bit [7:0] address = write ? REG_CONTROL : REG_HITS;
+    bit [31:0] data = write ? HOLD_WRITE_CONTROL : '0;
+    bit [31:0] prior;
+    bit [31:0] value;
+    int waited;
+    int fall;
+    int errors_before = model.errors;
+    string name = $sformatf("%s of %s, rst_n %0d cycles, reg_req %s, reg_clk %0d ps after clk",
+                            write ? string'("write") : string'("read"), write ? string'("CONTROL") : string'("HITS"), length,
+                            timing == 0 ? string'("one reg_clk cycle before rst_n asserts") : string'("while rst_n is low"),
+                            phase_ps);
+
+    // preset: hits counted before the reset, with the cache enabled
+    wait_ready(2000);
+    if (!write) begin
+      rmc_tb_txn first;
+      reg_store(REG_CONTROL, CONTROL_RESET);
+      first = load(0, port_hit_sector);
+      wait_txn(first, 500);
+      for (int k = 0; k < 3; k++) void'(load(k % 2, port_hit_sector));
+      drain(2000);
+      step(4);
+      prior = 32'(model.hits());
+      if (prior == 0) model.error($sformatf("%s: no hits before the access", name));
+    end else begin
+      reg_read(REG_CONTROL, prior);
+    end
+
+    align_reg_clk(phase_ps);
+    port_reset_done = 0;
+    port_edges = 0;
+    port_watch = 1;
+    port_ack_rst_low = 0;
+    if (timing == 0) begin
+      reg_raise(write, address, data, 1'b0);
+      fork
+        port_pulse(reg_period_ns, length);
+      join_none
+    end else begin
+      fork
+        port_pulse(0.0, length);
+      join_none
+      wait (rst_n === 1'b0);
+      #(length * period_ns / 4.0);
+      reg_raise(write, address, data, 1'b0);
+      if (rst_n !== 1'b0) model.error($sformatf("%s: rst_n had risen before reg_req", name));
+    end
+    reg_wait_ack(1'b1, length / 5 + REG_ACK_RISE_LIMIT + 10, waited);
+    value = reg_rdata;
+    if (reg_ack !== 1'b1) model.error($sformatf("%s: not acknowledged", name));
+    if (!port_reset_done || port_ack_rst_low) model.error($sformatf("%s: reg_ack rose while rst_n was low", name));
+    else begin
+      if (port_ack_time - port_release_time > hold_lag_most_ns) begin
+        hold_lag_most_ns = port_ack_time - port_release_time;
+        hold_lag_most_edges = port_edges;
+      end
+      if (port_ack_time - port_raise_time > hold_wait_most_ns) hold_wait_most_ns = port_ack_time - port_raise_time;
+    end
+    if (write) model.control_write_end(data);
+    #(reg_period_ns * 0.2);
+    reg_req = 1'b0;
+    reg_wait_ack(1'b0, REG_ACK_FALL_LIMIT, fall);
+    if (reg_ack !== 1'b0) model.error($sformatf("%s: reg_ack did not fall", name));
+    wait (port_reset_done);
+    port_watch = 0;
+
+    // outcome
+    if (write) begin
+      reg_read(REG_CONTROL, value);
+      if (value !== HOLD_WRITE_CONTROL)
+        model.error($sformatf("%s: CONTROL reads %h after the reset, not the write %h (before it %h)", name, value, HOLD_WRITE_CONTROL, prior));
+      port_control = value;
+    end else begin
+      if (value !== 32'd0)
+        model.error($sformatf("%s: returned %h, not the value after the reset 0 (before it %h)", name, value, prior));
+      reg_read(REG_HITS, value);
+      if (value !== 32'd0) model.error($sformatf("%s: the next read of HITS returned %h, expected 0", name, value));
+    end
+
+    hold_cases++;
+    if (model.errors != errors_before) hold_failed_cases++;
+  endtask
+
+  task automatic test_port_reset_hold();
+    int lengths[2] = '{20, 100};
+
+    link.latency_min = 4;
+    link.latency_max = 8;
+    link.reorder = 0;
+    drain(5000);
+    port_hit_sector = sector_addr(new_line(1, 2, 3), 1);
+    foreach (lengths[index]) begin
+      for (int phase = 0; phase < PORT_PHASES; phase++) begin
+        int phase_ps = int'(picoseconds(period_ns) * phase / PORT_PHASES);
+        for (int timing = 0; timing < 2; timing++) begin
+          hold_case(2, timing, lengths[index], phase_ps);
+          hold_case(0, timing, lengths[index], phase_ps);
+        end
+      end
+    end
+    wait_ready(2000);
+    reg_store(REG_CONTROL, CONTROL_RESET);
+
+    $display("port reset hold: %0d cases, %0d failed", hold_cases, hold_failed_cases);
+    $display("port reset hold: largest lag from rst_n rising to reg_ack rising %0.3f ns, %0d reg_clk edges",
+             hold_lag_most_ns, hold_lag_most_edges);
+    $display("port reset hold: largest time from reg_req rising to reg_ack rising %0.3f ns", hold_wait_most_ns);
+    $display("FIGURE reg_ack_after_core_reset_edges %0d", hold_lag_most_edges);
   endtask

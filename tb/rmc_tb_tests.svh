@@ -429,7 +429,9 @@
       step(60);
     end
 
-    // rst_n alone while an access waits for its acknowledge: reg_ack within the normal bound, with rst_n low or high
+    // rst_n alone for 20 cycles from before the request reaches the core: the access waits for the reset to end,
+    // reg_ack rises after rst_n and within the normal bound, a read returns the value after the reset and a write
+    // takes effect
     for (int round = 0; round < 3; round++) begin
       drain(5000);
       repeat (round + 1) void'(acquire(round % 2, 3));
@@ -446,14 +448,15 @@
       if (reg_ack !== 1'b1) model.error("access across the core reset never acknowledged");
       else if (waited > REG_ACK_RISE_LIMIT)
         model.error($sformatf("reg_ack of the access across the core reset rose %0d reg_clk cycles after reg_req", waited));
-      if (round < 2 && value != previous && value != 0)
-        model.error($sformatf("read across the core reset returned %h, neither %h nor the reset value", value, previous));
+      if (rst_n !== 1'b1) model.error("reg_ack of the access across the core reset rose while rst_n was low");
+      if (round < 2 && value != 0)
+        model.error($sformatf("read across the core reset returned %h, not the value after the reset 0 (before it %h)", value, previous));
       #(reg_period_ns * 0.2);
       reg_req = 1'b0;
       reg_wait_ack(1'b0, REG_ACK_FALL_LIMIT, waited);
       if (round == 2) begin
         reg_read(REG_CONTROL, value);
-        if (value != 0 && value != CONTROL_RESET) model.error($sformatf("CONTROL reads %h after a write across the core reset", value));
+        if (value != 0) model.error($sformatf("CONTROL reads %h after a write of 0 across the core reset", value));
         reg_store(REG_CONTROL, CONTROL_RESET);
       end
       reg_expect(REG_ID, ID_VALUE);
@@ -484,6 +487,7 @@
     end
 
     test_port_reset();
+    test_port_reset_hold();
   endtask
 
   // every register, and the cache enable
