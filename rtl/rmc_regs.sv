@@ -115,7 +115,9 @@ module rmc_regs
   // reset cannot take back an acknowledge that the reg_clk side may have
   // caught and have the access made again. The acknowledge stays high until
   // the request falls, so the read data does not change until the reg_clk
-  // side has loaded it.
+  // side has loaded it. The core makes an access and raises its acknowledge
+  // only while rst_n is high: a request that reaches the core while the
+  // registers are held in reset waits for the reset to end.
   rmc_sync u_request_sync (
     .clk   (clk),
     .rst_n (handshake_rst_n),
@@ -123,13 +125,13 @@ module rmc_regs
     .q     (core_request)
   );
 
-  assign core_access = core_request && !core_ack_q;
+  assign core_access = core_request && !core_ack_q && rst_n;
 
   always_ff @(posedge clk) begin
     if (!handshake_rst_n) begin
       core_ack_q <= 1'b0;
     end else begin
-      core_ack_q <= core_request;
+      core_ack_q <= core_request && (core_ack_q || rst_n);
     end
   end
 
@@ -223,6 +225,10 @@ module rmc_regs
   assert property (@(posedge clk) disable iff (!handshake_rst_n) core_ack_q && request_q |=> core_ack_q);
   assert property (@(posedge clk) disable iff (!handshake_rst_n) core_ack_q && request_q |=> $stable(core_rdata_q));
   assert property (@(posedge reg_clk) disable iff (!reg_rst_n) request_q && core_ack_seen |-> core_ack_q);
+
+  // No access is made or acknowledged while the core reset holds the
+  // registers.
+  assert property (@(posedge clk) disable iff (!handshake_rst_n) !rst_n && !core_ack_q |=> !core_ack_q);
 
   // The held access crosses to clk under a maximum delay and no hold check,
   // so it must not change from the request until the acknowledge is seen.
