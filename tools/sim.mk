@@ -9,7 +9,7 @@ SIM_OPTIONS = --timescale 1ns/1ps -Itb --top $(TB_TOP) --cache $(TB_BUILD)/sim/c
 XCHECK_RUN = test=reset_core,seed=4
 XCHECK_BAD = tests/cases/xcheck/rmc_link_tx.sv
 
-.PHONY: bench xcheck xcheck-bad port-reset-bad order-bad
+.PHONY: bench xcheck xcheck-bad port-reset-bad port-hold-bad order-bad
 bench:
 	@mkdir -p $(TB_BUILD)/sim
 	@status=0; for run in $(TB_RUNS); do \
@@ -53,6 +53,19 @@ port-reset-bad:
 	if [ -n "$$lines" ] && grep -q -E "rmc_regs\.sv:($$lines): Assertion failed" $$log; \
 	then echo "pass  port-reset-bad: $$(grep -m 1 -E "rmc_regs\.sv:($$lines): Assertion failed" $$log)"; \
 	else echo "FAIL  port-reset-bad: the access made again went unseen  $$log"; exit 1; fi
+
+# the core making and acknowledging an access while rst_n holds the registers in reset: the bench must see
+# reg_ack rise while rst_n is low or a write lost, and the assertion on the core's acknowledge in reset must fail
+PORT_HOLD_BAD = tests/cases/port_reset_early_ack.sed
+
+port-hold-bad:
+	@log=$(TB_BUILD)/sim/port-hold-bad.log; \
+	$(call sim_case,rtl/rmc_regs.sv,$(PORT_HOLD_BAD),$(PORT_RESET_RUN),$$log); \
+	line=$$(grep -n '!rst_n && !core_ack_q |=> !core_ack_q' rtl/rmc_regs.sv | cut -d: -f1); \
+	if [ -n "$$line" ] && grep -q -E "rmc_regs\.sv:$$line: Assertion failed" $$log && \
+	  grep -q -E '^MISMATCH.*(reg_ack rose while rst_n was low|not the write)' $$log; \
+	then echo "pass  port-hold-bad: $$(grep -m 1 -E '^MISMATCH.*(reg_ack rose while rst_n was low|not the write)' $$log)"; \
+	else echo "FAIL  port-hold-bad: the access made in the core reset went unseen  $$log"; exit 1; fi
 
 # stores no longer held behind an older entry of the other channel: a load of a cached sector must miss
 # after a younger store
