@@ -27,8 +27,8 @@ SIGNOFF := signoff
 CI_FUNCTION := lock,design,bench,coverage,mutants
 CI_CORES := 7
 
-CI_STEPS := ci-top-function ci-bank-function ci-bank-flow ci-bank-early top-synth ci-top-early \
-  check-floorplan xcheck xcheck-bad port-reset-bad order-bad
+CI_STEPS := ci-top-function ci-bank-function ci-bank-flow ci-bank-early top-synth top-eco-synth ci-top-early \
+  check-floorplan xcheck xcheck-bad port-reset-bad port-hold-bad order-bad
 
 .PHONY: test ci-top-function ci-bank-function ci-bank-early ci-top-early
 test:
@@ -43,5 +43,5 @@ ci-bank-function:
 ci-bank-early: build/flow/rmc_bank/place.odb
 	$(SIGNOFF) run signoff/rmc_bank.toml --early build/flow/rmc_bank/place.def --out build/ci/bank_early
 
-ci-top-early: build/flow/rmc_top/synth.v
-	$(SIGNOFF) run signoff/rmc_top.toml --early build/flow/rmc_top/synth.v --out build/ci/top_early
+ci-top-early: build/flow/rmc_top_eco/synth.v
+	$(SIGNOFF) run signoff/rmc_top.toml --early build/flow/rmc_top_eco/synth.v --out build/ci/top_early

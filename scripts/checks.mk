@@ -106,8 +106,9 @@ check-layout-targets-case:
 CHECK_SPARES = python3 scripts/check_spares.py --lef $(CHECK_LEFS) $(CHECK_BANK_LEF)
 
 .PHONY: check-spares check-spares-case check-spares-used-case spare-inventory
-# The spares that the ECO took are listed from its map.
-check_used = $(if $(filter %/eco.def,$(call check_def,rmc_top)),--top-used build/flow/rmc_top/eco_used.txt)
+# The spares that an ECO took are listed from its map (TOP_ECO_USED); an ECO
+# that adds new cells takes none.
+check_used = $(if $(and $(filter %/eco.def,$(call check_def,rmc_top)),$(TOP_ECO_USED)),--top-used $(TOP_ECO_USED))
 
 check-spares:
 	@mkdir -p $(CHECKS)

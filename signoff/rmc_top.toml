@@ -2,9 +2,17 @@ include = ["signoff/rmc_top.limits.toml", "signoff/rmc_top.bumps.toml"]
 design = "designs/rmc_top.json"
 
 [files]
-synth = "build/flow/rmc_top/synth.v"
-def = "build/flow/rmc_top/final.def"
-gds = "build/flow/rmc_top/final.gds"
+synth = "build/flow/rmc_top_eco/synth.v"
+def = "build/flow/rmc_top/eco.def"
+gds = "build/flow/rmc_top/eco.gds"
+
+# Release 1.6 adds its cells and wires to release 1.5's final layout, and
+# moves no cell of it.
+[frozen]
+start = "build/flow/rmc_top/final.def"
+keep = ["ports", "clock_tree", "placement", "pins", "pin_order", "outline"]
+layers = ["V7", "M8", "V8", "M9"]
+reason = "the register access rule of release 1.6 (no access made or acknowledged while rst_n holds the registers in reset) goes into the routed top of release 1.5 as an all-layer change of two cells, which adds cells and wires and leaves the power grid's layers as they were"
 
 [[macro]]
 name = "fakeram_256x128"
