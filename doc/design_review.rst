@@ -539,7 +539,8 @@ Faults found in release 1.4
 ---------------------------
 
 Two faults of the top's RTL were found by cases worked through the plan and
-then run in the testbench. Both are fixed in release 1.5 (D1 and D2).
+then run in the testbench. Both are fixed in release 1.5 (D1 and D2), and
+D2's fix is completed in release 1.6.
 
 .. list-table::
    :header-rows: 1
@@ -570,7 +571,14 @@ then run in the testbench. Both are fixed in release 1.5 (D1 and D2).
      - serious
      - The ``clk`` side of the handshake is reset by ``reg_rst_n`` through
        its own synchronizer on ``clk``, so ``rst_n`` no longer reaches the
-       handshake.
-     - run ``reset_reg``, its sweep of ``rst_n`` over the handshake, with
-       the register port's assertions on the acknowledge and the read data,
-       and ``make port-reset-bad``
+       handshake (release 1.5). Release 1.5 then made and acknowledged an
+       access whose request reached the core during an ``rst_n`` reset,
+       against the registers held in reset, so a write was lost. In release
+       1.6 the core makes an access and raises its acknowledge only while
+       ``rst_n`` is high, and an acknowledge already raised stays high
+       through the reset.
+     - run ``reset_reg``: its sweep of ``rst_n`` over the handshake, with
+       each outcome judged, and its accesses held by ``rst_n`` for 20 and
+       100 cycles; the register port's assertions on the acknowledge, on
+       the read data and on no acknowledge rising in reset; ``make
+       port-reset-bad`` and ``make port-hold-bad``

@@ -317,7 +317,9 @@ either.
        edge.
      - The register port's handshake on both clocks, and the ``clk`` read
        data register, so an access in progress completes exactly once and an
-       acknowledged read keeps its data.
+       acknowledged read keeps its data. An access that the core has not made
+       when ``rst_n`` asserts waits for the reset to end, so ``reg_ack`` can
+       come up to 4 ``clk`` and 4 ``reg_clk`` cycles after ``rst_n`` rises.
    * - ``reg_rst_n``
      - ``u_register_reset``, on ``reg_clk``, and ``u_handshake_reset``, on
        ``clk``

@@ -362,8 +362,13 @@ not specified.
      - at most
    * - ``reg_req`` rises to ``reg_ack`` rises
      - 10
+   * - ``rst_n`` rises to ``reg_ack`` rises, for an access that waits for
+       an ``rst_n`` reset (see `Reset behaviour`_)
+     - 4, and 4 ``clk`` cycles
    * - ``reg_req`` falls to ``reg_ack`` falls
      - 2
+
+``reg_ack`` rises within whichever of the first two bounds ends later.
 
 The access itself is made in the ``clk`` domain. A write takes effect there
 before ``reg_ack`` rises, and a read samples its register there.
@@ -621,7 +626,8 @@ checker must accept both.
      - See `Reset behaviour`_. Requests in flight are dropped without a
        response.
    * - Register access across an ``rst_n`` reset
-     - See `Reset behaviour`_. The access completes exactly once.
+     - See `Reset behaviour`_. The access is made exactly once, and not
+       while ``rst_n`` holds the registers in reset.
 
 Reset behaviour
 ---------------
@@ -647,13 +653,24 @@ values and the block holds ``LINK_CREDITS`` credits.
 The register port stays usable, because its handshake is not reset by
 ``rst_n``. ``reg_ack`` does not change at the assertion of ``rst_n``: an
 acknowledge that is high stays high until ``reg_req`` falls, with
-``reg_rdata`` unchanged, because the read data register is not reset. An
-access that has not been acknowledged when ``rst_n`` asserts is made exactly
-once, whether the core is in reset or not, and ``reg_ack`` rises within the
-normal bound, also while ``rst_n`` is still low. A read returns either the
-value before the reset or the value after it. A write made before the core
-leaves reset is lost, and one made after it takes effect before ``reg_ack``
-rises. The next access is made normally.
+``reg_rdata`` unchanged, because the read data register is not reset.
+
+The access itself is made in the ``clk`` domain, once for each ``reg_req``.
+While ``rst_n`` holds the registers in reset, the block makes no access and
+acknowledges none that it has not already made. An access that the core made
+before ``rst_n`` asserted was accepted before the reset: its ``reg_ack`` may
+still rise while ``rst_n`` is low, a read returns the value before the reset,
+and a write is undone by the reset. An access whose request reaches the core
+while ``rst_n`` is low, which includes every access whose ``reg_req`` rises
+while ``rst_n`` is low, waits: the core makes it once after the reset, a write
+takes effect before ``reg_ack`` rises and a read returns the value after the
+reset. ``reg_ack`` for it rises at most 4 ``clk`` cycles and 4 ``reg_clk``
+cycles after ``rst_n`` rises (24 ns at the specified clocks), and within 10
+``reg_clk`` cycles of ``reg_req`` if that is later. The testbench measured at
+most 17.7 ns, at the fourth rising edge of ``reg_clk`` after ``rst_n`` rose.
+From the ports, an access whose ``reg_req`` rises less than one ``reg_clk``
+cycle before ``rst_n`` asserts is always of the second kind; a longer lead
+can give either. The next access is made normally.
 
 ``reg_rst_n`` alone
 ~~~~~~~~~~~~~~~~~~~

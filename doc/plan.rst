@@ -693,12 +693,18 @@ ports' ``ready`` rises from the 37th rising edge of ``clk`` after ``rst_n``
 rises.
 
 The register port's handshake is not reset by ``rst_n`` on either clock, so
-``rst_n`` neither withdraws an acknowledge nor delays an access. An
-acknowledge already given stays high until ``reg_req`` falls. An access that
-is still waiting is made once, when its request reaches the core, and a write
-made while the core is in reset is lost because the registers' reset takes
-priority. The ``clk`` read data register is not reset, so the data of an
-acknowledge that is still high does not change.
+``rst_n`` never withdraws an acknowledge. An acknowledge already given stays
+high until ``reg_req`` falls. The core makes an access and raises its
+acknowledge only while its synchronized reset is high: ``core_access`` takes
+``rst_n``, and ``core_ack_q`` takes ``core_request && (core_ack_q ||
+rst_n)``, so an acknowledge raised before the reset stays high through it
+and none rises during it. An access whose request reaches the core while the
+core is in reset therefore waits, and is made once in the first cycle after
+the synchronized reset rises, against the registers' reset values. Its
+acknowledge crosses to ``reg_clk`` as usual, which puts ``reg_ack`` at most
+4 ``clk`` and 4 ``reg_clk`` cycles after ``rst_n`` rises. The ``clk`` read
+data register is not reset, so the data of an acknowledge that is still high
+does not change.
 
 ``reg_rst_n``
 ~~~~~~~~~~~~~
@@ -1455,8 +1461,8 @@ chain 9, and the ``clk`` spares the chains of their places. Chains 0 to 7
 start with a bank's 4,487 flops, and the segments that follow them are sized
 from that figure.
 
-Releases 1.4 and 1.5
-~~~~~~~~~~~~~~~~~~~~
+Releases 1.4 to 1.6
+~~~~~~~~~~~~~~~~~~~
 
 Release 1.4 added the per-peer cache enable (CONTROL[15:8]) to release 1.3's
 routed top as an all-layer ECO. The register port holds the eight write data
@@ -1471,14 +1477,31 @@ attempts missed setup by 290 to 1373 ps (runs, "Top: release 1.4"), so the
 ECO added 90 new cells and moved no cell of release 1.3. Its change map,
 ECO stage, second constraints file and patch (``flow/rmc_top/eco_map.py``,
 ``flow/rmc_top/eco.tcl``, ``constraints/rmc_top_eco.sdc`` and
-``eco/per_peer_enable.patch``) build it at commit b0d5f4b and are not part
-of the build from release 1.5 on.
+``eco/per_peer_enable.patch``) build it at commit b0d5f4b; its second
+constraints file and patch are not part of the build from release 1.5 on.
 
 Release 1.5 lays out the top again from its RTL, with the per-peer enable
 and the fixes of findings D1 and D2 of :doc:`design_review`. The enables are
 synthesized flops, which the register port's crossing exceptions cover by
 name, and every spare cell of the top is unused again. The bank does not
 change.
+
+Release 1.6 adds the register access rule of the ``rst_n`` paragraph under
+Reset domains (no access made or acknowledged while the core is in reset) to
+release 1.5's routed top as an all-layer ECO of two new cells, and moves no
+cell of release 1.5. The make rules build the base layout from the present
+RTL with ``eco/core_reset_access.patch`` taken back, which gives release
+1.5's synthesized netlist and final layout again.
+``flow/rmc_top/eco_map_reset.py`` finds the access gate and the
+acknowledge's next-state gate in the base's netlist by structure and writes
+the change list: an AND2 that adds the synchronized reset to the request at
+the access gate, and an AO21 in place of the request at the acknowledge's
+gate, each fed from the nearest net of the reset's buffer tree. The ECO stage
+(``flow/rmc_top/eco.tcl``) places and legalizes the cells with every other
+cell locked, fills again and routes the nets that it touched. A new run of
+the top from the present RTL was tried first and missed setup by 28.5 ps on
+the link credit input (runs, "Top: release 1.6"), where release 1.5's layout
+has +12.2 ps. No spare cell is used. The bank does not change.
 
 Verification
 ------------
