@@ -10,7 +10,7 @@ ports and their rules are specified in :doc:`interface`, and the design and
 its budgets in :doc:`plan`.
 
 Both levels pass sign-off, and flat timing over both levels meets every
-rule of the plan, in the closing run of commit 1b32ba3 (release 1.5). The
+rule of the plan, in the closing run of commit eaa44f0 (release 1.6). The
 clock figures below are from the closing run of commit bd47be9 (release
 1.2). Since release 1.4 CONTROL's reset value is 0x0000FF01: software
 written for earlier releases, which wrote 0x00000001 to enable the cache,

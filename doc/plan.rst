@@ -286,6 +286,8 @@ The handshake follows these rules:
 - The core makes the access once for each request and keeps its acknowledge
   high until the request falls. The read value therefore does not change from
   the access until the ``reg_clk`` side has loaded it.
+- The core makes an access and raises its acknowledge only while ``rst_n``
+  is high (see Reset domains).
 - A new internal request starts only after the core's acknowledge has been
   seen low.
 - The ``clk`` read data register and ``reg_rdata`` are not reset.

@@ -990,3 +990,75 @@ through an SRAM rests on a typical-only view. Each run has its record.
      - 0
      - 7,985.8
      - Release runs
+   * - top, trial 46: laid out again from the RTL of release 1.6 (27eb421)
+     - final, flow's budgets
+     - -26.2
+     - -131.5
+     - +12.5
+     - 
+     - 
+     - 
+     - Top: release 1.6, no register access in the core reset
+   * - top, trial 46, sign-off's slack
+     - sign-off ``--only slack``, FAIL
+     - -28.5
+     - -119.6
+     - +12.5
+     - 
+     - 
+     - 
+     - Top: release 1.6, no register access in the core reset
+   * - top, trial 47: all-layer ECO of two cells on release 1.5's final layout
+     - whole sign-off run of the top: 30 checks pass, levels and record fail (no bank run in that build, new figures)
+     - +12.2
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 7,986.0
+     - Top: release 1.6, no register access in the core reset
+   * - bank, closing ``make signoff`` (eaa44f0), release 1.6, bank unchanged
+     - sign-off, SIGNOFF PASS
+     - +55.9
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 3,079.0
+     - Top: release 1.6, no register access in the core reset
+   * - top, closing ``make signoff`` (eaa44f0), release 1.6
+     - sign-off, SIGNOFF PASS (``frozen`` among 31 checks)
+     - +12.2
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 7,986.0
+     - Top: release 1.6, no register access in the core reset
+   * - both levels flat, closing run of eaa44f0, sign-off's extraction and the flow's
+     - flat timing, every rule passes
+     - +10.8
+     - 0
+     - +8.6
+     - 
+     - 
+     - 
+     - Flat timing of the closing run
+   * - bank, release bars (eaa44f0)
+     - ``--release``, SIGNOFF PASS
+     - +55.9
+     - 0
+     - +7.7
+     - 0
+     - 0
+     - 3,079.0
+     - Release runs
+   * - top, release bars (eaa44f0)
+     - ``--release``, SIGNOFF PASS
+     - +12.2
+     - 0
+     - +10.9
+     - 0
+     - 0
+     - 7,986.0
+     - Release runs

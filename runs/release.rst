@@ -1,6 +1,35 @@
 Release runs
 ============
 
+Release 1.6
+-----------
+
+Release 1.6 makes no register access and acknowledges none that the core
+has not made while ``rst_n`` holds the registers in reset, as an all-layer
+ECO of two cells on release 1.5's routed top (run record "Top: release 1.6,
+no register access in the core reset"). The bank's layout is that of
+release 1.3. The closing run (``make signoff SIGNOFF_RECORD=--record`` on a
+clean checkout of commit eaa44f0, with an empty ``build/`` and the lock
+folder beside it) rebuilt release 1.5's layout as the base, applied the ECO
+stage, gave SIGNOFF PASS at ``rmc_bank`` (28 checks) and ``rmc_top``
+(31 checks, ``frozen`` among them), passed every project check and
+returned 0 in 93 minutes; its figures are committed in
+``runs/signoff.csv``. The release bars were then run on that checkout and
+its build folder, one run a level::
+
+   signoff run signoff/rmc_bank.toml --release -j 4 --out build/release/rmc_bank
+   signoff run signoff/rmc_top.toml --release -j 8 --out build/release/rmc_top
+
+``rmc_bank`` passed in 21 minutes, started once the bank's sign-off had
+recorded its figures, beside the top's whole sign-off of the closing run::
+
+   SIGNOFF PASS rmc_bank: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+``rmc_top`` passed in 61 minutes, started once the closing run had recorded
+its figures, beside the closing run's project checks::
+
+   SIGNOFF PASS rmc_top: 32 passed; not applicable: antenna, faults
+
 Release 1.5
 -----------
 

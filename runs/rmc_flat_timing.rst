@@ -3,8 +3,8 @@ Flat timing of the closing run
 
 Both levels were timed flat with extracted parasitics, the top's netlist with
 the eight copies of the bank's and each copy's parasitics read under its
-instance, by the project's checks in the closing run of release 1.5 (a clean
-checkout of commit 1b32ba3, the top laid out again from its RTL)::
+instance, by the project's checks in the closing run of release 1.6 (a clean
+checkout of commit eaa44f0, the top an ECO of two cells on release 1.5's)::
 
    make signoff          # its checks step runs both of these
    make check-flat-timing
@@ -13,7 +13,7 @@ checkout of commit 1b32ba3, the top laid out again from its RTL)::
 ``check-flat-timing`` reads the netlists and parasitics that the two whole
 sign-off runs wrote (``build/signoff/LEVEL/layout`` and ``parasitics``).
 ``check-flat-timing-flow`` reads the top's netlist and parasitics from its
-flow instead (``build/flow/rmc_top/final.v`` and ``final.spef``) and the
+flow instead (``build/flow/rmc_top/eco.v`` and ``eco.spef``) and the
 bank's from sign-off. The top's flow extracts its final layout as sign-off
 does (run record "Top: a clock tree that both extractions read alike"), and
 the two checks printed the same figures: every slack and every clock figure
@@ -30,7 +30,7 @@ both levels.
      - Setup TNS
      - Hold WNS
    * - func, SS
-     - +11.6
+     - +10.8
      - 0
      - +22.2
    * - func, FF
@@ -47,7 +47,8 @@ both levels.
      - +8.6
 
 The worst setup path at SS runs from ``link_req_credit`` to
-``u_link_tx.credit_q[5]``, as in sign-off of the top alone (+12.2 ps); in
+``u_link_tx.credit_q[5]``, as in sign-off of the top alone (+12.2 ps), and
+reads 0.8 ps less than in release 1.5's closing run (+11.6 ps); in
 shift mode it is the register port's read from ``u_regs.hold_addr_q[0]``
 to ``u_regs.core_rdata_q[15]`` under its 1 ns maximum delay. The worst hold
 path at FF runs to the scan input of ``u_inq.g_entry[5].stored[35]`` inside
@@ -155,6 +156,10 @@ wire of the top is now drawn at the minimum width.
 
 Earlier closing runs
 --------------------
+
+The closing run of commit 1b32ba3 (release 1.5, the base of release 1.6)
+read on both extractions setup +11.6 ps at the same path and every other
+figure above as this run.
 
 The closing run of commit 3c3d753 (release 1.4, the ECO on release 1.3's
 top) read on both extractions setup +18.1 ps, from

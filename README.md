@@ -11,15 +11,15 @@ peer's epoch so that older lines miss. The block is built in ASAP7 at 1.0 GHz.
 
 ![routed top](runs/rmc_top_route.png)
 
-The picture is the routed top of release 1.5's closing run (commit 1b32ba3)
+The picture is the routed top of release 1.6's closing run (commit eaa44f0)
 with the eight banks as their abstracts (314.93 x 633.96 um) and its 18 clusters of
 spare cells ringed. The routed bank, with its four clusters, is in
 `runs/rmc_bank_route.png`.
 
 ## Targets
 
-Figures come from one `make signoff` on a clean checkout of commit 1b32ba3
-with an empty `build/` (the closing run of release 1.5,
+Figures come from one `make signoff` on a clean checkout of commit eaa44f0
+with an empty `build/` (the closing run of release 1.6,
 `runs/rmc_flat_timing.rst`): the whole sign-off of each level and the
 project's checks on its results. Flat timing reads sign-off's parasitics.
 The top's flow extracts its final layout as sign-off does, so
@@ -29,7 +29,7 @@ typical only.
 | Target | Specification | Measured | Source |
 |---|---|---|---|
 | core clock, setup at SS with 5% OCV | 1.0 GHz | bank +55.9 ps, top +12.2 ps | sign-off of each level |
-| core clock, flat over both levels, SS / FF | 1.0 GHz | setup +12 ps / +147 ps, hold +22 ps / +9 ps | `make check-flat-timing` |
+| core clock, flat over both levels, SS / FF | 1.0 GHz | setup +11 ps / +147 ps, hold +22 ps / +9 ps | `make check-flat-timing` |
 | register port clock, asynchronous | 200 MHz | met (top func mode) | sign-off of the top |
 | scan shift | 100 MHz | setup +5.44 ns (bank), +240.5 ps (top), +241 ps flat, on the register port's read under its 1 ns maximum delay | sign-off, flat timing |
 | hold at SS and FF | no violation | bank +7.7 ps, top +10.9 ps | sign-off of each level |
@@ -54,9 +54,9 @@ typical only.
 | sector hits per cycle, bank-spread | 2 | 2.000 | testbench workload |
 | sector hits per cycle, peers 0, 3, 5 and 7 disabled, hits to enabled peers (release 1.4) | 2 ("Cordelia-RMC ports and registers", "Latency and throughput") | 2.000 | testbench workload |
 | fills per cycle | 1 | 1.000 | testbench workload |
-| register access across an `rst_n` reset | `reg_ack` at most 10 `reg_clk` cycles after `reg_req` | 6 | testbench `reset_reg` |
-| mutants caught, all and control | 85% and 70% | bank 86.7% and 90% (90% and 95% in CI at commit 2681009), top 96.7% and 95% | sign-off `mutants`, CI |
-| cells | bank 22,000, top 16,000 planned | bank 16,678 (24 fill tracking entries), top 22,966 | sign-off `size` |
+| register access across an `rst_n` reset | made once, and not while `rst_n` holds the registers; `reg_ack` at most 10 `reg_clk` cycles after `reg_req`, or 4 `reg_clk` and 4 `clk` cycles after `rst_n` rises for an access that waited | 10; 4 `reg_clk` edges (17.7 ns) | testbench `reset_reg` |
+| mutants caught, all and control | 85% and 70% | bank 90% and 95%, top 96.7% and 95% | sign-off `mutants`, CI |
+| cells | bank 22,000, top 16,000 planned | bank 16,678 (24 fill tracking entries), top 23,010 from the present RTL (its layout: release 1.5's 22,966 and two ECO cells) | sign-off `size` |
 | one partition netlist | eight instances | one bank netlist, GDS and view set placed eight times | top flow |
 | spare cells (plan) | bank within 54%, top 1 to 2% of its cells | bank 4 clusters, 92 cells and 4 ties (8.98 um2); top 18 clusters, 456 cells (2.0%) and 20 ties (53.9 um2); all FIXED, tied and unloaded; none used | `make check-spares` |
 
@@ -67,42 +67,59 @@ reason from a report, a review or a failing test, named in its commit message.
 Both levels reach the coverage bars (top 100% of lines and 99.3% of branches,
 bank 100% and 99.4%), and CI runs coverage and mutants on both.
 
-Release 1.5 is closed at commit 1b32ba3: its closing `make signoff` gave
-SIGNOFF PASS at `rmc_bank` (28 checks) and `rmc_top` (30 checks), every
-project check passed (`check-flat-timing`, `check-flat-timing-flow`,
-`check-layout-targets`, `check-scan-shift`, `check-ir-split`,
-`check-spares`), and make returned 0. `signoff run --release` passed at
-both levels on that checkout ("Releases" below). `signoff/pending` is empty.
-Commit 2681009 follows with one testbench case and no design change, and CI
-passes on it.
+Release 1.6 is closed at commit eaa44f0: its closing `make signoff` gave
+SIGNOFF PASS at `rmc_bank` (28 checks) and `rmc_top` (31 checks, `frozen` among
+them), every project check passed (`check-flat-timing`,
+`check-flat-timing-flow`, `check-layout-targets`, `check-scan-shift`,
+`check-ir-split`, `check-spares`), and make returned 0. `signoff run
+--release` passed at both levels on that checkout ("Releases" below).
+`signoff/pending` is empty. The commits after eaa44f0 change documents and
+run records only, and CI passes on them.
 
 Closed:
 
+- No register access is made or acknowledged while `rst_n` holds the
+  registers in reset (release 1.6). Release 1.5 made and acknowledged an
+  access whose request reached the core during an `rst_n` reset, against the
+  registers held in reset, so its write was lost. The core now makes an
+  access and raises its acknowledge only while `rst_n` is high, and an
+  acknowledge already raised stays high through the reset. Such an access
+  waits and is made once after the reset: `reg_ack` rises at most 4
+  `reg_clk` and 4 `clk` cycles after `rst_n` rises (17.7 ns measured). Run
+  `reset_reg` holds `rst_n` low for 20 and 100 cycles with accesses raised
+  before and during it and judges every outcome of its sweep, and `make
+  port-hold-bad` shows the bench and a new assertion failing on release
+  1.5's rule (`runs/rmc_release_1_6.rst`).
+- Release 1.6 is an all-layer ECO of two cells (an AND2 and an AO21) on
+  release 1.5's routed top, which moves no cell of it (sign-off `frozen`).
+  The make rules rebuild release 1.5's layout from the present RTL with
+  `eco/core_reset_access.patch` taken back, `flow/rmc_top/eco_map_reset.py`
+  maps the change from its netlist, and the ECO stage `flow/rmc_top/eco.tcl`
+  places and routes it. A new run of the top from the present RTL missed
+  setup by 28.5 ps at the link credit input (trial 46) and was not taken.
+  Release 1.4's ECO runs at commit b0d5f4b: its constraints file
+  `constraints/rmc_top_eco.sdc` and patch `eco/per_peer_enable.patch` are
+  not part of the build or CI, and its change map `flow/rmc_top/eco_map.py`
+  serves release 1.6's map only with its netlist and DEF readers. The bank
+  does not change.
 - A younger store or atomic no longer reaches the link ahead of an older
-  load of its sector on the other channel (design review D1): a store or
-  atomic head is held while the other channel's buffer holds any older
-  request. The model checks every load's link request in every run, run
-  `directed_order` builds both shapes of the fault with either channel pair,
-  stores and atomics, and one or 32 link credits, and `make order-bad` shows
-  the check failing on a route without the hold (`runs/rmc_release_1_5.rst`).
+  load of its sector on the other channel (design review D1, release 1.5): a
+  store or atomic head is held while the other channel's buffer holds any
+  older request. The model checks every load's link request in every run,
+  run `directed_order` builds both shapes of the fault with either channel
+  pair, stores and atomics, and one or 32 link credits, and `make order-bad`
+  shows the check failing on a route without the hold
+  (`runs/rmc_release_1_5.rst`).
 - A register access across an `rst_n` reset is made once (design review
-  D2): the `clk` side of the register port's handshake is reset by
-  `reg_rst_n` through its own synchronizer on `clk` (`u_handshake_reset`),
-  so `rst_n` no longer reaches the handshake, and the read data does not
-  change from the access until the `reg_clk` side has loaded it, as the
-  crossing's 1 ns maximum delay without a hold check assumes. Assertions in
-  the register port state both. Run `reset_reg` sweeps `rst_n` over an
-  access at four `reg_clk` phases and 4, 5, 6 and 20 cycles: `reg_ack` comes
-  within 6 `reg_clk` cycles of `reg_req` (bound 10), also while `rst_n` is
-  still low, and `make port-reset-bad` shows the assertions failing on the
-  old handshake.
-- Release 1.5 lays out the top again from its RTL, the per-peer cache enable
-  of release 1.4 included, so no spare cell is used and the top's
-  constraints need no second file. The ECO of release 1.4 (its change map
-  `flow/rmc_top/eco_map.py`, ECO stage `flow/rmc_top/eco.tcl`, constraints
-  `constraints/rmc_top_eco.sdc` and patch `eco/per_peer_enable.patch`) stays
-  in the tree as its record and runs at commit b0d5f4b; it is not part of
-  the build or CI. The bank does not change.
+  D2, release 1.5): the `clk` side of the register port's handshake is reset
+  by `reg_rst_n` through its own synchronizer on `clk`
+  (`u_handshake_reset`), so `rst_n` no longer reaches the handshake, and the
+  read data does not change from the access until the `reg_clk` side has
+  loaded it, as the crossing's 1 ns maximum delay without a hold check
+  assumes. Assertions in the register port state both, run `reset_reg`
+  sweeps `rst_n` over an access at four `reg_clk` phases and 4, 5, 6 and 20
+  cycles (`reg_ack` within 10 `reg_clk` cycles of `reg_req`), and `make
+  port-reset-bad` shows the assertions failing on the old handshake.
 - The documents state what the block does where the interface was silent or
   said more: ID reuse, the full decode of `reg_addr`, a stopped `reg_clk`,
   the link request rate of a stream of stores (about 0.89 a cycle) and a full
@@ -130,7 +147,7 @@ Closed:
   sign-off does (`runs/rmc_top_clock_tree.rst`).
 - The hand-off views (`make handoff`) and the bank's budget set
   (`make budgets`), with the top's port arcs checked against the port
-  budgets (`runs/rmc_handoff.rst`), built from release 1.5's closing run.
+  budgets (`runs/rmc_handoff.rst`), built from release 1.6's closing run.
 
 Not adopted, with their trials recorded in `runs/rmc_top_clock_tree.rst`:
 the SM and link port registers bounded to their edges (the placement's setup
@@ -140,17 +157,24 @@ south band's west end (the whole placement moved).
 
 Open, and listed weaknesses:
 
-- Release 1.5 is a new layout of the top in every mask, not a change to
-  release 1.4's masks. The top's setup margin at SS is +12.2 ps, against
-  +18.1 ps in release 1.4 and +24.7 ps in release 1.3, at `link_req_credit`
-  into the link's credit count.
+- Release 1.6 adds two cells to release 1.5's layout, so its masks are
+  release 1.5's in every layer but at those cells and the seven nets that
+  they touch; release 1.5 itself was a new layout of the top in every mask.
+  The top's setup margin at SS is +12.2 ps, as in release 1.5, against
+  +18.1 ps in release 1.4 and +24.7 ps in release 1.3, at the link credit
+  input into the link's credit count. A new run of the top's flow from the
+  present RTL missed it by 28.5 ps (trial 46): its routed repeater wires
+  came out up to 7 fF over the global routes' estimate, so the flow has no
+  margin there for a new layout.
 - CONTROL's reset value is 0x0000FF01 since release 1.4, and a write of
   0x00000001, which enabled the cache in release 1.3, disables it for every
   peer: software written for release 1.3 must write 0x0000FF01
   (`doc/integration.rst`). The block's ID register does not tell the
   releases apart.
-- A register access made while the core is in reset reads the registers'
-  reset values, and its write is lost; the interface states this.
+- The bound of 4 `reg_clk` and 4 `clk` cycles from `rst_n` rising to
+  `reg_ack` for an access that waited is reasoned from the synchronizers'
+  edges; the bench measured it with `reg_clk` at 5.03 ns and `clk` at 1 ns
+  only (at most 17.7 ns).
 - The model's check of a load's link request exempts every load that saw
   another load's fill of its sector arrive after its acceptance, which is
   wider than the interface's exception for a replayed secondary target.
@@ -162,16 +186,29 @@ Open, and listed weaknesses:
   (`runs/rmc_spares.rst`).
 - Mutants: the top's survivors are u_epoch's `quad_largest` compare and
   u_regs' `start` condition of the held write data (sign-off `mutants`).
-  The bank's closing run left four of 30 (86.7%) and two of 20 in control
-  logic; commit 2681009 adds the case `store_at_install`, which catches two
-  of them (a fill installed in the cycle of its sector's invalidation, in
-  fill tracking entries 9 and 3), and CI's mutant run of the bank then
-  leaves three of 30 (90%) and one of 20 (95%). That case catches them at
-  only two store-to-fill offsets, which differ by bank.
+  The bank's closing run leaves three of 30 (90%: fill source select in
+  `rmc_mshr`, an epoch bit, a write mask bit in the lookup) and one of 20
+  in control logic (95%: the same-sector compare of the lookup). The case
+  `store_at_install` of run `directed_order` catches two further mutants (a
+  fill installed in the cycle of its sector's invalidation, in fill
+  tracking entries 9 and 3) at only two store-to-fill offsets, which differ
+  by bank.
 
 None of the locked limits misstates the requirements.
 
 ## Releases
+
+Release 1.6 is commit eaa44f0: release 1.5 with no register access made or
+acknowledged while `rst_n` holds the registers in reset, as an all-layer ECO
+of two cells on release 1.5's routed top that moves no base cell. Its `make
+signoff SIGNOFF_RECORD=--record` ran on a clean checkout with an empty
+`build/`, beside the lock folder so that `lock` was judged, rebuilt release
+1.5's layout as the base, applied the ECO stage and returned 0 in
+93 minutes with SIGNOFF PASS at both levels and every project check
+passing (the targets table above, figures committed in `runs/signoff.csv`).
+`signoff run --release` then passed on that checkout at `rmc_bank` with
+29 checks in 21 minutes and `rmc_top` with 32 in 61
+(`runs/release.rst`). The bank's layout is that of release 1.3.
 
 Release 1.5 is commit 1b32ba3: the two RTL faults D1 and D2 mended, and the
 top laid out again from its RTL with release 1.4's per-peer cache enable.
@@ -239,8 +276,8 @@ bench build and the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make signoff` | both levels from an empty `build/` to GDS, the whole sign-off of each (`build/signoff/rmc_bank`, `build/signoff/rmc_top`) and the project's checks, with every verdict printed; about 80 minutes on 15 cores; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
-| `make test` | the CI checks: both levels' lock, design, bench, coverage and mutant checks, the bank from synthesis through placement with its checks and equivalence, the early sign-off of both levels, the floorplan check, the four-state check and the bad-input cases of the four-state check, the store ordering and the register port's reset |
+| `make signoff` | both levels from an empty `build/` to GDS, the whole sign-off of each (`build/signoff/rmc_bank`, `build/signoff/rmc_top`) and the project's checks, with every verdict printed; about 95 minutes on 15 cores; `SIGNOFF_RECORD=--record` renews `runs/signoff.csv` |
+| `make test` | the CI checks: both levels' lock, design, bench, coverage and mutant checks, the bank from synthesis through placement with its checks and equivalence, the early sign-off of both levels, the floorplan check, the four-state check and the bad-input cases of the four-state check, the store ordering, the register port's handshake across `rst_n` and its access in the core reset |
 | `make handoff` | the hand-off views of both levels in `build/handoff/`: GDS, LEF, Liberty at slow, typical and fast, netlist, SPEF at SS and FF from sign-off's extraction, SDC of both modes, final database; then the top's port arcs against the port budgets |
 | `make budgets` | the bank's budget set in `build/handoff/budgets/` (see `doc/budgets.rst`) |
 | `make checks` | the project's own checks on the sign-off runs: flat timing at SS and FF on sign-off's parasitics and on the flow's final parasitics of the top, layout targets, scan shift through every chain, IR-drop split, spare cells |
